@@ -19,6 +19,6 @@ package crx_pkg;
   // loop filter hold after a restore, in clk_div4 edges
   localparam int PHASE_FLUSH_EDGES = 6;
 
-  localparam int NUM_REGS = 8'h28;
+  localparam int NUM_REGS = 40;
 
 endpackage
