@@ -1,0 +1,153 @@
+module crx_mimo_eq
+  import crx_pkg::*;
+(
+  input  logic                           clk_core,
+  input  logic                           core_rst_n,
+  input  logic                           in_valid,
+  input  logic [24*SLICE_INPUTS-1:0]     in_samples,
+  input  logic [1:0]                     in_index,
+  input  logic [COEF_BITS*NUM_COEFS-1:0] taps_use,
+  output logic [24*SLICE_INPUTS-1:0]     samples_q,
+  output logic [79:0]                    z,
+  output logic                           z_valid,
+  output logic [1:0]                     z_index
+);
+
+  localparam int PROD_BITS = COEF_BITS + SAMPLE_BITS + 1;
+  localparam int TERMS = 2 * NUM_TAPS;
+
+  // exact for up to eight terms
+  localparam int SUM_BITS = PROD_BITS + 3;
+
+  logic       valid_q;
+  logic [1:0] index_q;
+
+  logic [1:0][3:0][NUM_TAPS-1:0][1:0][PROD_BITS-1:0] product;
+  logic [1:0][3:0][NUM_TAPS-1:0][1:0][PROD_BITS-1:0] product_q;
+  logic                                              product_valid_q;
+  logic [1:0]                                        product_index_q;
+
+  logic [1:0][1:0][1:0][SUM_BITS-1:0] sum_q;
+  logic                               sum_valid_q;
+  logic [1:0]                         sum_index_q;
+
+  // slice input register
+  always_ff @(posedge clk_core) begin
+    samples_q <= in_samples;
+    index_q <= in_index;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      valid_q <= 1'b0;
+    end else begin
+      valid_q <= in_valid;
+    end
+  end
+
+  // products: output symbol j, filter f (hxx, hxy, hyx, hyy), tap t
+  for (genvar j = 0; j < 2; j++) begin : g_symbol
+    for (genvar f = 0; f < 4; f++) begin : g_filter
+      for (genvar t = 0; t < NUM_TAPS; t++) begin : g_tap
+        localparam int COEF = 2 * NUM_TAPS * f + 2 * t;
+        localparam int LOCAL = j + NUM_TAPS - 1 - t;
+        localparam int PART = 2 * (f % 2);
+
+        crx_cmul #(
+          .A_BITS(COEF_BITS),
+          .B_BITS(SAMPLE_BITS),
+          .CONJUGATE(1'b0)
+        ) u_cmul (
+          .a_re(taps_use[COEF_BITS*COEF +: COEF_BITS]),
+          .a_im(taps_use[COEF_BITS*(COEF+1) +: COEF_BITS]),
+          .b_re(samples_q[24*LOCAL + SAMPLE_BITS*PART +: SAMPLE_BITS]),
+          .b_im(samples_q[24*LOCAL + SAMPLE_BITS*(PART+1) +: SAMPLE_BITS]),
+          .p_re(product[j][f][t][0]),
+          .p_im(product[j][f][t][1])
+        );
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    product_q <= product;
+    product_index_q <= index_q;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      product_valid_q <= 1'b0;
+    end else begin
+      product_valid_q <= valid_q;
+    end
+  end
+
+  // adder trees: symbol j, output polarization o, part p
+  for (genvar j = 0; j < 2; j++) begin : g_tree_symbol
+    for (genvar o = 0; o < 2; o++) begin : g_tree_pol
+      for (genvar p = 0; p < 2; p++) begin : g_tree_part
+        // heap order, leaves at TERMS-1 and up, so the tree stays balanced for any count
+        logic [2*TERMS-2:0][SUM_BITS-1:0] node;
+
+        always_comb begin
+          for (int m = 0; m < TERMS; m++) begin
+            node[TERMS-1+m] = SUM_BITS'(signed'(product_q[j][2*o + m%2][m/2][p]));
+          end
+          for (int n = TERMS - 2; n >= 0; n--) begin
+            node[n] = node[2*n+1] + node[2*n+2];
+          end
+        end
+
+        always_ff @(posedge clk_core) begin
+          sum_q[j][o][p] <= node[0];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    sum_index_q <= product_index_q;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      sum_valid_q <= 1'b0;
+    end else begin
+      sum_valid_q <= product_valid_q;
+    end
+  end
+
+  // rounding and saturation to 10 bits
+  for (genvar j = 0; j < 2; j++) begin : g_round_symbol
+    for (genvar o = 0; o < 2; o++) begin : g_round_pol
+      for (genvar p = 0; p < 2; p++) begin : g_round_part
+        logic [SUM_BITS-7:0] rounded;
+        logic                in_range;
+
+        assign rounded = sum_q[j][o][p][SUM_BITS-1:6] + (SUM_BITS-6)'(sum_q[j][o][p][5]);
+        assign in_range = (&rounded[SUM_BITS-7:9]) | ~(|rounded[SUM_BITS-7:9]);
+
+        always_ff @(posedge clk_core) begin
+          if (in_range) begin
+            z[10*(4*j + 2*o + p) +: 10] <= rounded[9:0];
+          end else begin
+            z[10*(4*j + 2*o + p) +: 10] <= {rounded[SUM_BITS-7], {9{~rounded[SUM_BITS-7]}}};
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    z_index <= sum_index_q;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      z_valid <= 1'b0;
+    end else begin
+      z_valid <= sum_valid_q;
+    end
+  end
+
+endmodule

@@ -1,0 +1,50 @@
+module crx_tap_hold
+  import crx_pkg::*;
+(
+  input  logic                           clk_core,
+  input  logic                           clk_div2,
+  input  logic                           div2_rst_n,
+  input  logic [COEF_BITS*NUM_COEFS-1:0] taps,
+  input  logic [15:0]                    phasor,
+  input  logic                           adapt_en,
+  input  logic                           interval,
+  input  logic [1:0]                     grad_rule,
+  input  logic [8:0]                     ref_amp,
+  input  logic [8:0]                     err_thresh,
+  output logic [COEF_BITS*NUM_COEFS-1:0] taps_use,
+  output logic [15:0]                    phasor_use,
+  output logic                           adapt_q,
+  output logic                           interval_q,
+  output logic [1:0]                     rule_q,
+  output logic [8:0]                     ref_amp_q,
+  output logic [8:0]                     err_thresh_q
+);
+
+  logic [COEF_BITS*NUM_COEFS-1:0] taps_shadow;
+  logic [15:0]                    phasor_shadow;
+
+  // shadows and configuration
+  always_ff @(posedge clk_div2) begin
+    taps_shadow <= taps;
+    phasor_shadow <= phasor;
+    interval_q <= interval;
+    rule_q <= grad_rule;
+    ref_amp_q <= ref_amp;
+    err_thresh_q <= err_thresh;
+  end
+
+  always_ff @(posedge clk_div2) begin
+    if (!div2_rst_n) begin
+      adapt_q <= 1'b0;
+    end else begin
+      adapt_q <= adapt_en;
+    end
+  end
+
+  // values in use
+  always_ff @(posedge clk_core) begin
+    taps_use <= taps_shadow;
+    phasor_use <= phasor_shadow;
+  end
+
+endmodule
