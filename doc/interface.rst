@@ -115,7 +115,8 @@ Registers
 ---------
 
 Registers are 32 bits wide, with unused bits read as 0 and written without
-effect. Addresses 0x0B to 0x0F read as 0 and ignore writes.
+effect. Addresses 0x0B to 0x0F and 0x20 to 0x27 read as 0 and ignore writes.
+They are part of the map, so a range that ends at 0x27 is valid.
 
 ======= ============== ==== ============== ==============================================
 address name           type reset          fields
@@ -130,15 +131,15 @@ address name           type reset          fields
 0x05    LOCK_THRESH    rw   64             15:0 lock threshold H
 0x06    LOCK_WINDOW    rw   256            15:0 lock window L in valid words
 0x07    SNAP_INTERVAL  rw   8              3:0 snapshot interval S
-0x08    TAP_LOAD       wo   0              any write loads TAP0 to TAP23 into the taps
+0x08    TAP_LOAD       wo   0              any write loads TAP0 to TAP15 into the taps
 0x09    STATUS         ro   0              0 locked, 1 frozen, 2 clk_div2 domain in
                                            reset, 15:8 ring pointer
 0x0A    PHASE          ro   0              15:0 phase estimate theta
-0x10    TAP0 to TAP23  rw   identity       17:0 coefficient i = address - 0x10
+0x10    TAP0 to TAP15  rw   identity       17:0 coefficient i = address - 0x10
 ======= ============== ==== ============== ==============================================
 
 The TAP registers hold the values of a direct load. Their reset values are
-the identity (65536 at TAP0 and TAP18, zero elsewhere), which are also the
+the identity (65536 at TAP0 and TAP12, zero elsewhere), which are also the
 engine's coefficients after reset. STATUS shows the ring pointer, the index
 that the next snapshot will be written to, so the newest snapshot is at the
 pointer less one.
@@ -196,7 +197,7 @@ Ports of the slice
 ------------------
 
 ================ ===== ============ ========== ===========================================
-port             dir   width (T=3)  clock      function
+port             dir   width (T=2)  clock      function
 ================ ===== ============ ========== ===========================================
 clk_core         in    1                       core clock
 clk_div2         in    1                       divided clock

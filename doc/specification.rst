@@ -16,8 +16,9 @@ The design is built for ASAP7 at 1.0625 GHz as two levels. The slice
 :doc:`interface`, and the findings of the plan review in :doc:`design_review`.
 
 The number of taps per filter, ``NUM_TAPS`` (T below), is set in
-``rtl/crx_pkg.sv``. It is 3. The widths below are given for general T and the
-figures for T = 3.
+``rtl/crx_pkg.sv``. It is 2, the value that brings the slice nearest its
+estimate of 24,000 cells at the first synthesis (``runs/sizing.rst``). The
+widths below are given for general T and the figures for T = 2.
 
 Data formats
 ------------
@@ -55,7 +56,7 @@ Polarization X is the complex value XI + jXQ and Y is YI + jYQ.
 Coefficients are numbered ``i = (2*T*f + 2*t + p)`` for filter f (0 hxx, 1
 hxy, 2 hyx, 3 hyy), tap t (0 to T-1) and part p (0 real, 1 imaginary). This
 order is used by the tap bus, the gradient bus, the tap registers and the
-snapshot word. There are 8T coefficients (24).
+snapshot word. There are 8T coefficients (16).
 
 Equalizer
 ---------
@@ -63,7 +64,7 @@ Equalizer
 Slice k (0 to 7) computes output symbols 2k and 2k+1 of a word. It receives T+1
 input symbols, local index l = 0 to T, where local l is symbol 2k-T+1+l of the
 word. Symbols with a negative index are the last T-1 symbols of the previous
-valid word, so slice 0 takes symbols 14 and 15 from the word before.
+valid word, so slice 0 takes symbol 15 from the word before.
 
 Output symbol j (0 or 1) of the slice is formed from local inputs
 ``n - t`` for t = 0 to T-1, with n = j + T - 1::

@@ -779,7 +779,8 @@ def main():
     model.idle(8)
     model.run([(1, uniform_word((31, -32, 31, -32)))], flush=False)
     model.idle(5)
-    check("z saturates at full scale", model.slices[1].z[3][0] == [(511, -48), (511, -48)])
+    full_imag = (-1022 * NUM_TAPS + 32) >> 6
+    check("z saturates at full scale", model.slices[1].z[3][0] == [(511, full_imag), (511, full_imag)])
     results = CrxModel({"CONTROL": 0}).run([(1, uniform_word((-32, -32, 31, 31)))])
     check("full-scale decisions", results[0] == (1, int("3" * SYMBOLS, 16)))
     model = CrxModel({"CONTROL": 1 | 4, "STEP": 0, "REF_AMP": 511})

@@ -1,7 +1,7 @@
 package crx_pkg;
 
   // taps per filter, set from the first synthesis
-  localparam int NUM_TAPS = 3;
+  localparam int NUM_TAPS = 2;
 
   localparam int NUM_COEFS = 8 * NUM_TAPS;
   localparam int NUM_SLICES = 8;
