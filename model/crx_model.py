@@ -351,6 +351,7 @@ class Slice:
         tag, components = self.gradient_products
         if not adapt:
             new["primed"] = 0
+            new["grad_valid"] = 0
         elif not self.primed:
             new["accumulator"] = [0] * NUM_COEFS
             new["grad_valid"] = 0

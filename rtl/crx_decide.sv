@@ -17,11 +17,12 @@ module crx_decide (
   output logic [1:0]  stat_words
 );
 
+  logic [3:0][10:0] pd_term;
   logic [3:0][10:0] pd_q;
-
-  logic        [1:0]  flagged;
-  logic signed [12:0] pd_word;
-  logic        [1:0]  error_word;
+  logic [7:0]       over;
+  logic [1:0]       flagged;
+  logic [1:0]       error_count_q;
+  logic [12:0]      pd_word;
 
   logic signed [12:0] word_pd_q;
   logic        [1:0]  word_errors_q;
@@ -30,18 +31,29 @@ module crx_decide (
   logic        [1:0]  prev_errors_q;
   logic               prev_valid_q;
 
-  // raw error against the decided symbol, per component
+  // raw error against the decided symbol, and its test against the threshold
   for (genvar c = 0; c < 8; c++) begin : g_error
     logic signed [10:0] value;
     logic signed [10:0] target;
+    logic signed [10:0] error;
+    logic signed [11:0] wide;
+    logic signed [11:0] limit;
 
     assign value = 11'(signed'(y[10*c +: 10]));
     assign target = y[10*c + 9] ? -11'(ref_amp_q) : 11'(ref_amp_q);
+    assign error = target - value;
+
+    assign wide = 12'(error);
+    assign limit = 12'(err_thresh_q);
+    assign over[c] = (wide > limit) | (wide < -limit);
 
     always_ff @(posedge clk_core) begin
-      dec_error[11*c +: 11] <= target - value;
+      dec_error[11*c +: 11] <= error;
     end
   end
+
+  assign flagged[0] = |over[3:0];
+  assign flagged[1] = |over[7:4];
 
   // phase detector, per polarization of each symbol
   for (genvar s = 0; s < 4; s++) begin : g_detector
@@ -57,9 +69,7 @@ module crx_decide (
     assign quadrature_term = quadrature ^ {11{in_phase[10]}};
     assign in_phase_term = in_phase ^ {11{~quadrature[10]}};
 
-    always_ff @(posedge clk_core) begin
-      pd_q[s] <= quadrature_term + in_phase_term + {10'd0, in_phase[10]} + {10'd0, ~quadrature[10]};
-    end
+    assign pd_term[s] = quadrature_term + in_phase_term + {10'd0, in_phase[10]} + {10'd0, ~quadrature[10]};
   end
 
   // decision register
@@ -68,6 +78,8 @@ module crx_decide (
       dec_bits[c] <= y[10*c + 9];
     end
     dec_index <= y_index;
+    pd_q <= pd_term;
+    error_count_q <= 2'(flagged[0]) + 2'(flagged[1]);
   end
 
   always_ff @(posedge clk_core) begin
@@ -78,26 +90,9 @@ module crx_decide (
     end
   end
 
-  // error flags, any component of a symbol over the threshold
-  for (genvar j = 0; j < 2; j++) begin : g_flag
-    logic [3:0] over;
-
-    for (genvar c = 0; c < 4; c++) begin : g_component
-      logic signed [11:0] value;
-      logic signed [11:0] limit;
-
-      assign value = 12'(signed'(dec_error[11*(4*j + c) +: 11]));
-      assign limit = 12'(err_thresh_q);
-      assign over[c] = (value > limit) | (value < -limit);
-    end
-
-    assign flagged[j] = |over;
-  end
-
-  assign pd_word = (13'(signed'(pd_q[0])) + 13'(signed'(pd_q[1]))) + (13'(signed'(pd_q[2])) + 13'(signed'(pd_q[3])));
-  assign error_word = 2'(flagged[0]) + 2'(flagged[1]);
-
   // per-word statistics and the word before
+  assign pd_word = (13'(signed'(pd_q[0])) + 13'(signed'(pd_q[1]))) + (13'(signed'(pd_q[2])) + 13'(signed'(pd_q[3])));
+
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       word_pd_q <= '0;
@@ -108,7 +103,7 @@ module crx_decide (
       prev_valid_q <= 1'b0;
     end else begin
       word_pd_q <= dec_valid ? pd_word : '0;
-      word_errors_q <= dec_valid ? error_word : '0;
+      word_errors_q <= dec_valid ? error_count_q : '0;
       word_valid_q <= dec_valid;
       prev_pd_q <= word_pd_q;
       prev_errors_q <= word_errors_q;

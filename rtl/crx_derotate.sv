@@ -26,6 +26,8 @@ module crx_derotate (
     ) u_cmul (
       .a_re(z[20*s +: 10]),
       .a_im(z[20*s + 10 +: 10]),
+      .a3_re('0),
+      .a3_im('0),
       .b_re(phasor_use[7:0]),
       .b_im(phasor_use[15:8]),
       .p_re(product[s][0]),

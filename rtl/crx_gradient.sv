@@ -11,6 +11,7 @@ module crx_gradient
   input  logic                           dec_valid,
   input  logic [1:0]                     dec_index,
   input  logic [87:0]                    dec_error,
+  input  logic                           adapt_en,
   input  logic                           adapt_q,
   input  logic                           interval_q,
   input  logic [1:0]                     rule_q,
@@ -50,13 +51,12 @@ module crx_gradient
   logic [TAP_BITS-1:0]           rot_samples_q;
 
   logic [1:0][1:0][ROTATED_BITS-1:0] error_q;
-  logic                              error_valid_q;
+  logic [1:0][1:0][ROTATED_BITS+1:0] error_triple_q;
   logic                              error_last_q;
   logic [TAP_BITS-1:0]               error_samples_q;
 
   logic [NUM_COEFS-1:0][PROD_BITS-1:0] product;
   logic [NUM_COEFS-1:0][PROD_BITS-1:0] product_q;
-  logic                                product_valid_q;
   logic                                product_last_q;
 
   logic adapt_prev_q;
@@ -104,6 +104,8 @@ module crx_gradient
     ) u_cmul (
       .a_re(sel_error_q[2*ERR_BITS*o +: ERR_BITS]),
       .a_im(sel_error_q[2*ERR_BITS*o + ERR_BITS +: ERR_BITS]),
+      .a3_re('0),
+      .a3_im('0),
       .b_re(sel_phasor_q[7:0]),
       .b_im(sel_phasor_q[15:8]),
       .p_re(rotated[o][0]),
@@ -117,21 +119,30 @@ module crx_gradient
     rot_samples_q <= sel_samples_q;
   end
 
-  // error register, rounded and saturated to 10 bits
+  // error register, rounded and saturated to 10 bits, with three times the error for the recoded multipliers
   for (genvar o = 0; o < 2; o++) begin : g_error
     for (genvar p = 0; p < 2; p++) begin : g_part
-      logic [ROT_BITS-8:0] rounded;
-      logic                in_range;
+      logic [ROT_BITS-7:0]     kept;
+      logic [ROT_BITS-8:0]     rounded;
+      logic                    in_range;
+      logic [ROTATED_BITS-1:0] limited;
+      logic [ROTATED_BITS+1:0] triple;
+      logic [ROTATED_BITS+1:0] triple_limited;
 
-      assign rounded = rot_product_q[o][p][ROT_BITS-1:7] + (ROT_BITS-7)'(rot_product_q[o][p][6]);
+      // the product from the rounding bit up
+      assign kept = rot_product_q[o][p][ROT_BITS-1:6];
+      assign rounded = kept[ROT_BITS-7:1] + (ROT_BITS-7)'(kept[0]);
       assign in_range = (&rounded[ROT_BITS-8:9]) | ~(|rounded[ROT_BITS-8:9]);
+      assign limited = in_range ? rounded[9:0] : {rounded[ROT_BITS-8], {9{~rounded[ROT_BITS-8]}}};
 
+      // formed from the product beside the rounding rather than after it, to keep the stage short
+      assign triple = kept[12:1] + {kept[11:1], 1'b0} + {10'd0, {2{kept[0]}}};
+      assign triple_limited = in_range ? triple : (rounded[ROT_BITS-8] ? -12'sd1536 : 12'sd1533);
+
+      // an invalid word gets a zero error, so its gradient products are zero and the accumulator adds them as they are
       always_ff @(posedge clk_core) begin
-        if (in_range) begin
-          error_q[o][p] <= rounded[9:0];
-        end else begin
-          error_q[o][p] <= {rounded[ROT_BITS-8], {9{~rounded[ROT_BITS-8]}}};
-        end
+        error_q[o][p] <= rot_valid_q ? limited : '0;
+        error_triple_q[o][p] <= rot_valid_q ? triple_limited : '0;
       end
     end
   end
@@ -151,10 +162,13 @@ module crx_gradient
       crx_cmul #(
         .A_BITS(ROTATED_BITS),
         .B_BITS(SAMPLE_BITS),
-        .CONJUGATE(1'b1)
+        .CONJUGATE(1'b1),
+        .RECODE(1'b1)
       ) u_cmul (
         .a_re(error_q[f/2][0]),
         .a_im(error_q[f/2][1]),
+        .a3_re(error_triple_q[f/2][0]),
+        .a3_im(error_triple_q[f/2][1]),
         .b_re(error_samples_q[24*LOCAL + SAMPLE_BITS*PART +: SAMPLE_BITS]),
         .b_im(error_samples_q[24*LOCAL + SAMPLE_BITS*(PART+1) +: SAMPLE_BITS]),
         .p_re(product[COEF]),
@@ -168,24 +182,20 @@ module crx_gradient
     product_last_q <= error_last_q;
   end
 
-  // valid chain
+  // valid chain, which ends at the error register
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       sel_valid_q <= 1'b0;
       rot_valid_q <= 1'b0;
-      error_valid_q <= 1'b0;
-      product_valid_q <= 1'b0;
     end else begin
       if (select) begin
         sel_valid_q <= dec_valid;
       end
       rot_valid_q <= sel_valid_q;
-      error_valid_q <= rot_valid_q;
-      product_valid_q <= error_valid_q;
     end
   end
 
-  // accumulation control
+  // accumulation control, with no gradient valid once adaptation is off
   assign first = adapt_q & ~adapt_prev_q;
   assign last = ~interval_q | product_last_q;
 
@@ -195,7 +205,7 @@ module crx_gradient
       grad_valid <= 1'b0;
     end else begin
       adapt_prev_q <= adapt_q;
-      grad_valid <= adapt_q & ~first & last;
+      grad_valid <= adapt_en & adapt_q & ~first & last;
     end
   end
 
@@ -208,12 +218,10 @@ module crx_gradient
 
   // accumulators, preset to half an output step so that the last add also rounds
   for (genvar i = 0; i < NUM_COEFS; i++) begin : g_acc
-    logic signed [ACC_BITS-1:0] term;
     logic signed [ACC_BITS-1:0] total;
     logic                       in_range;
 
-    assign term = product_valid_q ? ACC_BITS'(signed'(product_q[i])) : '0;
-    assign total = signed'(acc_q[i]) + term;
+    assign total = signed'(acc_q[i]) + ACC_BITS'(signed'(product_q[i]));
     assign in_range = total[ACC_BITS-1] == total[ACC_BITS-2];
 
     always_ff @(posedge acc_clk) begin

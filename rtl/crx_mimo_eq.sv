@@ -7,6 +7,7 @@ module crx_mimo_eq
   input  logic [24*SLICE_INPUTS-1:0]     in_samples,
   input  logic [1:0]                     in_index,
   input  logic [COEF_BITS*NUM_COEFS-1:0] taps_use,
+  input  logic [(COEF_BITS+2)*NUM_COEFS-1:0] taps_triple,
   output logic [24*SLICE_INPUTS-1:0]     samples_q,
   output logic [79:0]                    z,
   output logic                           z_valid,
@@ -16,7 +17,7 @@ module crx_mimo_eq
   localparam int PROD_BITS = COEF_BITS + SAMPLE_BITS + 1;
   localparam int TERMS = 2 * NUM_TAPS;
 
-  // exact for up to eight terms
+  // exact for the eight terms of four taps
   localparam int SUM_BITS = PROD_BITS + 3;
 
   logic       valid_q;
@@ -56,10 +57,13 @@ module crx_mimo_eq
         crx_cmul #(
           .A_BITS(COEF_BITS),
           .B_BITS(SAMPLE_BITS),
-          .CONJUGATE(1'b0)
+          .CONJUGATE(1'b0),
+          .RECODE(1'b1)
         ) u_cmul (
           .a_re(taps_use[COEF_BITS*COEF +: COEF_BITS]),
           .a_im(taps_use[COEF_BITS*(COEF+1) +: COEF_BITS]),
+          .a3_re(taps_triple[(COEF_BITS+2)*COEF +: COEF_BITS+2]),
+          .a3_im(taps_triple[(COEF_BITS+2)*(COEF+1) +: COEF_BITS+2]),
           .b_re(samples_q[24*LOCAL + SAMPLE_BITS*PART +: SAMPLE_BITS]),
           .b_im(samples_q[24*LOCAL + SAMPLE_BITS*(PART+1) +: SAMPLE_BITS]),
           .p_re(product[j][f][t][0]),
@@ -86,20 +90,29 @@ module crx_mimo_eq
   for (genvar j = 0; j < 2; j++) begin : g_tree_symbol
     for (genvar o = 0; o < 2; o++) begin : g_tree_pol
       for (genvar p = 0; p < 2; p++) begin : g_tree_part
-        // heap order, leaves at TERMS-1 and up, so the tree stays balanced for any count
-        logic [2*TERMS-2:0][SUM_BITS-1:0] node;
+        logic [7:0][SUM_BITS-1:0] leaf;
+        logic [3:0][SUM_BITS-1:0] pair;
+        logic [1:0][SUM_BITS-1:0] quad;
 
-        always_comb begin
-          for (int m = 0; m < TERMS; m++) begin
-            node[TERMS-1+m] = SUM_BITS'(signed'(product_q[j][2*o + m%2][m/2][p]));
-          end
-          for (int n = TERMS - 2; n >= 0; n--) begin
-            node[n] = node[2*n+1] + node[2*n+2];
+        // eight leaves cover up to four taps, and the unused ones are zero
+        for (genvar m = 0; m < 8; m++) begin : g_leaf
+          if (m < TERMS) begin : g_used
+            assign leaf[m] = SUM_BITS'(signed'(product_q[j][2*o + m%2][m/2][p]));
+          end else begin : g_unused
+            assign leaf[m] = '0;
           end
         end
 
+        for (genvar m = 0; m < 4; m++) begin : g_pair
+          assign pair[m] = leaf[2*m] + leaf[2*m+1];
+        end
+
+        for (genvar m = 0; m < 2; m++) begin : g_quad
+          assign quad[m] = pair[2*m] + pair[2*m+1];
+        end
+
         always_ff @(posedge clk_core) begin
-          sum_q[j][o][p] <= node[0];
+          sum_q[j][o][p] <= quad[0] + quad[1];
         end
       end
     end
@@ -121,6 +134,8 @@ module crx_mimo_eq
   for (genvar j = 0; j < 2; j++) begin : g_round_symbol
     for (genvar o = 0; o < 2; o++) begin : g_round_pol
       for (genvar p = 0; p < 2; p++) begin : g_round_part
+        localparam int PART = 4 * j + 2 * o + p;
+
         logic [SUM_BITS-7:0] rounded;
         logic                in_range;
 
@@ -129,9 +144,9 @@ module crx_mimo_eq
 
         always_ff @(posedge clk_core) begin
           if (in_range) begin
-            z[10*(4*j + 2*o + p) +: 10] <= rounded[9:0];
+            z[10*PART +: 10] <= rounded[9:0];
           end else begin
-            z[10*(4*j + 2*o + p) +: 10] <= {rounded[SUM_BITS-7], {9{~rounded[SUM_BITS-7]}}};
+            z[10*PART +: 10] <= {rounded[SUM_BITS-7], {9{~rounded[SUM_BITS-7]}}};
           end
         end
       end

@@ -29,7 +29,8 @@ module crx_slice
   output logic [1:0]                     stat_words
 );
 
-  logic [COEF_BITS*NUM_COEFS-1:0] taps_use;
+  logic [COEF_BITS*NUM_COEFS-1:0]     taps_use;
+  logic [(COEF_BITS+2)*NUM_COEFS-1:0] taps_triple;
   logic [15:0]                    phasor_use;
   logic                           adapt_q;
   logic                           interval_q;
@@ -62,6 +63,7 @@ module crx_slice
     .ref_amp(ref_amp),
     .err_thresh(err_thresh),
     .taps_use(taps_use),
+    .taps_triple(taps_triple),
     .phasor_use(phasor_use),
     .adapt_q(adapt_q),
     .interval_q(interval_q),
@@ -77,6 +79,7 @@ module crx_slice
     .in_samples(in_samples),
     .in_index(in_index),
     .taps_use(taps_use),
+    .taps_triple(taps_triple),
     .samples_q(samples_q),
     .z(z),
     .z_valid(z_valid),
@@ -125,6 +128,7 @@ module crx_slice
     .dec_valid(dec_valid),
     .dec_index(dec_index),
     .dec_error(dec_error),
+    .adapt_en(adapt_en),
     .adapt_q(adapt_q),
     .interval_q(interval_q),
     .rule_q(rule_q),

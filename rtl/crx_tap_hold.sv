@@ -12,6 +12,7 @@ module crx_tap_hold
   input  logic [8:0]                     ref_amp,
   input  logic [8:0]                     err_thresh,
   output logic [COEF_BITS*NUM_COEFS-1:0] taps_use,
+  output logic [(COEF_BITS+2)*NUM_COEFS-1:0] taps_triple,
   output logic [15:0]                    phasor_use,
   output logic                           adapt_q,
   output logic                           interval_q,
@@ -20,13 +21,13 @@ module crx_tap_hold
   output logic [8:0]                     err_thresh_q
 );
 
-  logic [COEF_BITS*NUM_COEFS-1:0] taps_shadow;
-  logic [15:0]                    phasor_shadow;
+  logic [COEF_BITS*NUM_COEFS-1:0] taps_shadow_q;
+  logic [15:0]                    phasor_shadow_q;
 
   // shadows and configuration
   always_ff @(posedge clk_div2) begin
-    taps_shadow <= taps;
-    phasor_shadow <= phasor;
+    taps_shadow_q <= taps;
+    phasor_shadow_q <= phasor;
     interval_q <= interval;
     rule_q <= grad_rule;
     ref_amp_q <= ref_amp;
@@ -43,8 +44,19 @@ module crx_tap_hold
 
   // values in use
   always_ff @(posedge clk_core) begin
-    taps_use <= taps_shadow;
-    phasor_use <= phasor_shadow;
+    taps_use <= taps_shadow_q;
+    phasor_use <= phasor_shadow_q;
+  end
+
+  // three times each coefficient for the recoded multipliers, formed on the way from the shadow
+  for (genvar i = 0; i < NUM_COEFS; i++) begin : g_triple
+    logic signed [COEF_BITS+1:0] single;
+
+    assign single = (COEF_BITS+2)'(signed'(taps_shadow_q[COEF_BITS*i +: COEF_BITS]));
+
+    always_ff @(posedge clk_core) begin
+      taps_triple[(COEF_BITS+2)*i +: COEF_BITS+2] <= single + (single <<< 1);
+    end
   end
 
 endmodule
