@@ -1,0 +1,155 @@
+Top floorplan and routing demand
+================================
+
+The top ``thurso_crx`` is an L: a W by H rectangle less its northeast quarter,
+which holds the ADC deserializer and PLL. The eight ``crx_slice`` instances
+stand in three columns, because top-level signals reach only M7, which runs
+vertically over the slices. Everything outside the slices is placed in strips
+beside the columns and in the elbow, the north part of the southwest quarter.
+The floorplan script (``flow/top/floorplan.tcl``) reads the slice size from the
+abstract and derives the outline below from it, so the figures here follow the
+slice without editing the script.
+
+Outline
+-------
+
+The figures below rest on the slice floorplan of 187.488 by 100.44 um (aspect
+1.87) and on the top synthesized with the slice as a black box, 30,304 cells
+and 3,798 um2 at NUM_TAPS = 2. They are estimates until the placed slice
+abstract replaces them.
+
+================== ========== =================================================
+size               um         reason
+================== ========== =================================================
+slice channel      8.1        at most 12 um, 30 rows for the pin escape of the
+                              slice edge above it
+west strip         10.8       one M7 strap pitch, for the hxx gradients and
+                              decisions of the northwest column and the
+                              decision output registers further south
+input strip        13.5       input registers of symbols 0 to 5 beside their
+                              pins and the sample pins of slices 0 to 2
+southeast strip    45.9       horizontal tracks for the partial sum, the
+                              broadcast and the samples of slices 3 and 4
+                              (see below)
+edge margin        2.7        between a slice and the die edge
+================== ========== =================================================
+
+Each quarter is W/2 by H/2, rounded up to 0.432 um across (a multiple of the
+site and of the M5 pitch) and to 0.54 um up (two rows)::
+
+    W/2 = west strip + slice width + input strip           = 212.112 um
+    H/2 = southeast strip + 3 slice heights + 2 channels
+          + edge margin                                     = 366.12 um
+
+The die is 424.224 by 732.24 um, 232,970 um2 as an L. The northwest column
+hangs from the north edge, so the band between slice 2 and the quarter line is
+as tall as the southeast strip and joins the elbow. Slices 3 and 4 and slices
+5 to 7 stand on the south edge. The elbow is then one slice height, one channel
+and the southeast strip tall (154.4 um) and holds the engine, phase loop, lock
+detector, configuration decoder and the history.
+
+The slices take 150,650 um2, so the rows left at the top come to about
+65,000 um2 and the top cells fill about 7% of them. That is set by the slice
+columns and by the quarter that the package fixes, not by the top logic, so
+the floorplan check holds the top to a band of 3% to 40%.
+
+Placement
+---------
+
+======================= ============================================================
+object                  place
+======================= ============================================================
+slices 0, 1, 2          northwest column from the north edge, N
+slices 3, 4             southwest column from the south edge, FS
+slices 5, 6, 7          southeast column from the south edge, FS
+history macros          two facing pairs in the elbow, MY and N, with a 10.8 um gap
+                        on each pair's pin edges for the history controller and the
+                        hold buffers
+clock generator         fenced into a 15 um square at the notch corner
+input registers         fenced into the input strip (symbols 0 to 5) and the
+                        southeast strip (symbols 6 to 15)
+southeast gather        gather registers of slices 5 to 7, fenced into the
+                        southeast strip with the partial sum
+decision outputs        fenced into the west strip, within 45 um of the centre
+                        of the decision pins
+======================= ============================================================
+
+In orientation N a slice has its tap bus, most of its gradients and its
+control pins on the south edge, the hxx gradients and the decisions on the
+west edge, and its samples on the east edge. FS turns the south edge north, so
+every column faces the engine or the southeast strip with the same abstract.
+Rows are cut 1.08 um from every macro, and soft placement blockages keep the
+placer out of the five channels between stacked slices.
+
+The pins of the top follow the data. Symbols 0 to 5 enter on the vertical
+edge of the notch, each slice's two symbols spread over its own height, and
+symbols 6 to 15 on the horizontal edge, leading from the corner. clk_core and
+adc_valid are at the notch corner, the decisions on the west edge beside the
+southwest column, and the configuration, resets, clocks and test ports on the
+south edge. The pin script writes the order along the notch to
+``build/thurso_crx/notch_pin_order.txt`` (``make top-notch-order``).
+
+Power grid
+----------
+
+The top grid has M1 and M2 rails, a VDD and VSS pair of 0.544 um M7 straps
+every 10.8 um, and 1.6 um M8 and M9 straps every 21.6 um, with the supply pins
+on M9 for the bumps. M2 is joined to M7 by stacked vias at every rail. The
+slices are joined where the M7 straps cross their M6 supply pins, and each
+history macro carries its own M5 and M6 straps from its M4 rails up to M7. The
+M6 to M7 and M8 to M9 via arrays are given their cut pitch because the stock
+arrays break the spacing rules.
+
+Routing demand
+--------------
+
+Demand is counted from the ports at NUM_TAPS = 2. Each slice sends 212 bits
+on clk_div2 (gradients 192, grad_valid, stat_phase 14, stat_errors 3,
+stat_words 2) and receives a broadcast of 198 bits (taps 160, phasor 16 and
+the configuration). On the south edge in orientation N it has 375 pins, of
+which 164 carry gradients and statistics. Its 48 hxx gradient pins and 9
+decision pins are on the west edge, and its 75 sample pins on the east edge.
+
+Over a slice 187.488 um wide M7 has 2,929 tracks. The strap pairs take about
+10 tracks each, which leaves 2,580. In a strip all of M3, M5 and M7 run
+vertically, which gives 62.4 tracks per um less the straps. Horizontal routes
+at the top use M4 and M6 (36.5 tracks per um), and the stacked supply vias at
+every M7 strap block about a third of those tracks, so 23.3 per um are counted.
+No footprint, channel or strip may carry more than 60% of its tracks.
+
+=========================== ================================================= ======= ======== =====
+region                      routes                                            bits    tracks   use
+=========================== ================================================= ======= ======== =====
+over slice 2 (M7)           slices 0 and 1 to the elbow, broadcast, resets,   547     2,580    21%
+                            clocks, scan of slices 0 and 1
+over slice 1 (M7)           slice 0, broadcast, resets, clocks, scan          375     2,580    15%
+over slice 3 (M7)           slice 4, broadcast, resets, clocks, scan of       415     2,580    16%
+                            slices 0 to 3 and the top chains
+over slice 4 (M7)           scan of slices 0 to 4 and the top chains          56      2,580    2%
+over slice 5 (M7)           slices 6 and 7 to the southeast strip,            539     2,580    21%
+                            broadcast, resets, clocks, scan of slice 5
+over slice 6 (M7)           slice 7, broadcast, resets, clocks, scan          383     2,580    15%
+over slice 7 (M7)           scan of slices 5 to 7                             24      2,580    1%
+northwest west strip        hxx gradients and decisions of slices 0 to 2      171     674      25%
+input strip                 wrap symbol, valid and index, and the symbols     100     867      12%
+                            shared by neighbouring slices
+strip between the southern  hxx gradients and decisions of slices 5 to 7,     397     1,539    26%
+columns                     configuration, resets and test from the south
+                            edge, samples of slices 3 and 4
+east strip                  samples of slices 6 and 7                         150     867      17%
+southeast strip (M4, M6)    partial sum 224, statistics and valid of slices   608     1,069    57%
+                            5 to 7, broadcast and resets, samples of slices
+                            3 and 4 and the wrap to slice 0
+channels 3-4 and 6-7        decisions of slices 5 to 7 toward the west strip  27      189      14%
+slice edge escape (M7)      375 south pins on 187 um, against 15.6 tracks     2.0/um  15.6/um  13%
+                            per um
+=========================== ================================================= ======= ======== =====
+
+The southeast strip is the only region near the limit, and its height is set
+by it: at 40.5 um it would carry 64% of its horizontal tracks. The hxx
+gradients of every slice leave on the west edge, so no footprint carries two
+full gradient buses and the broadcast, which kept the plan's wide slices and
+side strips unnecessary beyond the widths above.
+
+The table is counted from the pin counts before the first placement. The
+global-route congestion report of the top confirms it after the clock tree.
