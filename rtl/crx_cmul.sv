@@ -1,103 +1,128 @@
 module crx_cmul #(
   parameter int A_BITS = 10,
   parameter int B_BITS = 6,
+  parameter int DIGIT_SHIFT = 3,
   parameter bit CONJUGATE = 1'b0,
-  parameter bit RECODE = 1'b0
+  parameter int OFFSET = 0,
+  parameter int SUM_BITS = A_BITS + B_BITS + 1,
+  localparam int DIGITS = (B_BITS + DIGIT_SHIFT - 1) / DIGIT_SHIFT,
+  localparam int DIGIT_BITS = DIGIT_SHIFT == 3 ? 5 : 3,
+  localparam int ROW_BITS = DIGIT_SHIFT == 3 ? A_BITS + 2 : A_BITS + 1
 ) (
   input  logic signed [A_BITS-1:0]      a_re,
   input  logic signed [A_BITS-1:0]      a_im,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic signed [A_BITS+1:0]      a3_re,
-  input  logic signed [A_BITS+1:0]      a3_im,
+  input  logic signed [ROW_BITS-1:0]    a3_re,
+  input  logic signed [ROW_BITS-1:0]    a3_im,
   // verilator lint_on UNUSEDSIGNAL
-  input  logic signed [B_BITS-1:0]      b_re,
-  input  logic signed [B_BITS-1:0]      b_im,
-  output logic signed [A_BITS+B_BITS:0] p_re,
-  output logic signed [A_BITS+B_BITS:0] p_im
+  input  logic [DIGIT_BITS*DIGITS-1:0]  b_re_digits,
+  input  logic [DIGIT_BITS*DIGITS-1:0]  b_im_digits,
+  output logic [SUM_BITS-1:0]           p_re_sum,
+  output logic [SUM_BITS-1:0]           p_re_carry,
+  output logic [SUM_BITS-1:0]           p_im_sum,
+  output logic [SUM_BITS-1:0]           p_im_carry
 );
 
-  // a sum of two products needs one bit more than a product, a difference does not
-  localparam int SUM_BITS = A_BITS + B_BITS + 1;
-  localparam int DIFF_BITS = A_BITS + B_BITS;
-
-  localparam int ROW_BITS = A_BITS + 2;
-  localparam int DIGITS = (B_BITS + 2) / 3;
-
-  // radix-8 partial product of one digit, inverted for a negative digit, with the carry that completes the negation
+  // a digit of b is {four, three, two, one, negative} in radix 8 and {two, one, negative} in radix 4
   function automatic logic [ROW_BITS:0] digit_row(
-    input logic [3:0]                code,
-    input logic                      negate,
-    input logic signed [A_BITS-1:0]  single,
-    input logic signed [A_BITS+1:0]  triple
+    input logic [DIGIT_BITS-1:0]      digit,
+    input logic                       negate,
+    input logic signed [A_BITS-1:0]   single,
+    input logic signed [ROW_BITS-1:0] triple
   );
-    logic signed [ROW_BITS-1:0] magnitude;
-    logic                       sign;
+    logic [4:0]          select;
+    logic [ROW_BITS-1:0] magnitude;
+    logic                sign;
 
-    case (code)
-      4'b0001, 4'b0010, 4'b1101, 4'b1110: magnitude = ROW_BITS'(single);
-      4'b0011, 4'b0100, 4'b1011, 4'b1100: magnitude = ROW_BITS'(single) <<< 1;
-      4'b0101, 4'b0110, 4'b1001, 4'b1010: magnitude = triple;
-      4'b0111, 4'b1000: magnitude = ROW_BITS'(single) <<< 2;
-      default: magnitude = '0;
-    endcase
-    sign = code[3] ^ negate;
+    select = 5'(digit);
+    magnitude = ({ROW_BITS{select[1]}} & ROW_BITS'(single))
+              | ({ROW_BITS{select[2]}} & (ROW_BITS'(single) << 1))
+              | ({ROW_BITS{select[3]}} & triple)
+              | ({ROW_BITS{select[4]}} & (ROW_BITS'(single) << 2));
+    sign = select[0] ^ negate;
     return {sign, magnitude ^ {ROW_BITS{sign}}};
   endfunction
 
-  // sum of the digit rows of b times a, at the width of a full part
-  function automatic logic signed [SUM_BITS-1:0] recoded_product(
-    input logic [3*DIGITS:0]         code,
-    input logic                      negate,
-    input logic signed [A_BITS-1:0]  single,
-    input logic signed [A_BITS+1:0]  triple
-  );
-    logic [ROW_BITS:0]          row;
-    logic signed [SUM_BITS-1:0] total;
+  // sign extension of the rows, which are kept at their own width with the sign bit inverted
+  localparam logic [SUM_BITS-1:0] EXTENSION = extension_constant();
+
+  function automatic logic [SUM_BITS-1:0] extension_constant();
+    logic [SUM_BITS-1:0] total;
 
     total = '0;
     for (int k = 0; k < DIGITS; k++) begin
-      row = digit_row(code[3*k +: 4], negate, single, triple);
-      total = total + (SUM_BITS'(signed'(row[ROW_BITS-1:0])) <<< (3*k)) + (SUM_BITS'(row[ROW_BITS]) << (3*k));
+      total = total - (SUM_BITS'(1) << (ROW_BITS - 1 + DIGIT_SHIFT*k));
     end
     return total;
   endfunction
 
-  logic signed [SUM_BITS-1:0]  sum;
-  logic signed [DIFF_BITS-1:0] difference;
+  localparam int ROWS = 2 * DIGITS + 2;
 
-  if (RECODE) begin : g_recode
-    // b is recoded into radix-8 digits, so that three times a is the only hard multiple
-    logic signed [3*DIGITS-1:0] br_wide;
-    logic signed [3*DIGITS-1:0] bi_wide;
-    logic        [3*DIGITS:0]   br_code;
-    logic        [3*DIGITS:0]   bi_code;
+  // rows of b times a, where the carry that completes a negative row sits in the free low bits of
+  // the next row, and the carry of the last digit is left alone in the final row
+  function automatic logic [DIGITS:0][SUM_BITS-1:0] recoded_rows(
+    input logic [DIGIT_BITS*DIGITS-1:0] digits,
+    input logic                         negate,
+    input logic signed [A_BITS-1:0]     single,
+    input logic signed [ROW_BITS-1:0]   triple
+  );
+    logic [ROW_BITS:0]               row;
+    logic [ROW_BITS-1:0]             biased;
+    logic                            carry;
+    logic [DIGITS:0][SUM_BITS-1:0]   rows;
 
-    assign br_wide = (3*DIGITS)'(b_re);
-    assign bi_wide = (3*DIGITS)'(b_im);
-    assign br_code = {br_wide, 1'b0};
-    assign bi_code = {bi_wide, 1'b0};
-
-    if (CONJUGATE) begin : g_conjugate
-      assign sum = recoded_product(br_code, 1'b0, a_re, a3_re) + recoded_product(bi_code, 1'b0, a_im, a3_im);
-      assign difference = DIFF_BITS'(recoded_product(br_code, 1'b0, a_im, a3_im) + recoded_product(bi_code, 1'b1, a_re, a3_re));
-    end else begin : g_direct
-      assign difference = DIFF_BITS'(recoded_product(br_code, 1'b0, a_re, a3_re) + recoded_product(bi_code, 1'b1, a_im, a3_im));
-      assign sum = recoded_product(bi_code, 1'b0, a_re, a3_re) + recoded_product(br_code, 1'b0, a_im, a3_im);
+    carry = 1'b0;
+    for (int k = 0; k < DIGITS; k++) begin
+      row = digit_row(digits[DIGIT_BITS*k +: DIGIT_BITS], negate, single, triple);
+      biased = {~row[ROW_BITS-1], row[ROW_BITS-2:0]};
+      if (k == 0) begin
+        rows[k] = SUM_BITS'(biased);
+      end else begin
+        rows[k] = SUM_BITS'({biased, DIGIT_SHIFT'(carry)}) << (DIGIT_SHIFT*(k-1));
+      end
+      carry = row[ROW_BITS];
     end
-  end else if (CONJUGATE) begin : g_plain_conjugate
-    assign sum = SUM_BITS'(a_re) * SUM_BITS'(b_re) + SUM_BITS'(a_im) * SUM_BITS'(b_im);
-    assign difference = DIFF_BITS'(a_im) * DIFF_BITS'(b_re) - DIFF_BITS'(a_re) * DIFF_BITS'(b_im);
-  end else begin : g_plain_direct
-    assign difference = DIFF_BITS'(a_re) * DIFF_BITS'(b_re) - DIFF_BITS'(a_im) * DIFF_BITS'(b_im);
-    assign sum = SUM_BITS'(a_re) * SUM_BITS'(b_im) + SUM_BITS'(a_im) * SUM_BITS'(b_re);
-  end
+    rows[DIGITS] = SUM_BITS'(carry) << (DIGIT_SHIFT*(DIGITS-1));
+    return rows;
+  endfunction
 
-  if (CONJUGATE) begin : g_conjugate_out
-    assign p_re = sum;
-    assign p_im = SUM_BITS'(difference);
-  end else begin : g_direct_out
-    assign p_re = SUM_BITS'(difference);
-    assign p_im = sum;
+  // the result is left in carry-save form, and the user resolves it in the same stage or the next
+  function automatic logic [1:0][SUM_BITS-1:0] carry_save(
+    input logic [DIGITS:0][SUM_BITS-1:0] first,
+    input logic [DIGITS:0][SUM_BITS-1:0] second
+  );
+    logic [3*ROWS-1:0][SUM_BITS-1:0] queue;
+    logic [SUM_BITS-1:0]             a;
+    logic [SUM_BITS-1:0]             b;
+    logic [SUM_BITS-1:0]             c;
+
+    // both extension constants are zero below the row width, so they fill the top of the first row
+    queue = '0;
+    for (int k = 0; k < DIGITS; k++) begin
+      queue[2*k] = first[k];
+      queue[2*k+1] = second[k];
+    end
+    queue[0] = first[0] | SUM_BITS'(2 * EXTENSION);
+    queue[2*DIGITS] = first[DIGITS] + SUM_BITS'(OFFSET);
+    queue[2*DIGITS+1] = second[DIGITS];
+
+    // three to two in the order of arrival, so the dense rows meet first
+    for (int step = 0; step < ROWS - 2; step++) begin
+      a = queue[3*step];
+      b = queue[3*step+1];
+      c = queue[3*step+2];
+      queue[ROWS+2*step] = a ^ b ^ c;
+      queue[ROWS+2*step+1] = ((a & b) | (a & c) | (b & c)) << 1;
+    end
+    return {queue[3*ROWS-5], queue[3*ROWS-6]};
+  endfunction
+
+  if (CONJUGATE) begin : g_conjugate
+    assign {p_re_carry, p_re_sum} = carry_save(recoded_rows(b_re_digits, 1'b0, a_re, a3_re), recoded_rows(b_im_digits, 1'b0, a_im, a3_im));
+    assign {p_im_carry, p_im_sum} = carry_save(recoded_rows(b_re_digits, 1'b0, a_im, a3_im), recoded_rows(b_im_digits, 1'b1, a_re, a3_re));
+  end else begin : g_direct
+    assign {p_re_carry, p_re_sum} = carry_save(recoded_rows(b_re_digits, 1'b0, a_re, a3_re), recoded_rows(b_im_digits, 1'b1, a_im, a3_im));
+    assign {p_im_carry, p_im_sum} = carry_save(recoded_rows(b_im_digits, 1'b0, a_re, a3_re), recoded_rows(b_re_digits, 1'b0, a_im, a3_im));
   end
 
 endmodule

@@ -36,16 +36,21 @@ module crx_decide (
     logic signed [10:0] value;
     logic signed [10:0] target;
     logic signed [10:0] error;
-    logic signed [11:0] wide;
-    logic signed [11:0] limit;
+    logic               negative;
+    logic        [12:0] amplitude;
+    logic signed [12:0] above;
+    logic signed [12:0] below;
 
     assign value = 11'(signed'(y[10*c +: 10]));
     assign target = y[10*c + 9] ? -11'(ref_amp_q) : 11'(ref_amp_q);
     assign error = target - value;
 
-    assign wide = 12'(error);
-    assign limit = 12'(err_thresh_q);
-    assign over[c] = (wide > limit) | (wide < -limit);
+    // each side of the threshold test is one sum taken from y, so it does not wait for e
+    assign negative = y[10*c + 9];
+    assign amplitude = 13'(ref_amp_q) ^ {13{negative}};
+    assign above = amplitude - 13'(value) - 13'(err_thresh_q) - 13'(!negative);
+    assign below = 13'(value) - amplitude - 13'(err_thresh_q) - 13'(negative) - 13'd1;
+    assign over[c] = (above >= 0) | (below >= 0);
 
     always_ff @(posedge clk_core) begin
       dec_error[11*c +: 11] <= error;

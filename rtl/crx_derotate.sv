@@ -4,7 +4,7 @@ module crx_derotate (
   input  logic [79:0] z,
   input  logic        z_valid,
   input  logic [1:0]  z_index,
-  input  logic [15:0] phasor_use,
+  input  logic [23:0] phasor_digits,
   output logic [79:0] y,
   output logic        y_valid,
   output logic [1:0]  y_index
@@ -12,8 +12,10 @@ module crx_derotate (
 
   localparam int PROD_BITS = 19;
 
-  logic [3:0][1:0][PROD_BITS-1:0] product;
-  logic [3:0][1:0][PROD_BITS-1:0] product_q;
+  logic [3:0][1:0][PROD_BITS-1:0] product_sum;
+  logic [3:0][1:0][PROD_BITS-1:0] product_carry;
+  logic [3:0][1:0][PROD_BITS-1:0] sum_q;
+  logic [3:0][1:0][PROD_BITS-1:0] carry_q;
   logic                           product_valid_q;
   logic [1:0]                     product_index_q;
 
@@ -22,21 +24,26 @@ module crx_derotate (
     crx_cmul #(
       .A_BITS(10),
       .B_BITS(8),
-      .CONJUGATE(1'b1)
+      .DIGIT_SHIFT(2),
+      .CONJUGATE(1'b1),
+      .OFFSET(64)
     ) u_cmul (
       .a_re(z[20*s +: 10]),
       .a_im(z[20*s + 10 +: 10]),
       .a3_re('0),
       .a3_im('0),
-      .b_re(phasor_use[7:0]),
-      .b_im(phasor_use[15:8]),
-      .p_re(product[s][0]),
-      .p_im(product[s][1])
+      .b_re_digits(phasor_digits[11:0]),
+      .b_im_digits(phasor_digits[23:12]),
+      .p_re_sum(product_sum[s][0]),
+      .p_re_carry(product_carry[s][0]),
+      .p_im_sum(product_sum[s][1]),
+      .p_im_carry(product_carry[s][1])
     );
   end
 
   always_ff @(posedge clk_core) begin
-    product_q <= product;
+    sum_q <= product_sum;
+    carry_q <= product_carry;
     product_index_q <= z_index;
   end
 
@@ -48,13 +55,14 @@ module crx_derotate (
     end
   end
 
-  // rounding and saturation to 10 bits
+  // carry-propagate add, rounding and saturation to 10 bits
   for (genvar s = 0; s < 4; s++) begin : g_round
     for (genvar p = 0; p < 2; p++) begin : g_part
       logic [PROD_BITS-8:0] rounded;
       logic                 in_range;
 
-      assign rounded = product_q[s][p][PROD_BITS-1:7] + (PROD_BITS-7)'(product_q[s][p][6]);
+      // the rounding half was added into the carry-save rows
+      assign rounded = (PROD_BITS-7)'((sum_q[s][p] + carry_q[s][p]) >> 7);
       assign in_range = (&rounded[PROD_BITS-8:9]) | ~(|rounded[PROD_BITS-8:9]);
 
       always_ff @(posedge clk_core) begin

@@ -7,7 +7,7 @@ module crx_gradient
   input  logic                           div2_rst_n,
   input  logic                           scan_en,
   input  logic [24*SLICE_INPUTS-1:0]     samples_q,
-  input  logic [15:0]                    phasor_use,
+  input  logic [23:0]                    phasor_digits,
   input  logic                           dec_valid,
   input  logic [1:0]                     dec_index,
   input  logic [87:0]                    dec_error,
@@ -25,7 +25,6 @@ module crx_gradient
   localparam int SYMBOL_BITS = 4 * ERR_BITS;
   localparam int ROT_BITS = ERR_BITS + 8 + 1;
   localparam int ROTATED_BITS = 10;
-  localparam int PROD_BITS = ROTATED_BITS + SAMPLE_BITS + 1;
   localparam int ACC_BITS = 18;
 
   // slice input register at k+2 to the decision register at k+8
@@ -35,17 +34,19 @@ module crx_gradient
   localparam int PHASOR_DELAY = 3;
 
   logic [SAMPLE_DELAY-1:0][WORD_BITS-1:0] sample_line_q;
-  logic [PHASOR_DELAY-1:0][15:0]          phasor_line_q;
+  logic [PHASOR_DELAY-1:0][23:0]          phasor_line_q;
 
   logic                     select;
   logic                     sel_valid_q;
   logic                     sel_last_q;
   logic [SYMBOL_BITS-1:0]   sel_error_q;
   logic [TAP_BITS-1:0]      sel_samples_q;
-  logic [15:0]              sel_phasor_q;
+  logic [23:0]              sel_phasor_q;
 
-  logic [1:0][1:0][ROT_BITS-1:0] rotated;
-  logic [1:0][1:0][ROT_BITS-1:0] rot_product_q;
+  logic [1:0][1:0][ROT_BITS-1:0] rotated_sum;
+  logic [1:0][1:0][ROT_BITS-1:0] rotated_carry;
+  logic [1:0][1:0][ROT_BITS-1:0] rot_sum_q;
+  logic [1:0][1:0][ROT_BITS-1:0] rot_carry_q;
   logic                          rot_valid_q;
   logic                          rot_last_q;
   logic [TAP_BITS-1:0]           rot_samples_q;
@@ -53,10 +54,12 @@ module crx_gradient
   logic [1:0][1:0][ROTATED_BITS-1:0] error_q;
   logic [1:0][1:0][ROTATED_BITS+1:0] error_triple_q;
   logic                              error_last_q;
-  logic [TAP_BITS-1:0]               error_samples_q;
+  logic [NUM_TAPS-1:0][3:0][9:0]     error_digits_q;
 
-  logic [NUM_COEFS-1:0][PROD_BITS-1:0] product;
-  logic [NUM_COEFS-1:0][PROD_BITS-1:0] product_q;
+  logic [NUM_COEFS-1:0][ACC_BITS-1:0]  product_sum;
+  logic [NUM_COEFS-1:0][ACC_BITS-1:0]  product_carry;
+  logic [NUM_COEFS-1:0][ACC_BITS-1:0]  product_sum_q;
+  logic [NUM_COEFS-1:0][ACC_BITS-1:0]  product_carry_q;
   logic                                product_last_q;
 
   logic adapt_prev_q;
@@ -66,13 +69,24 @@ module crx_gradient
 
   logic [NUM_COEFS-1:0][ACC_BITS-1:0] acc_q;
 
+  // radix-8 digit from bits 3k+2 down to 3k-1
+  function automatic logic [4:0] radix8_digit(input logic [3:0] code);
+    case (code)
+      4'b0001, 4'b0010, 4'b1101, 4'b1110: return {4'b0001, code[3]};
+      4'b0011, 4'b0100, 4'b1011, 4'b1100: return {4'b0010, code[3]};
+      4'b0101, 4'b0110, 4'b1001, 4'b1010: return {4'b0100, code[3]};
+      4'b0111, 4'b1000: return {4'b1000, code[3]};
+      default: return {4'b0000, code[3]};
+    endcase
+  endfunction
+
   // sample and phasor alignment
   always_ff @(posedge clk_core) begin
     sample_line_q[0] <= samples_q;
     for (int d = 1; d < SAMPLE_DELAY; d++) begin
       sample_line_q[d] <= sample_line_q[d-1];
     end
-    phasor_line_q[0] <= phasor_use;
+    phasor_line_q[0] <= phasor_digits;
     for (int d = 1; d < PHASOR_DELAY; d++) begin
       phasor_line_q[d] <= phasor_line_q[d-1];
     end
@@ -100,21 +114,26 @@ module crx_gradient
     crx_cmul #(
       .A_BITS(ERR_BITS),
       .B_BITS(8),
-      .CONJUGATE(1'b0)
+      .DIGIT_SHIFT(2),
+      .CONJUGATE(1'b0),
+      .OFFSET(64)
     ) u_cmul (
       .a_re(sel_error_q[2*ERR_BITS*o +: ERR_BITS]),
       .a_im(sel_error_q[2*ERR_BITS*o + ERR_BITS +: ERR_BITS]),
       .a3_re('0),
       .a3_im('0),
-      .b_re(sel_phasor_q[7:0]),
-      .b_im(sel_phasor_q[15:8]),
-      .p_re(rotated[o][0]),
-      .p_im(rotated[o][1])
+      .b_re_digits(sel_phasor_q[11:0]),
+      .b_im_digits(sel_phasor_q[23:12]),
+      .p_re_sum(rotated_sum[o][0]),
+      .p_re_carry(rotated_carry[o][0]),
+      .p_im_sum(rotated_sum[o][1]),
+      .p_im_carry(rotated_carry[o][1])
     );
   end
 
   always_ff @(posedge clk_core) begin
-    rot_product_q <= rotated;
+    rot_sum_q <= rotated_sum;
+    rot_carry_q <= rotated_carry;
     rot_last_q <= sel_last_q;
     rot_samples_q <= sel_samples_q;
   end
@@ -122,21 +141,25 @@ module crx_gradient
   // error register, rounded and saturated to 10 bits, with three times the error for the recoded multipliers
   for (genvar o = 0; o < 2; o++) begin : g_error
     for (genvar p = 0; p < 2; p++) begin : g_part
-      logic [ROT_BITS-7:0]     kept;
+      logic [ROT_BITS-8:0]     sum_high;
+      logic [ROT_BITS-8:0]     carry_high;
+      logic                    carry_in;
       logic [ROT_BITS-8:0]     rounded;
       logic                    in_range;
       logic [ROTATED_BITS-1:0] limited;
       logic [ROTATED_BITS+1:0] triple;
       logic [ROTATED_BITS+1:0] triple_limited;
 
-      // the product from the rounding bit up
-      assign kept = rot_product_q[o][p][ROT_BITS-1:6];
-      assign rounded = kept[ROT_BITS-7:1] + (ROT_BITS-7)'(kept[0]);
+      // the rounding half was added into the carry-save rows, so only the carry out of the low bits is needed
+      assign sum_high = rot_sum_q[o][p][ROT_BITS-1:7];
+      assign carry_high = rot_carry_q[o][p][ROT_BITS-1:7];
+      assign carry_in = 1'((8'(rot_sum_q[o][p][6:0]) + 8'(rot_carry_q[o][p][6:0])) >> 7);
+      assign rounded = sum_high + carry_high + (ROT_BITS-7)'(carry_in);
       assign in_range = (&rounded[ROT_BITS-8:9]) | ~(|rounded[ROT_BITS-8:9]);
       assign limited = in_range ? rounded[9:0] : {rounded[ROT_BITS-8], {9{~rounded[ROT_BITS-8]}}};
 
-      // formed from the product beside the rounding rather than after it, to keep the stage short
-      assign triple = kept[12:1] + {kept[11:1], 1'b0} + {10'd0, {2{kept[0]}}};
+      // formed from the carry-save halves beside the rounding rather than after it, to keep the stage short
+      assign triple = 12'(sum_high) + {sum_high[10:0], 1'b0} + 12'(carry_high) + {carry_high[10:0], 1'b0} + {10'd0, {2{carry_in}}};
       assign triple_limited = in_range ? triple : (rounded[ROT_BITS-8] ? -12'sd1536 : 12'sd1533);
 
       // an invalid word gets a zero error, so its gradient products are zero and the accumulator adds them as they are
@@ -149,10 +172,24 @@ module crx_gradient
 
   always_ff @(posedge clk_core) begin
     error_last_q <= rot_last_q;
-    error_samples_q <= rot_samples_q;
   end
 
-  // gradient products, error times conjugate sample for each coefficient
+  // radix-8 digits of the selected samples, decoded on the way into the error register
+  for (genvar l = 0; l < NUM_TAPS; l++) begin : g_digit_symbol
+    for (genvar c = 0; c < 4; c++) begin : g_digit_part
+      logic [5:0] sample;
+
+      assign sample = rot_samples_q[24*l + SAMPLE_BITS*c +: SAMPLE_BITS];
+
+      always_ff @(posedge clk_core) begin
+        error_digits_q[l][c][4:0] <= radix8_digit({sample[2:0], 1'b0});
+        error_digits_q[l][c][9:5] <= radix8_digit(sample[5:2]);
+      end
+    end
+  end
+
+  // gradient products, error times conjugate sample for each coefficient, are kept in carry-save
+  // form at the accumulator width and resolved by the accumulator add
   for (genvar f = 0; f < 4; f++) begin : g_filter
     for (genvar t = 0; t < NUM_TAPS; t++) begin : g_tap
       localparam int COEF = 2 * NUM_TAPS * f + 2 * t;
@@ -162,23 +199,27 @@ module crx_gradient
       crx_cmul #(
         .A_BITS(ROTATED_BITS),
         .B_BITS(SAMPLE_BITS),
+        .DIGIT_SHIFT(3),
         .CONJUGATE(1'b1),
-        .RECODE(1'b1)
+        .SUM_BITS(ACC_BITS)
       ) u_cmul (
         .a_re(error_q[f/2][0]),
         .a_im(error_q[f/2][1]),
         .a3_re(error_triple_q[f/2][0]),
         .a3_im(error_triple_q[f/2][1]),
-        .b_re(error_samples_q[24*LOCAL + SAMPLE_BITS*PART +: SAMPLE_BITS]),
-        .b_im(error_samples_q[24*LOCAL + SAMPLE_BITS*(PART+1) +: SAMPLE_BITS]),
-        .p_re(product[COEF]),
-        .p_im(product[COEF+1])
+        .b_re_digits(error_digits_q[LOCAL][PART]),
+        .b_im_digits(error_digits_q[LOCAL][PART+1]),
+        .p_re_sum(product_sum[COEF]),
+        .p_re_carry(product_carry[COEF]),
+        .p_im_sum(product_sum[COEF+1]),
+        .p_im_carry(product_carry[COEF+1])
       );
     end
   end
 
   always_ff @(posedge clk_core) begin
-    product_q <= product;
+    product_sum_q <= product_sum;
+    product_carry_q <= product_carry;
     product_last_q <= error_last_q;
   end
 
@@ -221,7 +262,7 @@ module crx_gradient
     logic signed [ACC_BITS-1:0] total;
     logic                       in_range;
 
-    assign total = signed'(acc_q[i]) + ACC_BITS'(signed'(product_q[i]));
+    assign total = acc_q[i] + product_sum_q[i] + product_carry_q[i];
     assign in_range = total[ACC_BITS-1] == total[ACC_BITS-2];
 
     always_ff @(posedge acc_clk) begin

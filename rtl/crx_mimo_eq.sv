@@ -23,14 +23,29 @@ module crx_mimo_eq
   logic       valid_q;
   logic [1:0] index_q;
 
-  logic [1:0][3:0][NUM_TAPS-1:0][1:0][PROD_BITS-1:0] product;
-  logic [1:0][3:0][NUM_TAPS-1:0][1:0][PROD_BITS-1:0] product_q;
+  logic [SLICE_INPUTS-1:0][3:0][9:0] digits_q;
+
+  logic [1:0][3:0][NUM_TAPS-1:0][1:0][SUM_BITS-1:0] product_sum;
+  logic [1:0][3:0][NUM_TAPS-1:0][1:0][SUM_BITS-1:0] product_carry;
+  logic [1:0][3:0][NUM_TAPS-1:0][1:0][SUM_BITS-1:0] product_sum_q;
+  logic [1:0][3:0][NUM_TAPS-1:0][1:0][SUM_BITS-1:0] product_carry_q;
   logic                                              product_valid_q;
   logic [1:0]                                        product_index_q;
 
   logic [1:0][1:0][1:0][SUM_BITS-1:0] sum_q;
   logic                               sum_valid_q;
   logic [1:0]                         sum_index_q;
+
+  // radix-8 digit from bits 3k+2 down to 3k-1
+  function automatic logic [4:0] radix8_digit(input logic [3:0] code);
+    case (code)
+      4'b0001, 4'b0010, 4'b1101, 4'b1110: return {4'b0001, code[3]};
+      4'b0011, 4'b0100, 4'b1011, 4'b1100: return {4'b0010, code[3]};
+      4'b0101, 4'b0110, 4'b1001, 4'b1010: return {4'b0100, code[3]};
+      4'b0111, 4'b1000: return {4'b1000, code[3]};
+      default: return {4'b0000, code[3]};
+    endcase
+  endfunction
 
   // slice input register
   always_ff @(posedge clk_core) begin
@@ -46,6 +61,21 @@ module crx_mimo_eq
     end
   end
 
+  // the samples are recoded ahead of the slice input register, so the product stage only
+  // selects multiples of the taps
+  for (genvar l = 0; l < SLICE_INPUTS; l++) begin : g_digit_symbol
+    for (genvar c = 0; c < 4; c++) begin : g_digit_part
+      logic [5:0] sample;
+
+      assign sample = in_samples[24*l + SAMPLE_BITS*c +: SAMPLE_BITS];
+
+      always_ff @(posedge clk_core) begin
+        digits_q[l][c][4:0] <= radix8_digit({sample[2:0], 1'b0});
+        digits_q[l][c][9:5] <= radix8_digit(sample[5:2]);
+      end
+    end
+  end
+
   // products: output symbol j, filter f (hxx, hxy, hyx, hyy), tap t
   for (genvar j = 0; j < 2; j++) begin : g_symbol
     for (genvar f = 0; f < 4; f++) begin : g_filter
@@ -57,24 +87,28 @@ module crx_mimo_eq
         crx_cmul #(
           .A_BITS(COEF_BITS),
           .B_BITS(SAMPLE_BITS),
+          .DIGIT_SHIFT(3),
           .CONJUGATE(1'b0),
-          .RECODE(1'b1)
+          .SUM_BITS(SUM_BITS)
         ) u_cmul (
           .a_re(taps_use[COEF_BITS*COEF +: COEF_BITS]),
           .a_im(taps_use[COEF_BITS*(COEF+1) +: COEF_BITS]),
           .a3_re(taps_triple[(COEF_BITS+2)*COEF +: COEF_BITS+2]),
           .a3_im(taps_triple[(COEF_BITS+2)*(COEF+1) +: COEF_BITS+2]),
-          .b_re(samples_q[24*LOCAL + SAMPLE_BITS*PART +: SAMPLE_BITS]),
-          .b_im(samples_q[24*LOCAL + SAMPLE_BITS*(PART+1) +: SAMPLE_BITS]),
-          .p_re(product[j][f][t][0]),
-          .p_im(product[j][f][t][1])
+          .b_re_digits(digits_q[LOCAL][PART]),
+          .b_im_digits(digits_q[LOCAL][PART+1]),
+          .p_re_sum(product_sum[j][f][t][0]),
+          .p_re_carry(product_carry[j][f][t][0]),
+          .p_im_sum(product_sum[j][f][t][1]),
+          .p_im_carry(product_carry[j][f][t][1])
         );
       end
     end
   end
 
   always_ff @(posedge clk_core) begin
-    product_q <= product;
+    product_sum_q <= product_sum;
+    product_carry_q <= product_carry;
     product_index_q <= index_q;
   end
 
@@ -90,29 +124,24 @@ module crx_mimo_eq
   for (genvar j = 0; j < 2; j++) begin : g_tree_symbol
     for (genvar o = 0; o < 2; o++) begin : g_tree_pol
       for (genvar p = 0; p < 2; p++) begin : g_tree_part
-        logic [7:0][SUM_BITS-1:0] leaf;
-        logic [3:0][SUM_BITS-1:0] pair;
-        logic [1:0][SUM_BITS-1:0] quad;
+        logic [2*TERMS-1:0][SUM_BITS-1:0] leaf;
+        logic [SUM_BITS-1:0]              total;
 
-        // eight leaves cover up to four taps, and the unused ones are zero
-        for (genvar m = 0; m < 8; m++) begin : g_leaf
-          if (m < TERMS) begin : g_used
-            assign leaf[m] = SUM_BITS'(signed'(product_q[j][2*o + m%2][m/2][p]));
-          end else begin : g_unused
-            assign leaf[m] = '0;
+        // every term arrives in carry-save form and gives two leaves
+        for (genvar m = 0; m < TERMS; m++) begin : g_leaf
+          assign leaf[2*m] = product_sum_q[j][2*o + m%2][m/2][p];
+          assign leaf[2*m+1] = product_carry_q[j][2*o + m%2][m/2][p];
+        end
+
+        always_comb begin
+          total = '0;
+          for (int m = 0; m < 2*TERMS; m++) begin
+            total = total + leaf[m];
           end
         end
 
-        for (genvar m = 0; m < 4; m++) begin : g_pair
-          assign pair[m] = leaf[2*m] + leaf[2*m+1];
-        end
-
-        for (genvar m = 0; m < 2; m++) begin : g_quad
-          assign quad[m] = pair[2*m] + pair[2*m+1];
-        end
-
         always_ff @(posedge clk_core) begin
-          sum_q[j][o][p] <= quad[0] + quad[1];
+          sum_q[j][o][p] <= total;
         end
       end
     end

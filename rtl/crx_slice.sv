@@ -31,7 +31,7 @@ module crx_slice
 
   logic [COEF_BITS*NUM_COEFS-1:0]     taps_use;
   logic [(COEF_BITS+2)*NUM_COEFS-1:0] taps_triple;
-  logic [15:0]                    phasor_use;
+  logic [23:0]                    phasor_digits;
   logic                           adapt_q;
   logic                           interval_q;
   logic [1:0]                     rule_q;
@@ -64,7 +64,7 @@ module crx_slice
     .err_thresh(err_thresh),
     .taps_use(taps_use),
     .taps_triple(taps_triple),
-    .phasor_use(phasor_use),
+    .phasor_digits(phasor_digits),
     .adapt_q(adapt_q),
     .interval_q(interval_q),
     .rule_q(rule_q),
@@ -92,7 +92,7 @@ module crx_slice
     .z(z),
     .z_valid(z_valid),
     .z_index(z_index),
-    .phasor_use(phasor_use),
+    .phasor_digits(phasor_digits),
     .y(y),
     .y_valid(y_valid),
     .y_index(y_index)
@@ -124,7 +124,7 @@ module crx_slice
     .div2_rst_n(div2_rst_n),
     .scan_en(scan_en),
     .samples_q(samples_q),
-    .phasor_use(phasor_use),
+    .phasor_digits(phasor_digits),
     .dec_valid(dec_valid),
     .dec_index(dec_index),
     .dec_error(dec_error),

@@ -13,7 +13,7 @@ module crx_tap_hold
   input  logic [8:0]                     err_thresh,
   output logic [COEF_BITS*NUM_COEFS-1:0] taps_use,
   output logic [(COEF_BITS+2)*NUM_COEFS-1:0] taps_triple,
-  output logic [15:0]                    phasor_use,
+  output logic [23:0]                    phasor_digits,
   output logic                           adapt_q,
   output logic                           interval_q,
   output logic [1:0]                     rule_q,
@@ -45,7 +45,23 @@ module crx_tap_hold
   // values in use
   always_ff @(posedge clk_core) begin
     taps_use <= taps_shadow_q;
-    phasor_use <= phasor_shadow_q;
+  end
+
+  // radix-4 digits of the cosine and sine, formed on the way from the shadow
+  for (genvar i = 0; i < 8; i++) begin : g_phasor_digit
+    logic [2:0] code;
+
+    if (i % 4 == 0) begin : g_first
+      assign code = {phasor_shadow_q[2*i +: 2], 1'b0};
+    end else begin : g_next
+      assign code = phasor_shadow_q[2*i-1 +: 3];
+    end
+
+    always_ff @(posedge clk_core) begin
+      phasor_digits[3*i] <= code[2];
+      phasor_digits[3*i+1] <= code[1] ^ code[0];
+      phasor_digits[3*i+2] <= (code == 3'b011) | (code == 3'b100);
+    end
   end
 
   // three times each coefficient for the recoded multipliers, formed on the way from the shadow

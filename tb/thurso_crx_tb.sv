@@ -442,7 +442,7 @@ module thurso_crx_tb;
         end else begin
           fail($sformatf("word at edge %0d: dec_data %h, expected %h", edge_number - 10, dec_data,
                          slot_primary[slot]));
-          if (errors < 2) begin
+          if (errors < 12) begin
           $display("DEBUG word %h prev %h", driven_data[(edge_number-10)%RING_SLOTS], slot_debug_prev[slot]);
           foreach (ref_taps[i]) $display("DEBUG tap %0d old %0d new %0d", i, ref_taps[i], ref_taps[i]);
           $display("DEBUG cos %0d %0d sin %0d %0d", ref_cos, alt_cos, ref_sin, alt_sin);
@@ -842,6 +842,13 @@ module thurso_crx_tb;
     end
   endtask
 
+  event restart_seen;
+
+  // started from an event, since a fork inside a forked branch does not build here
+  always @(restart_seen) begin
+    watch_restart();
+  end
+
   task automatic pulse_resets(bit core, bit div2, bit div4, real core_ns, real div2_ns, real div4_ns);
     if (core) rst_core_n = 0;
     if (div2) rst_div2_n = 0;
@@ -875,26 +882,46 @@ module thurso_crx_tb;
     end
     #0.001;
     check_quiet();
-    fork
-      if (core) begin
-        #(core_ns - 0.001);
-        rst_core_n = 1;
-        quiet_dec--;
-        fork
-          watch_restart();
-        join_none
+
+    // releases in time order; a fork here does not build with split functions
+    begin
+      real release_ns [3];
+      bit  pending [3];
+      real elapsed;
+      int  next;
+
+      pending[0] = core;
+      release_ns[0] = core_ns;
+      pending[1] = div2;
+      release_ns[1] = div2_ns;
+      pending[2] = div4 || core;
+      release_ns[2] = (div4 && div4_ns > core_ns) ? div4_ns : core_ns;
+      elapsed = 0.001;
+      for (int n = 0; n < 3; n++) begin
+        next = -1;
+        for (int m = 0; m < 3; m++) begin
+          if (pending[m] && (next < 0 || release_ns[m] < release_ns[next])) next = m;
+        end
+        if (next >= 0) begin
+          #(release_ns[next] - elapsed);
+          elapsed = release_ns[next];
+          pending[next] = 0;
+          case (next)
+            0: begin
+              rst_core_n = 1;
+              quiet_dec--;
+              -> restart_seen;
+            end
+            1: rst_div2_n = 1;
+            default: begin
+              if (div4) rst_div4_n = 1;
+              quiet_in_ready--;
+              quiet_out_valid--;
+            end
+          endcase
+        end
       end
-      if (div2) begin
-        #(div2_ns - 0.001);
-        rst_div2_n = 1;
-      end
-      if (div4 || core) begin
-        #((div4 && div4_ns > core_ns ? div4_ns : core_ns) - 0.001);
-        if (div4) rst_div4_n = 1;
-        quiet_in_ready--;
-        quiet_out_valid--;
-      end
-    join
+    end
   endtask
 
   task automatic reset_all();
@@ -1557,7 +1584,8 @@ module thurso_crx_tb;
     logic [31:0] engine_b [$];
     reg_write(REG_LOCK_THRESH, {32'hFFFF, 32'd16, 32'd0});
     near_identity_taps(12, taps_b, engine_b);
-    wait_core(400);
+    reg_write1(REG_CONTROL, CTRL_ADAPT); clean_amp = 31; reg_write(REG_STEP, {32'd4, 32'd123}); traffic = TRAFFIC_CLEAN; wait_core(200);
+    reg_write1(REG_CONTROL, 0);
     load_taps(engine_b);
     gap_percent = 0;
     traffic = TRAFFIC_NOISE;
