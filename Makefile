@@ -4,11 +4,11 @@ SLICE_DIR := $(BUILD)/crx_slice
 SLICE_REPORTS := $(SLICE_DIR)/reports
 TOP_DIR := $(BUILD)/thurso_crx
 
+# flavours that repair may use in the slice, SLVT only on paths that need it
+SLICE_VT ?= LVT RVT SLVT
+
 # settings the flow scripts read
 export PLATFORM_DIR SLICE_DIR SS_LIBS FF_LIBS TECH_LEF CELL_LEFS SLICE_VT
-
-# flavours that repair may use in the slice; SLVT only where timing needs it
-SLICE_VT ?= LVT RVT
 
 .PHONY: all slice-synth slice-floorplan slice-place slice-abstract ci-slice top-synth \
         slice-sizing clean-slice
@@ -51,7 +51,7 @@ slice-sizing: $(SLICE_DIR)/1_synth.v $(SIZING_DIR)/1_synth.v
 
 # slice floorplan
 $(SLICE_DIR)/2_floorplan.stamp: $(SLICE_DIR)/1_synth.v FORCE
-	$(call write_stamp,$< flow/slice/floorplan.tcl flow/slice/kit.tcl $(SLICE_SDC),$(TOOL_VERSIONS))
+	$(call write_stamp,$< flow/slice/floorplan.tcl flow/slice/kit.tcl,$(TOOL_VERSIONS))
 
 $(SLICE_DIR)/2_floorplan.odb: $(SLICE_DIR)/2_floorplan.stamp $(SS_LIBS)
 	$(OPENROAD_RUN) -log $(SLICE_DIR)/2_floorplan.log flow/slice/floorplan.tcl
@@ -60,7 +60,7 @@ slice-floorplan: $(SLICE_DIR)/2_floorplan.odb
 
 # slice global placement
 $(SLICE_DIR)/3_1_global_place.stamp: $(SLICE_DIR)/2_floorplan.odb FORCE
-	$(call write_stamp,$< flow/slice/global_place.tcl flow/slice/kit.tcl $(SLICE_SDC),$(SLICE_VT) $(TOOL_VERSIONS))
+	$(call write_stamp,$< flow/slice/global_place.tcl flow/slice/kit.tcl constraints/crx_slice_func.sdc,$(SLICE_VT) $(TOOL_VERSIONS))
 
 $(SLICE_DIR)/3_1_global_place.odb: $(SLICE_DIR)/3_1_global_place.stamp
 	GPL_TIMING_DRIVEN=1 GPL_DB=$@ \
@@ -68,7 +68,7 @@ $(SLICE_DIR)/3_1_global_place.odb: $(SLICE_DIR)/3_1_global_place.stamp
 
 # slice repair and detailed placement
 $(SLICE_DIR)/3_place.stamp: $(SLICE_DIR)/3_1_global_place.odb FORCE
-	$(call write_stamp,$< flow/slice/place.tcl flow/slice/kit.tcl $(SLICE_SDC),$(SLICE_VT) $(TOOL_VERSIONS))
+	$(call write_stamp,$< flow/slice/place.tcl flow/slice/kit.tcl constraints/crx_slice_func.sdc,$(SLICE_VT) $(TOOL_VERSIONS))
 
 $(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/3_place.stamp
 	$(OPENROAD_RUN) -log $(SLICE_DIR)/3_place.log flow/slice/place.tcl
@@ -82,7 +82,7 @@ slice-place: $(SLICE_DIR)/3_place.odb $(SLICE_REPORTS)/3_place.png
 
 # slice abstract for the top, one corner a session
 $(SLICE_DIR)/4_abstract.stamp: $(SLICE_DIR)/3_place.odb FORCE
-	$(call write_stamp,$< flow/slice/abstract.tcl flow/slice/kit.tcl $(SLICE_SDC),$(TOOL_VERSIONS))
+	$(call write_stamp,$< flow/slice/abstract.tcl flow/slice/kit.tcl constraints/crx_slice_func.sdc,$(TOOL_VERSIONS))
 
 $(SLICE_DIR)/crx_slice.lef $(SLICE_DIR)/crx_slice_SS.lib &: $(SLICE_DIR)/4_abstract.stamp
 	VIEW_CORNER=SS $(OPENROAD_RUN) -log $(SLICE_DIR)/4_abstract_SS.log flow/slice/abstract.tcl
@@ -93,21 +93,21 @@ $(SLICE_DIR)/crx_slice_FF.lib: $(SLICE_DIR)/4_abstract.stamp $(FF_LIBS)
 slice-abstract: $(SLICE_DIR)/crx_slice.lef $(SLICE_DIR)/crx_slice_SS.lib $(SLICE_DIR)/crx_slice_FF.lib
 
 # ci: synthesis, floorplan and a global placement without timing, then the flow checks
-CI_DIR := $(SLICE_DIR)/ci
+SLICE_CI_DIR := $(SLICE_DIR)/ci
 
-$(CI_DIR)/3_1_global_place.odb: $(SLICE_DIR)/3_1_global_place.stamp
+$(SLICE_CI_DIR)/3_1_global_place.odb: $(SLICE_DIR)/3_1_global_place.stamp
 	@mkdir -p $(@D)
 	GPL_TIMING_DRIVEN=0 GPL_DB=$@ \
-	$(OPENROAD_RUN) -log $(CI_DIR)/3_1_global_place.log flow/slice/global_place.tcl
+	$(OPENROAD_RUN) -log $(SLICE_CI_DIR)/3_1_global_place.log flow/slice/global_place.tcl
 
-ci-slice: $(CI_DIR)/3_1_global_place.odb
+ci-slice: $(SLICE_CI_DIR)/3_1_global_place.odb
 	@for sdc in $(SLICE_SDC); do \
 	  mode=$$(basename $$sdc .sdc); \
 	  CHECK_DB=$< CHECK_SDC=$$sdc \
-	  $(OPENROAD_RUN) -log $(CI_DIR)/$$mode.log flow/slice/checks.tcl > /dev/null \
-	  || { grep 'CHECK FAILED' $(CI_DIR)/$$mode.log; \
-	       echo "ci-slice failed for $$sdc, log in $(CI_DIR)/$$mode.log"; exit 1; }; \
-	  grep 'CHECKS PASSED' $(CI_DIR)/$$mode.log; \
+	  $(OPENROAD_RUN) -log $(SLICE_CI_DIR)/$$mode.log flow/slice/checks.tcl > /dev/null \
+	  || { grep 'CHECK FAILED' $(SLICE_CI_DIR)/$$mode.log; \
+	       echo "ci-slice failed for $$sdc, log in $(SLICE_CI_DIR)/$$mode.log"; exit 1; }; \
+	  grep 'CHECKS PASSED' $(SLICE_CI_DIR)/$$mode.log; \
 	done
 
 # top synthesis with the slice as a black box
@@ -130,3 +130,4 @@ clean-slice:
 	rm -rf $(SLICE_DIR)
 
 -include flow/top.mk
+-include flow/ci.mk

@@ -240,11 +240,16 @@ if {$level eq "slice"} {
   # outline
   # The die is an L of six vertices whose missing northeast quarter is the
   # notch.
-  set points [[$block getDieAreaPolygon] getPoints]
+  set vector [[$block getDieAreaPolygon] getPoints]
+  set points {}
+  for {set i 0} {$i < [$vector size]} {incr i} {
+    set point [$vector get $i]
+    lappend points [list [um [$point getX]] [um [$point getY]]]
+  }
+  set points [lsort -unique $points]
   check {[llength $points] == 6} "die polygon has [llength $points] vertices, not 6"
   foreach point $points {
-    set x [um [$point getX]]
-    set y [um [$point getY]]
+    lassign $point x y
     if {$x > $die_x0 && $x < $die_x1 && $y > $die_y0 && $y < $die_y1} {
       set notch_x $x
       set notch_y $y

@@ -29,6 +29,6 @@ ci-function:
 	$(SIGNOFF) run signoff/thurso_crx.toml --only lock,design,bench,mutants --out $(CI_DIR)/thurso_crx_function
 	$(SIGNOFF) run signoff/crx_slice.toml --only lock,design,bench --out $(CI_DIR)/crx_slice_function
 
-ci-early: $(SLICE_DIR)/3_1_global_place.odb $(TOP_DIR)/1_synth.v
-	$(SIGNOFF) run signoff/crx_slice.toml --early $(SLICE_DIR)/3_1_global_place.odb --out $(CI_DIR)/crx_slice_early
+ci-early: $(SLICE_CI_DIR)/3_1_global_place.odb $(TOP_DIR)/1_synth.v
+	$(SIGNOFF) run signoff/crx_slice.toml --early $(SLICE_CI_DIR)/3_1_global_place.odb --out $(CI_DIR)/crx_slice_early
 	$(SIGNOFF) run signoff/thurso_crx.toml --early $(TOP_DIR)/1_synth.v --out $(CI_DIR)/thurso_crx_early

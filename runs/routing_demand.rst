@@ -13,10 +13,10 @@ slice without editing the script.
 Outline
 -------
 
-The figures below rest on the slice floorplan of 187.488 by 100.44 um (aspect
-1.87) and on the top synthesized with the slice as a black box, 30,304 cells
-and 3,798 um2 at NUM_TAPS = 2. They are estimates until the placed slice
-abstract replaces them.
+The figures below rest on the abstract of the placed slice, 151.2 by 81.0 um
+(aspect 1.87), and on the top synthesized with the slice as a black box,
+30,304 cells and 3,798 um2 at NUM_TAPS = 2. The slice abstract comes from its
+placement, so they are estimates until the slice is routed.
 
 ================== ========== =================================================
 size               um         reason
@@ -37,19 +37,19 @@ edge margin        2.7        between a slice and the die edge
 Each quarter is W/2 by H/2, rounded up to 0.432 um across (a multiple of the
 site and of the M5 pitch) and to 0.54 um up (two rows)::
 
-    W/2 = west strip + slice width + input strip           = 212.112 um
+    W/2 = west strip + slice width + input strip           = 175.824 um
     H/2 = southeast strip + 3 slice heights + 2 channels
-          + edge margin                                     = 366.12 um
+          + edge margin                                     = 307.8 um
 
-The die is 424.224 by 732.24 um, 232,970 um2 as an L. The northwest column
+The die is 351.648 by 615.6 um, 162,350 um2 as an L. The northwest column
 hangs from the north edge, so the band between slice 2 and the quarter line is
 as tall as the southeast strip and joins the elbow. Slices 3 and 4 and slices
 5 to 7 stand on the south edge. The elbow is then one slice height, one channel
-and the southeast strip tall (154.4 um) and holds the engine, phase loop, lock
+and the southeast strip tall (135.0 um) and holds the engine, phase loop, lock
 detector, configuration decoder and the history.
 
-The slices take 150,650 um2, so the rows left at the top come to about
-65,000 um2 and the top cells fill about 7% of them. That is set by the slice
+The slices take 97,980 um2, so the rows left at the top come to about
+49,500 um2, and the top cells fill about 9% of them after placement. That is set by the slice
 columns and by the quarter that the package fixes, not by the top logic, so
 the floorplan check holds the top to a band of 3% to 40%.
 
@@ -65,13 +65,14 @@ slices 5, 6, 7          southeast column from the south edge, FS
 history macros          two facing pairs in the elbow, MY and N, with a 10.8 um gap
                         on each pair's pin edges for the history controller and the
                         hold buffers
-clock generator         fenced into a 15 um square at the notch corner
-input registers         fenced into the input strip (symbols 0 to 5) and the
-                        southeast strip (symbols 6 to 15)
-southeast gather        gather registers of slices 5 to 7, fenced into the
-                        southeast strip with the partial sum
-decision outputs        fenced into the west strip, within 45 um of the centre
-                        of the decision pins
+clock generator         the three clock gates and the three clock muxes in one row at
+                        the notch corner, beside clk_core
+input registers         beside their pins: symbols 0 to 5 each in the row of its pin
+                        in the input strip, symbols 6 to 15 in three rows under the
+                        notch edge
+southeast gather        gather registers of slices 5 to 7 in six rows along the north
+                        edge of slice 5, under the partial sum
+decision outputs        in the west strip, each in the row of its pin
 ======================= ============================================================
 
 In orientation N a slice has its tap bus, most of its gradients and its
@@ -79,7 +80,10 @@ control pins on the south edge, the hxx gradients and the decisions on the
 west edge, and its samples on the east edge. FS turns the south edge north, so
 every column faces the engine or the southeast strip with the same abstract.
 Rows are cut 1.08 um from every macro, and soft placement blockages keep the
-placer out of the five channels between stacked slices.
+placer out of the five channels between stacked slices. The registers above
+are placed by the flow and fixed before global placement, because placement
+regions fail on this outline (GPL-0304). A band of 2.16 um is left free at
+each die edge for the port buffers.
 
 The pins of the top follow the data. Symbols 0 to 5 enter on the vertical
 edge of the notch, each slice's two symbols spread over its own height, and
@@ -110,8 +114,8 @@ the configuration). On the south edge in orientation N it has 375 pins, of
 which 164 carry gradients and statistics. Its 48 hxx gradient pins and 9
 decision pins are on the west edge, and its 75 sample pins on the east edge.
 
-Over a slice 187.488 um wide M7 has 2,929 tracks. The strap pairs take about
-10 tracks each, which leaves 2,580. In a strip all of M3, M5 and M7 run
+Over a slice 151.2 um wide M7 has 2,362 tracks. The 28 straps take about 10
+tracks each, which leaves 2,080. In a strip all of M3, M5 and M7 run
 vertically, which gives 62.4 tracks per um less the straps. Horizontal routes
 at the top use M4 and M6 (36.5 tracks per um), and the stacked supply vias at
 every M7 strap block about a third of those tracks, so 23.3 per um are counted.
@@ -120,16 +124,16 @@ No footprint, channel or strip may carry more than 60% of its tracks.
 =========================== ================================================= ======= ======== =====
 region                      routes                                            bits    tracks   use
 =========================== ================================================= ======= ======== =====
-over slice 2 (M7)           slices 0 and 1 to the elbow, broadcast, resets,   547     2,580    21%
+over slice 2 (M7)           slices 0 and 1 to the elbow, broadcast, resets,   547     2,080    26%
                             clocks, scan of slices 0 and 1
-over slice 1 (M7)           slice 0, broadcast, resets, clocks, scan          375     2,580    15%
-over slice 3 (M7)           slice 4, broadcast, resets, clocks, scan of       415     2,580    16%
+over slice 1 (M7)           slice 0, broadcast, resets, clocks, scan          375     2,080    18%
+over slice 3 (M7)           slice 4, broadcast, resets, clocks, scan of       415     2,080    20%
                             slices 0 to 3 and the top chains
-over slice 4 (M7)           scan of slices 0 to 4 and the top chains          56      2,580    2%
-over slice 5 (M7)           slices 6 and 7 to the southeast strip,            539     2,580    21%
+over slice 4 (M7)           scan of slices 0 to 4 and the top chains          56      2,080    3%
+over slice 5 (M7)           slices 6 and 7 to the southeast strip,            539     2,080    26%
                             broadcast, resets, clocks, scan of slice 5
-over slice 6 (M7)           slice 7, broadcast, resets, clocks, scan          383     2,580    15%
-over slice 7 (M7)           scan of slices 5 to 7                             24      2,580    1%
+over slice 6 (M7)           slice 7, broadcast, resets, clocks, scan          383     2,080    18%
+over slice 7 (M7)           scan of slices 5 to 7                             24      2,080    1%
 northwest west strip        hxx gradients and decisions of slices 0 to 2      171     674      25%
 input strip                 wrap symbol, valid and index, and the symbols     100     867      12%
                             shared by neighbouring slices
@@ -141,15 +145,15 @@ southeast strip (M4, M6)    partial sum 224, statistics and valid of slices   60
                             5 to 7, broadcast and resets, samples of slices
                             3 and 4 and the wrap to slice 0
 channels 3-4 and 6-7        decisions of slices 5 to 7 toward the west strip  27      189      14%
-slice edge escape (M7)      375 south pins on 187 um, against 15.6 tracks     2.0/um  15.6/um  13%
+slice edge escape (M7)      375 south pins on 151 um, against 15.6 tracks     2.5/um  15.6/um  16%
                             per um
 =========================== ================================================= ======= ======== =====
 
 The southeast strip is the only region near the limit, and its height is set
-by it: at 40.5 um it would carry 64% of its horizontal tracks. The hxx
-gradients of every slice leave on the west edge, so no footprint carries two
-full gradient buses and the broadcast, which kept the plan's wide slices and
-side strips unnecessary beyond the widths above.
+by it: at 40.5 um it would carry 64% of its horizontal tracks. Over the
+slices the demand stays well below the limit, because NUM_TAPS = 2 narrows
+the buses and every slice sends its hxx gradients out on its west edge, so no
+footprint carries two full gradient buses and the broadcast.
 
 The table is counted from the pin counts before the first placement. The
 global-route congestion report of the top confirms it after the clock tree.

@@ -20,3 +20,28 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by the flow after placement"
+
+# port budgets, from the top's floorplan: the top side of every slice port is a
+# register next to the slice, so the top gets 60% of clk_core and 69% of clk_div2
+[[timing.port]]
+name = ["in_*", "core_rst_n", "dec_*", "scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.565]
+output_ns = [0.0, 0.565]
+
+[[timing.port]]
+name = ["taps*", "phasor*", "adapt_en", "interval", "grad*", "ref_amp*", "err_thresh*", "div2_rst_n", "stat_*"]
+modes = ["func"]
+input_ns = [0.0, 1.30]
+output_ns = [0.0, 1.30]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

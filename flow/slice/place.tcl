@@ -36,21 +36,24 @@ set dbu [$block getDbUnitsPerMicron]
 set cells 0
 set slvt 0
 set area 0.0
+set tap_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set inst_area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
   if {[$master getType] eq "CORE_WELLTAP"} {
+    set tap_area [expr {$tap_area + $inst_area}]
     continue
   }
   incr cells
   if {[string match *_SL [$master getName]]} {
     incr slvt
   }
-  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  set area [expr {$area + $inst_area}]
 }
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
 puts $summary [format "cells %d slvt_pct %.1f cell_area_um2 %.1f core_area_um2 %.1f utilization_pct %.1f" \
-  $cells [expr {100.0 * $slvt / $cells}] $area $core_area [expr {100 * $area / $core_area}]]
+  $cells [expr {100.0 * $slvt / $cells}] $area $core_area [expr {100 * ($area + $tap_area) / $core_area}]]
 close $summary
 
 write_db $::env(SLICE_DIR)/3_place.odb

@@ -25,7 +25,7 @@ proc snap {value grid} {
 }
 
 # outline from the slice abstract
-# Every size below is derived in the floorplan section of runs/routing_demand.rst.
+# The strip and channel sizes are derived in the top floorplan note (Outline).
 set slice_master [$db findMaster crx_slice]
 set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
 set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
@@ -134,7 +134,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # channels
 # Soft blockages keep the placer out of the channels between stacked slices,
 # which carry the escape of the slice edge pins. Repair buffers may still go there.
-foreach {upper lower} {0 1 1 2 3 4 5 6 6 7} {
+foreach lower {1 2 4 6 7} {
   lassign [dict get $slice_places $lower] x y
   set bottom [expr {$y + $slice_height}]
   set blockage [odb::dbBlockage_create $block \
@@ -142,73 +142,6 @@ foreach {upper lower} {0 1 1 2 3 4 5 6 6 7} {
     [ord::microns_to_dbu [expr {$x + $slice_width}]] [ord::microns_to_dbu [expr {$bottom + $channel}]]]
   $blockage setSoft
 }
-
-# fences
-# The port registers and the southeast gather registers are found by their
-# connections and fenced into bands of their strips: the input registers and
-# the decision output registers beside their pins, and the gather registers of
-# slices 5 to 7 along the north edge of slice 5. A band of 2.16 um is left
-# free at each die edge for the port buffers, and the middle of the southeast
-# strip for the partial sum. The registers are found before the scan flops are
-# rebuilt, since the timer's netlist does not follow that, and are fenced by
-# name after it.
-proc registers_after {pins} {
-  set found {}
-  foreach pin [get_fanout -from $pins -endpoints_only -flat] {
-    lappend found [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
-  }
-  return [lsort -unique $found]
-}
-
-proc registers_before {pins} {
-  set found {}
-  foreach pin [get_fanin -to $pins -startpoints_only -flat] {
-    if {[string first / [get_full_name $pin]] < 0} {
-      continue
-    }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {![string match DFFASR* [[$inst getMaster] getName]]} {
-      lappend found [$inst getName]
-    }
-  }
-  return [lsort -unique $found]
-}
-
-set buffer_band 2.16
-set fences {}
-
-lassign [dict get $slice_places 0] x north_y
-lassign [dict get $slice_places 2] x south_y
-set column_east [expr {$west_column_x + $slice_width + 1.08}]
-dict set fences input_registers_northwest [list \
-  [list $column_east $south_y [expr {$quarter_width - $core_margin - $buffer_band}] [expr {$north_y + $slice_height}]] \
-  [registers_after [get_ports {adc_data[0:143]}]]]
-
-lassign [dict get $slice_places 5] x strip_bottom
-set strip_bottom [expr {$strip_bottom + $slice_height + 1.08}]
-set strip_top [expr {$quarter_height - $core_margin}]
-set strip_west [expr {$quarter_width + $core_margin}]
-set strip_east [expr {$die_width - $core_margin}]
-dict set fences input_registers_southeast [list \
-  [list $strip_west [expr {$strip_top - $buffer_band - 5.4}] $strip_east [expr {$strip_top - $buffer_band}]] \
-  [registers_after [get_ports {adc_data[144:383]}]]]
-
-set gather {}
-foreach index {5 6 7} {
-  lassign [lindex $slices $index] slice_index name
-  lappend gather {*}[registers_after [get_pins $name/grad*]]
-}
-dict set fences gather_southeast [list \
-  [list $strip_west $strip_bottom $strip_east [expr {$strip_bottom + 8.1}]] [lsort -unique $gather]]
-
-# The decision pins are centred on the southwest column, and the fence keeps
-# the output registers within 45 um of that centre.
-lassign [dict get $slice_places 4] x decision_bottom
-lassign [dict get $slice_places 3] x decision_top
-set decision_centre [expr {($decision_bottom + $decision_top + $slice_height) / 2}]
-dict set fences decision_registers [list \
-  [list [expr {$core_margin + $buffer_band}] [expr {$decision_centre - 45}] [expr {$west_strip - 1.08}] [expr {$decision_centre + 45}]] \
-  [registers_before [get_ports {dec_data[*] dec_valid}]]]
 
 # scan flops
 # scan_replace crashes on this kit, so every DFFHQN becomes the SDFH of the same
@@ -239,28 +172,10 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops swapped: $swapped"
 
-proc fence {name box instances} {
-  set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
-  lassign $box x0 y0 x1 y1
-  odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
-    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
-  set group [odb::dbGroup_create $region $name]
-  foreach instance $instances {
-    $group addInst [$block findInst $instance]
-  }
-  puts "fence $name: [llength $instances] instances"
-}
-
-dict for {name spec} $fences {
-  fence $name {*}$spec
-}
-
 # clock generator
 # The three clock gates and the three clock muxes after them are placed by hand
 # in one row at the notch corner, beside the clk_core pin, so that the roots of
-# the three trees start together. A fence this small makes the placer diverge.
+# the three trees start together.
 set generator {}
 foreach inst [$block getInsts] {
   if {[string match u_clock_gen.*_gate.u_icg [$inst getName]]} {

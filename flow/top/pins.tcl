@@ -86,10 +86,8 @@ for {set slice 0} {$slice < 3} {incr slice} {
 # adc symbols 6 to 15 on the horizontal edge
 # Symbols 6 to 9 feed slices 3 and 4 west of the notch, so they lead from the
 # corner.
-set east_end [expr {$die_width - 4.0}]
 set horizontal_pitch 0.48
-set start [expr {$east_end - 239 * $horizontal_pitch}]
-place_row [bits adc_data 144 383] notch_horizontal M5 $start $horizontal_pitch
+place_row [bits adc_data 144 383] notch_horizontal M5 [expr {$notch_x + 6.0}] $horizontal_pitch
 
 # clock and valid at the notch corner
 place_row {clk_core} notch_vertical M4 [expr {$notch_y + 2.0}] 0
