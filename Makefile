@@ -8,7 +8,7 @@ TOP_DIR := $(BUILD)/thurso_crx
 SLICE_VT ?= LVT RVT SLVT
 
 # settings the flow scripts read
-export PLATFORM_DIR SLICE_DIR SS_LIBS FF_LIBS TECH_LEF CELL_LEFS SLICE_VT
+export PLATFORM_DIR SLICE_DIR SS_LIBS FF_LIBS TT_LIBS TECH_LEF CELL_LEFS SLICE_VT
 
 .PHONY: all slice-synth slice-floorplan slice-place slice-abstract ci-slice top-synth \
         slice-sizing clean-slice
@@ -84,13 +84,19 @@ slice-place: $(SLICE_DIR)/3_place.odb $(SLICE_REPORTS)/3_place.png
 $(SLICE_DIR)/4_abstract.stamp: $(SLICE_DIR)/3_place.odb FORCE
 	$(call write_stamp,$< flow/slice/abstract.tcl flow/slice/kit.tcl constraints/crx_slice_func.sdc,$(TOOL_VERSIONS))
 
+SLICE_ABSTRACT = ABSTRACT_DB=$(SLICE_DIR)/3_place.odb ABSTRACT_DIR=$(SLICE_DIR)
+
 $(SLICE_DIR)/crx_slice.lef $(SLICE_DIR)/crx_slice_SS.lib &: $(SLICE_DIR)/4_abstract.stamp
-	VIEW_CORNER=SS $(OPENROAD_RUN) -log $(SLICE_DIR)/4_abstract_SS.log flow/slice/abstract.tcl
+	$(SLICE_ABSTRACT) VIEW_CORNER=SS $(OPENROAD_RUN) -log $(SLICE_DIR)/4_abstract_SS.log flow/slice/abstract.tcl
+
+$(SLICE_DIR)/crx_slice_TT.lib: $(SLICE_DIR)/4_abstract.stamp $(TT_LIBS)
+	$(SLICE_ABSTRACT) VIEW_CORNER=TT $(OPENROAD_RUN) -log $(SLICE_DIR)/4_abstract_TT.log flow/slice/abstract.tcl
 
 $(SLICE_DIR)/crx_slice_FF.lib: $(SLICE_DIR)/4_abstract.stamp $(FF_LIBS)
-	VIEW_CORNER=FF $(OPENROAD_RUN) -log $(SLICE_DIR)/4_abstract_FF.log flow/slice/abstract.tcl
+	$(SLICE_ABSTRACT) VIEW_CORNER=FF $(OPENROAD_RUN) -log $(SLICE_DIR)/4_abstract_FF.log flow/slice/abstract.tcl
 
-slice-abstract: $(SLICE_DIR)/crx_slice.lef $(SLICE_DIR)/crx_slice_SS.lib $(SLICE_DIR)/crx_slice_FF.lib
+slice-abstract: $(SLICE_DIR)/crx_slice.lef $(SLICE_DIR)/crx_slice_SS.lib $(SLICE_DIR)/crx_slice_TT.lib \
+                $(SLICE_DIR)/crx_slice_FF.lib
 
 # ci: synthesis, floorplan and a global placement without timing, then the flow checks
 SLICE_CI_DIR := $(SLICE_DIR)/ci

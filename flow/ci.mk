@@ -29,6 +29,19 @@ ci-function:
 	$(SIGNOFF) run signoff/thurso_crx.toml --only lock,design,bench,mutants --out $(CI_DIR)/thurso_crx_function
 	$(SIGNOFF) run signoff/crx_slice.toml --only lock,design,bench --out $(CI_DIR)/crx_slice_function
 
-ci-early: $(SLICE_CI_DIR)/3_1_global_place.odb $(TOP_DIR)/1_synth.v
+# views of the slice from its CI placement, so that the top's early run has arcs
+CI_VIEWS := $(SLICE_CI_DIR)/views
+
+ci-views: $(SLICE_CI_DIR)/3_1_global_place.odb $(SS_LIBS) $(TT_LIBS) $(FF_LIBS)
+	@mkdir -p $(CI_VIEWS)
+	for corner in SS TT FF; do \
+	  ABSTRACT_DB=$< ABSTRACT_DIR=$(CI_VIEWS) VIEW_CORNER=$$corner \
+	  $(OPENROAD_RUN) -log $(CI_VIEWS)/$$corner.log flow/slice/abstract.tcl || exit 1; \
+	done
+
+ci-early: ci-views $(TOP_DIR)/1_synth.v
 	$(SIGNOFF) run signoff/crx_slice.toml --early $(SLICE_CI_DIR)/3_1_global_place.odb --out $(CI_DIR)/crx_slice_early
-	$(SIGNOFF) run signoff/thurso_crx.toml --early $(TOP_DIR)/1_synth.v --out $(CI_DIR)/thurso_crx_early
+	$(SIGNOFF) run signoff/thurso_crx.toml --early $(TOP_DIR)/1_synth.v -D slice_views=$(CI_VIEWS) --out $(CI_DIR)/thurso_crx_early
+
+ci-floorplan: $(SLICE_CI_DIR)/3_1_global_place.odb
+	$(MAKE) --no-print-directory check-floorplan-slice

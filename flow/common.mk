@@ -27,6 +27,7 @@ ALL_VT := LVT RVT SLVT
 SYNTH_VT := LVT RVT
 SS_LIBS := $(call liberty_files,SS,$(ALL_VT))
 FF_LIBS := $(call liberty_files,FF,$(ALL_VT))
+TT_LIBS := $(call liberty_files,TT,$(ALL_VT))
 SYNTH_LIBS := $(call liberty_files,SS,$(SYNTH_VT))
 SYNTH_DFF_LIB := $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 

@@ -66,9 +66,9 @@ check-floorplan-top: $(TOP_CHECK_DB)
 	CHECK_LEVEL=top CHECK_STAGE=$(TOP_CHECK_STAGE) CHECK_DB=$< \
 	$(OPENROAD_RUN) -log $(TOP_DIR)/check_floorplan.log flow/check_floorplan.tcl
 
-check-floorplan-slice: $(CI_DIR)/3_1_global_place.odb
+check-floorplan-slice: $(SLICE_CI_DIR)/3_1_global_place.odb
 	CHECK_LEVEL=slice CHECK_STAGE=placement CHECK_DB=$< \
-	$(OPENROAD_RUN) -log $(CI_DIR)/check_floorplan.log flow/check_floorplan.tcl
+	$(OPENROAD_RUN) -log $(SLICE_CI_DIR)/check_floorplan.log flow/check_floorplan.tcl
 
 check-floorplan: check-floorplan-slice
 	$(MAKE) check-floorplan-top TOP_CHECK_DB=$(TOP_DIR)/2_3_pdn.odb TOP_CHECK_STAGE=floorplan

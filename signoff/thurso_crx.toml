@@ -2,6 +2,10 @@ include = "signoff/thurso_crx.limits.toml"
 design = "design.json"
 patience = 4
 
+# the slice views: the placed slice, or the CI placement for an early run
+[vars]
+slice_views = "build/crx_slice"
+
 [files]
 synth = "build/thurso_crx/1_synth.v"
 odb = "build/thurso_crx/6_final.odb"
@@ -20,9 +24,9 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "crx_slice"
-lef = "build/crx_slice/crx_slice.lef"
+lef = "$slice_views/crx_slice.lef"
 gds = "build/crx_slice/6_final.gds"
-lib = { slow = "build/crx_slice/crx_slice_SS.lib", fast = "build/crx_slice/crx_slice_FF.lib" }
+lib = { slow = "$slice_views/crx_slice_SS.lib", typical = "$slice_views/crx_slice_TT.lib", fast = "$slice_views/crx_slice_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1398,7 +1398,7 @@ module thurso_crx_tb;
     wait_locked(1, 400, "after resume");
     near_identity_taps(40, taps_b, engine_b);
     load_taps(engine_b);
-    wait_core(60); ref_set(identity, theta);
+    switch_taps(taps_b, theta, 60);
     wait_core(4 * 8);
     read_status(locked, frozen, div2_reset, pointer);
     b_index = (pointer - 1) & 255;
