@@ -181,9 +181,8 @@ reset           effect
 rst_core_n      the whole block, as after power-up; the divided clocks stop low, and cfg_clk
                 with them; dec_valid, cfg_in_ready and cfg_out_valid are 0 at once
 rst_div4_n      the decoder, the registers, the history controller, the phase loop and the
-                lock detector; cfg_in_ready and cfg_out_valid are 0 at once; the clk_div2
-                domain reset is driven from clk_div4 and is asserted with it, so the taps
-                return to the identity; the decision path runs on
+                lock detector; cfg_in_ready and cfg_out_valid are 0 at once; the taps, the
+                slices and the decision path run on
 rst_div2_n      the engine (taps back to the identity), the phase sums and the slices'
                 gradient path, after the sequence of :doc:`specification`; decisions continue
                 with the identity taps; the ring freezes and lock drops

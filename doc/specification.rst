@@ -371,8 +371,10 @@ no asynchronous reset.
 * ``rst_div4_n`` shares the clk_div4 synchronizer with rst_core_n. It resets the
   configuration decoder, the history controller, the phase loop filter and the
   lock detector. The configuration registers return to their reset values.
-  The clk_div2 domain reset is a clk_div4 register that is asserted while the
-  clk_div4 domain is in reset, so the clk_div2 domain is reset with it.
+  The clk_div2 domain reset is a clk_div4 register. It keeps its value through
+  a clk_div4 reset alone and is asserted while the clk_div4 domain is in reset
+  only if the clk_div2 request is also active, which it is after every core
+  reset until the clocks run again.
 * ``rst_div2_n`` is a request. It passes a two-stage synchronizer ``crx_sync``
   on clk_div4 and is handled by the configuration unit in three steps on
   clk_div4. At the first clk_div4 edge that sees the request, cfg_in_ready falls

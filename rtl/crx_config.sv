@@ -422,7 +422,13 @@ module crx_config
     if (!div4_rst_n) begin
       div2_hold_q <= 1'b0;
       div2_pending_q <= 1'b0;
-      div2_rst_n_q <= 1'b0;
+
+      // a core reset holds the request in its synchronizer until the clocks
+      // run again, so the clk_div2 domain is reset then; a clk_div4 reset
+      // alone leaves that domain running
+      if (div2_req) begin
+        div2_rst_n_q <= 1'b0;
+      end
     end else begin
       div2_hold_q <= div2_req;
       if (!div2_rst_n_q) begin

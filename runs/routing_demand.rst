@@ -13,9 +13,9 @@ slice without editing the script.
 Outline
 -------
 
-The figures below rest on the abstract of the placed slice, 151.2 by 81.0 um
-(aspect 1.87), and on the top synthesized with the slice as a black box,
-30,304 cells and 3,798 um2 at NUM_TAPS = 2. The slice abstract comes from its
+The figures below rest on the abstract of the placed slice, 149.904 by 79.92 um
+(aspect 1.88), and on the top synthesized with the slice as a black box,
+23,835 cells and 3,143 um2 at NUM_TAPS = 2. The slice abstract comes from its
 placement, so they are estimates until the slice is routed.
 
 ================== ========== =================================================
@@ -37,18 +37,18 @@ edge margin        2.7        between a slice and the die edge
 Each quarter is W/2 by H/2, rounded up to 0.432 um across (a multiple of the
 site and of the M5 pitch) and to 0.54 um up (two rows)::
 
-    W/2 = west strip + slice width + input strip           = 175.824 um
+    W/2 = west strip + slice width + input strip           = 174.528 um
     H/2 = southeast strip + 3 slice heights + 2 channels
-          + edge margin                                     = 307.8 um
+          + edge margin                                     = 304.56 um
 
-The die is 351.648 by 615.6 um, 162,350 um2 as an L. The northwest column
+The die is 349.056 by 609.12 um, 159,460 um2 as an L. The northwest column
 hangs from the north edge, so the band between slice 2 and the quarter line is
 as tall as the southeast strip and joins the elbow. Slices 3 and 4 and slices
 5 to 7 stand on the south edge. The elbow is then one slice height, one channel
-and the southeast strip tall (135.0 um) and holds the engine, phase loop, lock
+and the southeast strip tall (133.9 um) and holds the engine, phase loop, lock
 detector, configuration decoder and the history.
 
-The slices take 97,980 um2, so the rows left at the top come to about
+The slices take 95,840 um2, so the rows left at the top come to about
 49,500 um2, and the top cells fill about 9% of them after placement. That is set by the slice
 columns and by the quarter that the package fixes, not by the top logic, so
 the floorplan check holds the top to a band of 3% to 40%.
@@ -114,8 +114,8 @@ the configuration). On the south edge in orientation N it has 375 pins, of
 which 164 carry gradients and statistics. Its 48 hxx gradient pins and 9
 decision pins are on the west edge, and its 75 sample pins on the east edge.
 
-Over a slice 151.2 um wide M7 has 2,362 tracks. The 28 straps take about 10
-tracks each, which leaves 2,080. In a strip all of M3, M5 and M7 run
+Over a slice 149.9 um wide M7 has 2,342 tracks. The 28 straps take about 10
+tracks each, which leaves 2,060. In a strip all of M3, M5 and M7 run
 vertically, which gives 62.4 tracks per um less the straps. Horizontal routes
 at the top use M4 and M6 (36.5 tracks per um), and the stacked supply vias at
 every M7 strap block about a third of those tracks, so 23.3 per um are counted.
@@ -124,16 +124,16 @@ No footprint, channel or strip may carry more than 60% of its tracks.
 =========================== ================================================= ======= ======== =====
 region                      routes                                            bits    tracks   use
 =========================== ================================================= ======= ======== =====
-over slice 2 (M7)           slices 0 and 1 to the elbow, broadcast, resets,   547     2,080    26%
+over slice 2 (M7)           slices 0 and 1 to the elbow, broadcast, resets,   547     2,060    27%
                             clocks, scan of slices 0 and 1
-over slice 1 (M7)           slice 0, broadcast, resets, clocks, scan          375     2,080    18%
-over slice 3 (M7)           slice 4, broadcast, resets, clocks, scan of       415     2,080    20%
+over slice 1 (M7)           slice 0, broadcast, resets, clocks, scan          375     2,060    18%
+over slice 3 (M7)           slice 4, broadcast, resets, clocks, scan of       415     2,060    20%
                             slices 0 to 3 and the top chains
-over slice 4 (M7)           scan of slices 0 to 4 and the top chains          56      2,080    3%
-over slice 5 (M7)           slices 6 and 7 to the southeast strip,            539     2,080    26%
+over slice 4 (M7)           scan of slices 0 to 4 and the top chains          56      2,060    3%
+over slice 5 (M7)           slices 6 and 7 to the southeast strip,            539     2,060    26%
                             broadcast, resets, clocks, scan of slice 5
-over slice 6 (M7)           slice 7, broadcast, resets, clocks, scan          383     2,080    18%
-over slice 7 (M7)           scan of slices 5 to 7                             24      2,080    1%
+over slice 6 (M7)           slice 7, broadcast, resets, clocks, scan          383     2,060    19%
+over slice 7 (M7)           scan of slices 5 to 7                             24      2,060    1%
 northwest west strip        hxx gradients and decisions of slices 0 to 2      171     674      25%
 input strip                 wrap symbol, valid and index, and the symbols     100     867      12%
                             shared by neighbouring slices
@@ -145,7 +145,7 @@ southeast strip (M4, M6)    partial sum 224, statistics and valid of slices   60
                             5 to 7, broadcast and resets, samples of slices
                             3 and 4 and the wrap to slice 0
 channels 3-4 and 6-7        decisions of slices 5 to 7 toward the west strip  27      189      14%
-slice edge escape (M7)      375 south pins on 151 um, against 15.6 tracks     2.5/um  15.6/um  16%
+slice edge escape (M7)      375 south pins on 150 um, against 15.6 tracks     2.5/um  15.6/um  16%
                             per um
 =========================== ================================================= ======= ======== =====
 

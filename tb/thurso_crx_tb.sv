@@ -195,6 +195,7 @@ module thurso_crx_tb;
   real period_ns = 0.9412;
   string test_name;
   int errors = 0;
+  int debug_theta;
 
   logic clk_core = 0;
   logic scan_clk = 0;
@@ -1584,13 +1585,12 @@ module thurso_crx_tb;
     logic [31:0] engine_b [$];
     reg_write(REG_LOCK_THRESH, {32'hFFFF, 32'd16, 32'd0});
     near_identity_taps(12, taps_b, engine_b);
-    reg_write1(REG_CONTROL, CTRL_ADAPT); clean_amp = 31; reg_write(REG_STEP, {32'd4, 32'd123}); traffic = TRAFFIC_CLEAN; wait_core(200);
-    reg_write1(REG_CONTROL, 0);
+    begin coef_set_t id; reg_write1(REG_CONTROL, CTRL_TRACK); traffic = TRAFFIC_NOISE; wait_core(200); reg_write1(REG_CONTROL, 0); wait_core(20); read_phase(debug_theta); $display("THETA %h", debug_theta); identity_taps(id); ref_set(id, debug_theta); end
     load_taps(engine_b);
     gap_percent = 0;
     traffic = TRAFFIC_NOISE;
     check_level = 2;
-    switch_taps(taps_b, 0, 60);
+    switch_taps(taps_b, debug_theta, 60);
     wait_locked(1, 400, "reset setup");
     begin
       logic [31:0] v [$]; int l, f, d, p; logic [255:0] sn;

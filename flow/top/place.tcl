@@ -192,14 +192,24 @@ foreach inst $hand_placed {
 
 # repair and legalization
 # The resizer leaves nets under case analysis alone, so test_mode and scan_en
-# reach their thousands of loads unbuffered. Their case analysis is lifted for
-# the electrical repair and set again as the constraints have it.
-estimate_parasitics -placement
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+# would reach their thousands of loads unbuffered. Their case analysis is
+# lifted for the electrical repair and set again as the constraints have it.
+proc repair_electrical {} {
+  estimate_parasitics -placement
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  repair_design
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  global_connect
+}
+
+repair_electrical
 repair_timing -setup -repair_tns 100
 global_connect
+detailed_placement
+
+# A long net over a slice can take repeaters only in the channels, which the
+# first repair misjudges before legalization, so it runs once more.
+repair_electrical
 detailed_placement
 check_placement -verbose
 

@@ -1,0 +1,25 @@
+Runs
+====
+
+One row a run that decided something. Slack is in ps at SS with 5% OCV and
+the specification's uncertainty, with wires estimated from placement and ideal
+clocks. Hold with ideal clocks is not a result and is given only as read.
+Overflow, DRC and routed figures come only with routing, which no run has
+reached yet.
+
+============================ ============ ============== ================= ========== ====== ======== === ========== ============
+run                          stage        commit         WNS clk_core      WNS div2   hold   overflow DRC area um2   record
+============================ ============ ============== ================= ========== ====== ======== === ========== ============
+slice sizing, 9 netlists     synthesis    working tree   see record                                       5,788-13,552 sizing.rst
+slice synthesis              synthesis    4f49406        0 (ideal wires)   +218                           5,916      sizing.rst
+top synthesis                synthesis    6a43a80                                                         3,143      sizing.rst
+slice run 1, three taps      placement    working tree   -118 / -52,943    -97        -10                 11,817     slice_place.rst
+slice run 2, two taps        placement    working tree   -142 / -59,280    +3.5       -7                  7,497      slice_place.rst
+slice run 3, no synth bufs   placement    working tree   -197 / -95,356    -57        -7                  6,694      slice_place.rst
+slice run 5, SLVT in repair  placement    working tree   -32.8 / -2,016    +26.6      -10                 7,595      slice_place.rst
+slice run 7                  placement    4a33b25        +6.1 / 0          +128.8     -6.7                6,400      slice_place.rst
+slice CI placement           global place 4a33b25        not timed                                        6,430      ci
+top floorplan and demand     floorplan    6a43a80                                                         232,970 die routing_demand.rst
+============================ ============ ============== ================= ========== ====== ======== === ========== ============
+
+Area is cell area, without taps and fill, except where a die is named.
