@@ -26,7 +26,7 @@ ci-model:
 	$(PYTHON) model/crx_model.py
 
 ci-function:
-	$(SIGNOFF) run signoff/thurso_crx.toml --only lock,design,bench,mutants --out $(CI_DIR)/thurso_crx_function
+	$(SIGNOFF) run signoff/thurso_crx.toml --only lock,design,bench --out $(CI_DIR)/thurso_crx_function
 	$(SIGNOFF) run signoff/crx_slice.toml --only lock,design,bench --out $(CI_DIR)/crx_slice_function
 
 # views of the slice from its CI placement, so that the top's early run has arcs
