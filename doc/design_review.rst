@@ -28,7 +28,7 @@ shows the case. A cover marked open has not been run yet.
        interval, and the gradient products are formed on clk_core so that the
        crossing feeds the accumulator. The worst case is 5.0 and 6.0 cycles.
      - ``latency`` run, worst case over rules, phases and both intervals,
-       against the goal on the update latency figure.
+       against the goal on the update latency figure: 6.0, passes.
    * - 2
      - The dividers restart from a synchronized reset, so outside the block the
        clk_div4 phase is uncertain by one clk_core period, and a master that
@@ -48,8 +48,9 @@ shows the case. A cover marked open has not been run yet.
      - Handshake outputs are gated by their domain's synchronizer output, and
        ``cfg_in_ready`` is low from a clk_div4 register while the clk_div2
        domain is in reset.
-     - ``resets`` and ``reset_min`` runs, and the four-state reset simulation
-       (open).
+     - ``resets`` and ``reset_min`` runs, which fail on the first word after a
+       core reset (listed in ``signoff/pending``), and the four-state reset
+       simulation (open).
    * - 4
      - 300 ps of top tree, 200 ps of slice tree, the divider and the clock mux
        add up to 610 to 640 ps at SS against 595 ps of clk_core insertion.
@@ -68,14 +69,16 @@ shows the case. A cover marked open has not been run yet.
        gradient pins on two sides of the slice, and side strips, with every
        footprint, channel and strip below 60% of its tracks.
      - The routing demand table of ``runs/routing_demand.rst`` before the first
-       placement, and the top's global-route congestion report (open).
+       placement (57% at most, in the southeast strip), and the top's
+       global-route congestion report (open).
    * - 6
      - At four taps a snapshot needs 336 bits against 256 per address, and
        fewer bits per coefficient restore taps that move an output by as much
        as the reference amplitude.
      - medium
      - NUM_TAPS is 2 or 3.
-     - ``history`` run, which reads back a snapshot of loaded taps bit for bit.
+     - ``history`` run, which reads back a snapshot of loaded taps bit for bit:
+       passes.
    * - 7
      - With identity taps a single error moves the outputs by about 1.4
        against a decision distance of 16, so the loop latency is not visible at
@@ -94,14 +97,16 @@ shows the case. A cover marked open has not been run yet.
      - One input depth and one decision depth for every slice, fixed in the
        specification's table of register edges.
      - Bit-exact comparison with the model in the ``workload`` run, across tap
-       and phase changes.
+       and phase changes: passes.
    * - 9
      - During a clk_div2 reset alone the error counts are zero, so the lane
        stays locked and the ring fills with reset taps.
      - medium
      - The clk_div2 reset freezes the ring and drops lock, and lock returns
        only after a full window taken after the reset.
-     - ``div2_reset`` run, with a snapshot readout after the reset.
+     - ``div2_reset`` run, with a snapshot readout after the reset. It fails:
+       the ring pointer moves 6 entries across the reset against the bench's
+       bound of 4 (listed).
    * - 10
      - A restore meets gradients formed with the old taps, which are then
        applied to the restored ones, and a closed accumulator gate keeps a
@@ -111,7 +116,7 @@ shows the case. A cover marked open has not been run yet.
        for the whole gradient path, and an accumulator is cleared at the first
        edge after its gate opens.
      - ``restore_load`` run, a load and a restore in each cycle of the update
-       interval, with adaptation switched off and on around them.
+       interval, with adaptation switched off and on around them: passes.
    * - 11
      - A slice of about 2.1 W/mm2 drops 0.2 to 0.4% on its own, and a top with
        bumps 50 um apart 1.7 to 3.5%, against a first split of 1.0% and 2.0%.
@@ -126,7 +131,8 @@ shows the case. A cover marked open has not been run yet.
      - Not changed, because synthesis settings alone move the count by half.
        The estimates are held by the sizing step instead.
      - Cell counts of each level at the first synthesis with the chosen
-       NUM_TAPS, in ``runs/``.
+       NUM_TAPS, in ``runs/sizing.rst``. Both levels are about twice their
+       estimates.
    * - 13
      - The ADC and decision port budgets hold only if the deserializer and the
        decoder are clocked with the block's own insertion delay of about
@@ -146,7 +152,8 @@ shows the case. A cover marked open has not been run yet.
        rises from a clk_div4 register, and the clk_div2 domain is reset only
        after accepted loads have finished.
      - ``resets`` run (rst_div2_n in mid-packet at every clk_core phase of a
-       clk_div4 cycle), and ``reset_min``.
+       clk_div4 cycle), and ``reset_min``; both fail at present on another
+       case (listed).
    * - 15
      - With ``adc_valid`` low the loops kept adapting on a repeated word, an
        invalid window could declare lock, and slice 0 took its wrap symbols
@@ -155,7 +162,7 @@ shows the case. A cover marked open has not been run yet.
      - Valid travels with each word. Invalid words add nothing to gradients,
        phase sums, error counts or the lock window, and the wrap symbols come
        from the last valid word.
-     - ``gaps`` run, bit-exact with the model.
+     - ``gaps`` run, bit-exact with the model: passes.
    * - 16
      - Updates suppressed only for a loop depth of five clk_div2 cycles resumed
        while products of the old taps were still in the equalizer and gradient
@@ -164,11 +171,12 @@ shows the case. A cover marked open has not been run yet.
      - Updates are suppressed for 11 clk_div2 edges, which covers the engine to
        the taps in use, the equalizer to the error register, the error
        register to the engine and the interval.
-     - ``restore_load`` run, and the model's own count.
+     - ``restore_load`` run (passes), and the model's own check of the count.
    * - 17
      - A clk_div2 reset could clear the taps before the freeze reached the
        ring, so the newest snapshot held reset taps.
      - medium
      - The freeze request is registered in clk_div4 first, and the clk_div2
        domain is reset only after the ring has stopped writing.
-     - ``div2_reset`` run with a snapshot interval of zero.
+     - ``div2_reset`` run with a snapshot interval of zero, which fails as
+       listed for finding 9.

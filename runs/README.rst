@@ -20,6 +20,7 @@ slice run 5, SLVT in repair  placement    working tree   -32.8 / -2,016    +26.6
 slice run 7                  placement    4a33b25        +6.1 / 0          +128.8     -6.7                6,400      slice_place.rst
 slice CI placement           global place 4a33b25        not timed                                        6,430      ci
 top floorplan and demand     floorplan    6a43a80                                                         232,970 die routing_demand.rst
+top placement                placement    dd86104        +2.2 / 0          +4.9       +19.4               4,330      top_place.rst
 ============================ ============ ============== ================= ========== ====== ======== === ========== ============
 
 Area is cell area, without taps and fill, except where a die is named.

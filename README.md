@@ -12,9 +12,11 @@ configuration port. The block is built for ASAP7 with its own Yosys and
 OpenROAD flow, as the slice `crx_slice` (placed eight times) and the top
 `thurso_crx`.
 
-![placed slice](runs/crx_slice_place.png)
+![placed top](runs/thurso_crx_place.png)
 
-The placed slice, 149.9 by 79.9 um (run 7 of `runs/slice_place.rst`).
+The placed top, an L of 424 by 732 um with the eight slices in three columns
+and the four history SRAMs at the elbow (`runs/top_place.rst`). The placed
+slice, 149.9 by 79.9 um, is `runs/crx_slice_place.png`.
 
 ## Documents
 
@@ -40,16 +42,16 @@ Nothing is signed off yet.
 | slice setup at placement, SS, 5% OCV | within 47 ps (clk_core), 94 ps (clk_div2) | +6.1 ps, +128.8 ps | slice run 7, 4a33b25 |
 | slice utilization | start at 56% | 56.0% | slice run 7, 4a33b25 |
 | slice SLVT | at most 35% | 0% | slice run 7, 4a33b25 |
-| top setup at placement, SS, 5% OCV | within 47 ps (clk_core), 94 ps (clk_div2) | see `runs/README.rst` | top placement |
+| top setup at placement, SS, 5% OCV | within 47 ps (clk_core), 94 ps (clk_div2) | +2.2 ps, +4.9 ps (clk_div4 +691 ps, cfg_clk +1,334 ps) | `runs/top_place.rst`, top RTL of dd86104 |
 | routing demand | under 60% of tracks | 57% at most (southeast strip) | `runs/routing_demand.rst`, pin counts |
 | insertion, skew, IR drop, routing, DRC, LVS | specification | not run | |
 
 ## Status
 
 Closed: the specification, the reference model and its generated cases, the
-full RTL of both levels at NUM_TAPS = 2, the slice through placement within
-the clock, the top synthesized with the slice as a black box, the constraints
-of both levels and modes, and CI.
+full RTL of both levels at NUM_TAPS = 2, both levels placed at full size on
+the designed floorplan within the clock at SS, the constraints of both levels
+and modes, and CI.
 
 Open, each listed in `signoff/pending` where sign-off sees it:
 - Three bench runs fail (`resets`, `reset_min`, `div2_reset`). They stay in the
