@@ -48,8 +48,8 @@ as tall as the southeast strip and joins the elbow. Slices 3 and 4 and slices
 and the southeast strip tall (133.9 um) and holds the engine, phase loop, lock
 detector, configuration decoder and the history.
 
-The slices take 95,840 um2, so the rows left at the top come to about
-49,500 um2, and the top cells fill about 9% of them after placement. That is set by the slice
+The slices take 95,840 um2, so the rows left at the top come to 53,900 um2,
+and the top cells fill 8% of them after placement. That is set by the slice
 columns and by the quarter that the package fixes, not by the top logic, so
 the floorplan check holds the top to a band of 3% to 40%.
 
@@ -85,13 +85,31 @@ are placed by the flow and fixed before global placement, because placement
 regions fail on this outline (GPL-0304). A band of 2.16 um is left free at
 each die edge for the port buffers.
 
-The pins of the top follow the data. Symbols 0 to 5 enter on the vertical
-edge of the notch, each slice's two symbols spread over its own height, and
-symbols 6 to 15 on the horizontal edge, leading from the corner. clk_core and
-adc_valid are at the notch corner, the decisions on the west edge beside the
-southwest column, and the configuration, resets, clocks and test ports on the
-south edge. The pin script writes the order along the notch to
-``build/thurso_crx/notch_pin_order.txt`` (``make top-notch-order``).
+The pins of the top follow the data. The pin script writes the order along
+the notch, from the north end of its vertical edge to its corner and then
+east, to ``build/thurso_crx/notch_pin_order.txt`` (``make top-notch-order``).
+
+=============================== ================== ===== ==============================
+ports                           edge               layer order
+=============================== ================== ===== ==============================
+adc_data[143:0] (symbols 0-5)   notch, vertical    M4    symbol 0 at the north end, each
+                                                         slice's two symbols over its
+                                                         own height, 0.96 um pitch
+clk_core                        notch, vertical    M4    2 um above the corner
+adc_valid                       notch, horizontal  M5    2 um east of the corner
+adc_data[383:144] (6-15)        notch, horizontal  M5    from the corner east, 0.48 um
+dec_valid, dec_data[63:0]       west               M4    centred on the southwest
+                                                         column, 0.96 um pitch
+scan_in, scan_out               south              M5    under slice 4 (chains 0 to 19
+                                                         and 32 to 39) and slice 7
+                                                         (chains 20 to 31)
+resets, test_mode, scan_en,     south              M5    centred between the southern
+scan_clk, cfg_*                                          columns, 0.192 um pitch
+=============================== ================== ===== ==============================
+
+Every DFFHQN of the netlist is rebuilt as an SDFH of the same drive at the
+floorplan. SE is on scan_en, and SI is held on scan_en too, which is low in
+functional mode, until the chains are stitched.
 
 Power grid
 ----------
@@ -155,5 +173,5 @@ slices the demand stays well below the limit, because NUM_TAPS = 2 narrows
 the buses and every slice sends its hxx gradients out on its west edge, so no
 footprint carries two full gradient buses and the broadcast.
 
-The table is counted from the pin counts before the first placement. The
-global-route congestion report of the top confirms it after the clock tree.
+The table is counted from the pin counts before the first placement. It has
+not been confirmed by global routing yet, which follows the clock tree.

@@ -19,15 +19,23 @@ views, wires estimated from placement and ideal clocks.
 Every clock is met at placement, so the top is within the 47 ps and 94 ps
 allowed. The worst clk_core path runs from the core reset synchronizer to the
 ``dec_valid`` port through its gate, and the next from the same synchronizer
-to slice 4's ``core_rst_n``. An earlier placement of the same floorplan in a
-scratch folder, with views of an older slice, missed clk_core by 89.5 ps; its
-paths were not kept.
+to slice 4's ``core_rst_n``. A first placement on a scratch netlist and a stub
+of the slice missed clk_core by 89.5 ps, because the decision output
+registers were placed far from their pins, so the port registers are now
+placed beside their pins before global placement. A third trial found
+scan_en and test_mode unbuffered (763 ns of slew), so the case analysis is
+lifted around repair_design. The die is 349.056 by 609.12 um, and the run
+takes about 23 minutes, 7 of them in pdngen.
+
+The slice abstract has a 4,032 fF scan_en pin, because scan_en stays
+unbuffered inside the slice under case analysis, and it gives no SYMMETRY
+line although five slices are placed FS. Both are for the slice flow.
 
 Open after this run:
 
 - The electrical report shows max-slew misses of up to 5 ns on eight
-  placement buffers of one long net and up to 27 ps on four gates. They are
-  for the clock tree and repair stages to fix and were not looked into here.
+  buffers of the slices' scan_en net, caused by the slice abstract, and up to
+  27 ps on four gates.
 - Hold is not judged before the clock tree.
 - The global-route congestion of the top, which confirms the routing demand
   table, has not been run.

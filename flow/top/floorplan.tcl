@@ -25,7 +25,7 @@ proc snap {value grid} {
 }
 
 # outline from the slice abstract
-# The strip and channel sizes are derived in the top floorplan note (Outline).
+# The strip and channel sizes are derived in Top floorplan and routing demand, Outline.
 set slice_master [$db findMaster crx_slice]
 set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
 set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
