@@ -25,9 +25,16 @@ ci-step:
 ci-model:
 	$(PYTHON) model/crx_model.py
 
+# both levels at once, since each builds the whole bench
 ci-function:
-	$(SIGNOFF) run signoff/thurso_crx.toml --only lock,design,bench --out $(CI_DIR)/thurso_crx_function
-	$(SIGNOFF) run signoff/crx_slice.toml --only lock,design,bench --out $(CI_DIR)/crx_slice_function
+	@mkdir -p $(CI_DIR)
+	$(SIGNOFF) run signoff/thurso_crx.toml --only lock,design,bench --out $(CI_DIR)/thurso_crx_function \
+	  > $(CI_DIR)/thurso_crx_function.log 2>&1 & top=$$!; \
+	$(SIGNOFF) run signoff/crx_slice.toml --only lock,design,bench --out $(CI_DIR)/crx_slice_function \
+	  > $(CI_DIR)/crx_slice_function.log 2>&1 & slice=$$!; \
+	wait $$top; top_status=$$?; wait $$slice; slice_status=$$?; \
+	cat $(CI_DIR)/thurso_crx_function.log $(CI_DIR)/crx_slice_function.log; \
+	test $$top_status -eq 0 && test $$slice_status -eq 0
 
 # views of the slice from its CI placement, so that the top's early run has arcs
 CI_VIEWS := $(SLICE_CI_DIR)/views

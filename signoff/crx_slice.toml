@@ -15,6 +15,10 @@ sdc = ["constraints/crx_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/crx_slice_shift.sdc"]
 
+# the top's bench, which tests the slice where it stands, holds the history
+[[macro]]
+name = "fakeram_256x64"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
