@@ -36,7 +36,7 @@ Nothing is signed off yet.
 |---|---|---|---|
 | throughput | 16 symbols per clk_core | 16 (`FIGURE symbols_per_core_cycle`) | bench `workload`, 4f49406 |
 | update loop latency | at most 8 clk_div2 cycles | 6 (`FIGURE update_latency_div2_cycles`) | bench `latency`, 4f49406 |
-| bench | every run passes | 8 of 11 runs pass | `signoff run --only bench`, see below |
+| bench | every run passes | 8 of 11 runs pass (sign-off verdict OPEN, misses in `signoff/pending`) | CI on 9a57c98 |
 | slice cells | estimate 24,000, ceiling 72,000 logic | 45,128 cells, 42,736 logic | synthesis, 4f49406 (`runs/sizing.rst`) |
 | top cells | estimate 15,000, ceiling 45,000 logic | 23,835 cells, 22,905 logic | synthesis, 6a43a80 |
 | slice setup at placement, SS, 5% OCV | within 47 ps (clk_core), 94 ps (clk_div2) | +6.1 ps, +128.8 ps | slice run 7, 4a33b25 |
@@ -44,6 +44,7 @@ Nothing is signed off yet.
 | slice SLVT | at most 35% | 0% | slice run 7, 4a33b25 |
 | top setup at placement, SS, 5% OCV | within 47 ps (clk_core), 94 ps (clk_div2) | +2.2 ps, +4.9 ps (clk_div4 +691 ps, cfg_clk +1,334 ps) | `runs/top_place.rst`, top RTL of dd86104 |
 | routing demand | under 60% of tracks | 57% at most (southeast strip) | `runs/routing_demand.rst`, pin counts |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | passes, 18 min 49 s (5 passed, 0 failed) | 9a57c98 |
 | insertion, skew, IR drop, routing, DRC, LVS | specification | not run | |
 
 ## Status
