@@ -81,10 +81,10 @@ slice-place: $(SLICE_DIR)/3_place.odb $(SLICE_REPORTS)/3_place.png
 	@cat $(SLICE_REPORTS)/3_place_summary.rpt
 
 # slice abstract for the top, one corner a session
-$(SLICE_DIR)/4_abstract.stamp: $(SLICE_DIR)/3_place.odb FORCE
-	$(call write_stamp,$< flow/slice/abstract.tcl flow/slice/kit.tcl constraints/crx_slice_func.sdc,$(TOOL_VERSIONS))
+$(SLICE_DIR)/4_abstract.stamp: $(SLICE_DIR)/6_final.odb FORCE
+	$(call write_stamp,$< $(SLICE_DIR)/6_final.spef flow/slice/abstract.tcl flow/slice/kit.tcl constraints/crx_slice_func.sdc,$(TOOL_VERSIONS))
 
-SLICE_ABSTRACT = ABSTRACT_DB=$(SLICE_DIR)/3_place.odb ABSTRACT_DIR=$(SLICE_DIR)
+SLICE_ABSTRACT = ABSTRACT_CLOCKS=propagated ABSTRACT_DB=$(SLICE_DIR)/6_final.odb ABSTRACT_SPEF=$(SLICE_DIR)/6_final.spef ABSTRACT_DIR=$(SLICE_DIR)
 
 $(SLICE_DIR)/crx_slice.lef $(SLICE_DIR)/crx_slice_SS.lib &: $(SLICE_DIR)/4_abstract.stamp
 	$(SLICE_ABSTRACT) VIEW_CORNER=SS $(OPENROAD_RUN) -log $(SLICE_DIR)/4_abstract_SS.log flow/slice/abstract.tcl
@@ -135,5 +135,6 @@ top-synth: $(TOP_DIR)/1_synth.v
 clean-slice:
 	rm -rf $(SLICE_DIR)
 
+-include flow/slice.mk
 -include flow/top.mk
 -include flow/ci.mk

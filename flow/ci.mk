@@ -42,7 +42,7 @@ CI_VIEWS := $(SLICE_CI_DIR)/views
 ci-views: $(SLICE_CI_DIR)/3_1_global_place.odb $(SS_LIBS) $(TT_LIBS) $(FF_LIBS)
 	@mkdir -p $(CI_VIEWS)
 	for corner in SS TT FF; do \
-	  ABSTRACT_DB=$< ABSTRACT_DIR=$(CI_VIEWS) VIEW_CORNER=$$corner \
+	  ABSTRACT_CLOCKS=ideal ABSTRACT_DB=$< ABSTRACT_DIR=$(CI_VIEWS) VIEW_CORNER=$$corner \
 	  $(OPENROAD_RUN) -log $(CI_VIEWS)/$$corner.log flow/slice/abstract.tcl || exit 1; \
 	done
 

@@ -4,6 +4,10 @@ apply_kit_settings
 read_sdc constraints/crx_slice_func.sdc
 set_routing_layers -signal M2-M6 -clock M4-M6
 
+# scan_en is held low by case analysis, and repair leaves such a net alone. It
+# reaches every flop, so it is freed here to get a buffer tree like any other net.
+unset_case_analysis [get_ports scan_en]
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100

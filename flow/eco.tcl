@@ -1,0 +1,79 @@
+source $::env(LEVEL_KIT)
+read_db $::env(LEVEL_DIR)/5_2_route.odb
+apply_kit_settings
+source [file dirname $::env(LEVEL_KIT)]/layers.tcl
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set reports $::env(LEVEL_DIR)/reports
+
+# parasitics of the routed wires, one file serves both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(LEVEL_DIR)/5_3_eco_in.spef
+foreach name $corners {
+  read_spef -corner $name $::env(LEVEL_DIR)/5_3_eco_in.spef
+}
+
+report_worst_slack -max
+report_worst_slack -min
+
+# repairs
+# Only cells are added or resized. Unchanged cells are locked around the
+# legalisation, so that nothing else moves, and only the nets whose pins moved
+# lose their wires before the incremental route.
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+repair_timing -setup -repair_tns 100 -setup_margin 2
+repair_timing -hold -hold_margin 8
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+puts "eco: [llength $changed] cells added or resized"
+
+if {[llength $changed]} {
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  remove_fillers
+  global_route -start_incremental
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # wires of every net that touches a changed cell are routed again
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+  global_connect
+  detailed_route \
+    -output_drc $reports/5_3_eco_drc.rpt \
+    -verbose 1
+}
+
+write_db $::env(LEVEL_DIR)/5_3_eco.odb

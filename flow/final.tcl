@@ -1,0 +1,28 @@
+source $::env(LEVEL_KIT)
+read_db $::env(LEVEL_DIR)/5_3_eco.odb
+apply_kit_settings
+source [file dirname $::env(LEVEL_KIT)]/layers.tcl
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+
+# fill
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+write_db $::env(LEVEL_DIR)/6_final.odb
+write_def $::env(LEVEL_DIR)/6_final.def
+write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $::env(LEVEL_DIR)/6_final.v
+
+# parasitics for the hand-off and the reports
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(LEVEL_DIR)/6_final.spef
+read_spef $::env(LEVEL_DIR)/6_final.spef
+
+set reports $::env(LEVEL_DIR)/reports
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/6_final_paths.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/6_final_hold_paths.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,63 @@
+"""Stream a routed DEF to GDS with the cells' and macros' own layouts merged in."""
+
+import argparse
+import re
+import sys
+
+import klayout.db as db
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--tech", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--gds", nargs="+", required=True)
+    parser.add_argument("--allow-empty", default="")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    tech = db.Technology()
+    tech.load(args.tech)
+    options = tech.load_layout_options
+    # LEF paths in the technology file count from the DEF's folder, so every
+    # LEF is named here by its full path instead.
+    options.lefdef_config.lef_files = args.lef
+    options.lefdef_config.read_lef_with_def = False
+
+    layout = db.Layout()
+    layout.read(args.def_file, options)
+    top_index = layout.cell(args.top).cell_index()
+
+    # cells read from LEF are emptied, so that the GDS of each replaces its abstract
+    for cell in layout.each_cell():
+        if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+            cell.clear()
+    for gds in args.gds:
+        layout.read(gds)
+
+    merged = db.Layout()
+    merged.dbu = layout.dbu
+    top = merged.create_cell(args.top)
+    top.copy_tree(layout.cell(args.top))
+
+    errors = 0
+    allowed = re.compile(args.allow_empty) if args.allow_empty else None
+    for cell in merged.each_cell():
+        if cell.is_empty() and not (allowed and allowed.fullmatch(cell.name)):
+            print(f"error: cell {cell.name} has no layout")
+            errors += 1
+        if cell.name != args.top and cell.parent_cells() == 0:
+            print(f"error: cell {cell.name} is not placed in {args.top}")
+            errors += 1
+    if errors:
+        return 1
+
+    merged.write(args.out)
+    print(f"wrote {args.out} with {merged.cells()} cells")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
