@@ -1,6 +1,6 @@
 TOP_REPORTS := $(TOP_DIR)/reports
 TOP_NETLIST ?= $(TOP_DIR)/1_synth.v
-SLICE_VIEWS ?= $(SLICE_DIR)
+SLICE_VIEWS ?= $(SLICE_DIR)/views_cts
 SLICE_VIEW_FILES = $(SLICE_VIEWS)/crx_slice.lef $(SLICE_VIEWS)/crx_slice_SS.lib $(SLICE_VIEWS)/crx_slice_FF.lib
 TOP_SDC := constraints/thurso_crx_func.sdc constraints/thurso_crx_shift.sdc
 
@@ -55,6 +55,79 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.stamp $(SS_LIBS)
 
 top-place: $(TOP_DIR)/3_place.odb
 	@cat $(TOP_REPORTS)/3_place_summary.rpt
+
+# top from placement to GDS
+# Placement, the tree and routing use the slice's tree-stage views, and the
+# ECO and final stages its final views.
+TOP_STA = STA_CORNERS="SS FF"
+TOP_LEVEL = LEVEL_KIT=flow/top/kit.tcl LEVEL_DIR=$(TOP_DIR) LEVEL_SDC=constraints/thurso_crx_func.sdc
+SLICE_FINAL_VIEWS := $(SLICE_DIR)/crx_slice.lef $(SLICE_DIR)/crx_slice_SS.lib $(SLICE_DIR)/crx_slice_FF.lib
+
+.PHONY: top-scan top-cts top-grt top-route top-eco top-final top-gds
+
+$(TOP_DIR)/3_2_scan.stamp: $(TOP_DIR)/3_place.odb FORCE
+	$(call write_stamp,$< flow/scan_stitch.tcl flow/top/kit.tcl,$(TOOL_VERSIONS))
+
+$(TOP_DIR)/3_2_scan.odb $(TOP_REPORTS)/scan_chains.rpt &: $(TOP_DIR)/3_2_scan.stamp
+	SCAN_LEVEL=top SCAN_DB_IN=$(TOP_DIR)/3_place.odb SCAN_DB_OUT=$(TOP_DIR)/3_2_scan.odb \
+	SCAN_REPORT=$(TOP_REPORTS)/scan_chains.rpt \
+	$(OPENROAD_RUN) -log $(TOP_DIR)/3_2_scan.log flow/scan_stitch.tcl
+
+top-scan: $(TOP_DIR)/3_2_scan.odb
+
+$(TOP_DIR)/4_cts.stamp: $(TOP_DIR)/3_2_scan.odb FORCE
+	$(call write_stamp,$< $(SLICE_VIEW_FILES) flow/top/cts.tcl flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) $(TOOL_VERSIONS))
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.stamp
+	$(TOP_STA) CTS_DB_IN=$(TOP_DIR)/3_2_scan.odb CTS_DB_OUT=$@ \
+	$(OPENROAD_RUN) -log $(TOP_DIR)/4_cts.log flow/top/cts.tcl
+
+top-cts: $(TOP_DIR)/4_cts.odb
+
+$(TOP_DIR)/5_1_grt.stamp: $(TOP_DIR)/4_cts.odb FORCE
+	$(call write_stamp,$< $(SLICE_VIEW_FILES) flow/global_route.tcl flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) $(TOOL_VERSIONS))
+
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_1_grt.stamp
+	$(TOP_STA) $(TOP_LEVEL) $(OPENROAD_RUN) -log $(TOP_DIR)/5_1_grt.log flow/global_route.tcl
+
+top-grt: $(TOP_DIR)/5_1_grt.odb
+
+$(TOP_DIR)/5_2_route.stamp: $(TOP_DIR)/5_1_grt.odb FORCE
+	$(call write_stamp,$< flow/detail_route.tcl flow/top/kit.tcl flow/top/layers.tcl,$(TOOL_VERSIONS))
+
+$(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_2_route.stamp
+	$(TOP_LEVEL) $(OPENROAD_RUN) -log $(TOP_DIR)/5_2_route.log flow/detail_route.tcl
+
+top-route: $(TOP_DIR)/5_2_route.odb
+
+$(TOP_DIR)/5_3_eco.stamp: $(TOP_DIR)/5_2_route.odb $(SLICE_FINAL_VIEWS) FORCE
+	$(call write_stamp,$< $(SLICE_FINAL_VIEWS) flow/eco.tcl flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) $(TOOL_VERSIONS))
+
+$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_3_eco.stamp
+	$(TOP_STA) $(TOP_LEVEL) SLICE_VIEWS=$(SLICE_DIR) $(OPENROAD_RUN) -log $(TOP_DIR)/5_3_eco.log flow/eco.tcl
+
+top-eco: $(TOP_DIR)/5_3_eco.odb
+
+$(TOP_DIR)/6_final.stamp: $(TOP_DIR)/5_3_eco.odb FORCE
+	$(call write_stamp,$< flow/final.tcl flow/top/kit.tcl flow/top/layers.tcl,$(TOOL_VERSIONS))
+
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef &: $(TOP_DIR)/6_final.stamp
+	$(TOP_LEVEL) SLICE_VIEWS=$(SLICE_DIR) $(OPENROAD_RUN) -log $(TOP_DIR)/6_final.log flow/final.tcl
+
+top-final: $(TOP_DIR)/6_final.odb
+
+# the history macro has no layout in the kit, so its cell stays empty
+$(TOP_DIR)/6_final_gds.stamp: $(TOP_DIR)/6_final.def $(SLICE_DIR)/6_final.gds FORCE
+	$(call write_stamp,$< $(SLICE_DIR)/6_final.gds flow/stream_gds.py,$(TOOL_VERSIONS))
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final_gds.stamp
+	$(PYTHON) flow/stream_gds.py --def $(TOP_DIR)/6_final.def --top thurso_crx \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(RAM_LEF) $(SLICE_DIR)/crx_slice.lef \
+	  --gds $(SLICE_GDS_FILES) $(SLICE_DIR)/6_final.gds --allow-empty fakeram_256x64 \
+	  --out $@.tmp > $(TOP_DIR)/6_final_gds.log
+	mv $@.tmp $@
+
+top-gds: $(TOP_DIR)/6_final.gds
 
 # floorplan and scan targets
 # CI holds the slice at its global placement and the top at its power grid,
