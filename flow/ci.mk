@@ -2,13 +2,14 @@
 CI_DIR := $(BUILD)/ci
 SIGNOFF ?= signoff
 
-.PHONY: ci ci-model ci-function ci-early ci-floorplan
+.PHONY: ci ci-model ci-function ci-early ci-floorplan reset-sim
 
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/results.txt
 	@$(MAKE) --no-print-directory ci-step STEP=ci-model
 	@$(MAKE) --no-print-directory ci-step STEP=ci-function
+	@$(MAKE) --no-print-directory ci-step STEP=reset-sim
 	@$(MAKE) --no-print-directory ci-step STEP=ci-slice
 	@$(MAKE) --no-print-directory ci-step STEP=ci-early
 	@$(MAKE) --no-print-directory ci-step STEP=ci-floorplan
@@ -52,3 +53,29 @@ ci-early: ci-views $(TOP_DIR)/1_synth.v
 
 ci-floorplan: $(SLICE_CI_DIR)/3_1_global_place.odb
 	$(MAKE) --no-print-directory check-floorplan-slice
+
+# four-state reset simulation
+# Each run must end in RESET PASS. The run with the core reset left out must
+# end in RESET FAIL, to show that the check sees an unknown control output.
+RESET_DIR := $(BUILD)/reset_sim
+RESET_MODELS := tb/reset/ICGx1_ASAP7_75t_R.v tb/reset/fakeram_256x64.v
+RESET_RUNS := minimum:+core_periods=4 together:+core_periods=8 core_last:+core_periods=12 \
+              clock_low:+assert_ns=3.05 clock_high:+assert_ns=3.6
+
+$(RESET_DIR)/reset_tb.vvp: $(SLICE_RTL) $(TOP_RTL) $(RESET_MODELS) tb/reset/thurso_crx_reset_tb.sv tb/reset/timescale.f
+	@mkdir -p $(RESET_DIR)
+	iverilog -g2012 -Wall -Wno-sensitivity-entire-array -s thurso_crx_reset_tb -c tb/reset/timescale.f \
+	  -o $@ $(SLICE_RTL) $(TOP_RTL) $(RESET_MODELS) tb/reset/thurso_crx_reset_tb.sv
+
+reset-sim: $(RESET_DIR)/reset_tb.vvp
+	@status=0; \
+	for run in $(RESET_RUNS); do \
+	  name=$${run%%:*}; plusargs=$$(echo $${run#*:} | tr ',' ' '); \
+	  vvp -n $< $$plusargs > $(RESET_DIR)/$$name.log 2>&1; \
+	  if grep -q '^RESET PASS' $(RESET_DIR)/$$name.log && ! grep -q 'RESET FAIL' $(RESET_DIR)/$$name.log; then \
+	    echo "reset $$name: pass"; else echo "reset $$name: FAIL"; status=1; fi; \
+	done; \
+	vvp -n $< +core_periods=8 +skip_core > $(RESET_DIR)/skip_core.log 2>&1; \
+	if grep -q 'RESET FAIL' $(RESET_DIR)/skip_core.log; then echo "reset skip_core: fails as it must"; \
+	else echo "reset skip_core: the check did not see the missing core reset"; status=1; fi; \
+	exit $$status
