@@ -149,3 +149,23 @@ check-floorplan: check-floorplan-slice
 clean-top:
 	rm -f $(TOP_DIR)/2_* $(TOP_DIR)/3_* $(TOP_DIR)/notch_pin_order.txt
 	rm -f $(TOP_REPORTS)/2_* $(TOP_REPORTS)/3_*
+
+# bumps for the IR analysis
+# The sources in signoff/thurso_crx.toml must be the ones that the power grid
+# gives, so check-bumps compares them with a fresh copy.
+BUMP_CONFIG ?= signoff/thurso_crx.toml
+
+$(TOP_DIR)/bumps.toml $(TOP_DIR)/bump_map.txt &: $(TOP_DIR)/2_3_pdn.odb flow/top/bumps.tcl
+	BUMP_DB=$< BUMP_MAP=$(TOP_DIR)/bump_map.txt BUMP_TOML=$(TOP_DIR)/bumps.toml \
+	$(OPENROAD_RUN) -log $(TOP_DIR)/bumps.log flow/top/bumps.tcl
+
+top-bumps: $(TOP_DIR)/bumps.toml
+
+check-bumps: $(TOP_DIR)/bumps.toml
+	@grep '^sources\.' $< > $(TOP_DIR)/bumps_expected.txt
+	@grep '^sources\.' $(BUMP_CONFIG) > $(TOP_DIR)/bumps_config.txt || true
+	@if cmp -s $(TOP_DIR)/bumps_expected.txt $(TOP_DIR)/bumps_config.txt; then \
+	  echo "bumps: $(BUMP_CONFIG) holds the sources of the power grid"; \
+	else echo "bumps: $(BUMP_CONFIG) differs from $<"; exit 1; fi
+
+.PHONY: top-bumps check-bumps
