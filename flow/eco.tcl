@@ -7,9 +7,6 @@ read_sdc $::env(LEVEL_SDC)
 set reports $::env(LEVEL_DIR)/reports
 
 # parasitics of the routed wires, one file serves both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(LEVEL_DIR)/5_3_eco_in.spef
 foreach name $corners {
   read_spef -corner $name $::env(LEVEL_DIR)/5_3_eco_in.spef
 }
