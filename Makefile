@@ -137,4 +137,5 @@ clean-slice:
 
 -include flow/slice.mk
 -include flow/top.mk
+-include flow/scan.mk
 -include flow/ci.mk

@@ -121,6 +121,7 @@ proc prune {net} {
 # flops by domain
 set domain_flops {}
 set unchained {}
+set synchronizer_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![is_sequential $master] || [$master isBlock] || [string match ICG* [$master getName]]} {
@@ -131,6 +132,7 @@ foreach inst [$block getInsts] {
   set owner [lindex [split $name .] 0]
   if {$owner in $synchronizers} {
     lappend reasons "synchronizer $owner"
+    dict incr synchronizer_flops $owner
   }
   if {![string match SDFH* [$master getName]]} {
     lappend reasons "no scan twin ([$master getName])"
@@ -161,6 +163,14 @@ foreach inst [$block getInsts] {
   }
   lassign [centre [$inst getBBox]] x y
   dict lappend domain_flops [lindex $domains 0] [list $inst $x $y]
+}
+
+# Synchronizers are found by instance name, so a renamed one would land on
+# a chain unnoticed.
+foreach owner $synchronizers {
+  if {![dict exists $synchronizer_flops $owner]} {
+    error "no flops of the synchronizer $owner"
+  }
 }
 
 # chains per domain
