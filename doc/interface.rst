@@ -179,7 +179,8 @@ Resets alone and together
 reset           effect
 =============== ============================================================================
 rst_core_n      the whole block, as after power-up; the divided clocks stop low, and cfg_clk
-                with them; dec_valid, cfg_in_ready and cfg_out_valid are 0 at once
+                with them; dec_valid, cfg_in_ready and cfg_out_valid are 0 at once; ADC
+                words are dropped until the 14th clk_core edge after the release
 rst_div4_n      the decoder, the registers, the history controller, the phase loop and the
                 lock detector; cfg_in_ready and cfg_out_valid are 0 at once; the taps, the
                 slices and the decision path run on

@@ -409,8 +409,18 @@ rst_div2_n       2 clk_div4 periods  request synchronizer, then the sequence abo
 
 A reset held for its minimum length, from any state, gives the state that
 :doc:`interface` lists after reset. The first access after a reset ends is the
-first clk_div4 edge at which cfg_in_ready is 1, and the first ADC word is the
-first one captured after the core synchronizer releases.
+first clk_div4 edge at which cfg_in_ready is 1.
+
+After a core reset the ADC words of the first 13 clk_core edges after the core
+synchronizer releases are dropped, and their decisions leave with dec_valid at
+0. The slices' tap and phasor shadows run on clk_div2, which is stopped during
+the core reset, so they hold the values from before it until the clk_div2
+domain reset that follows every core reset. The input register takes words
+again from the first clk_core edge after that reset has ended, which is the
+14th edge after the release: the divided clocks restart with it, the clk_div4
+synchronizer releases at the second clk_div4 edge, the clk_div2 domain reset
+ends at the third, and one clk_core register lies between it and the input
+register.
 
 Modes and test
 --------------

@@ -3,6 +3,7 @@ module crx_input_dist
 (
   input  logic                                                  clk_core,
   input  logic                                                  core_rst_n,
+  input  logic                                                  div2_rst_n,
   input  logic [1:0]                                            div_count,
   input  logic [16*4*SAMPLE_BITS-1:0]                           adc_data,
   input  logic                                                  adc_valid,
@@ -20,6 +21,8 @@ module crx_input_dist
   logic [1:0]                     input_index_q;
   logic [WRAP_BITS-1:0]           wrap_q;
   logic [WORD_BITS+WRAP_BITS-1:0] extended_word;
+  logic                           div2_reset_seen_q;
+  logic                           taps_ready_q;
 
   // input register
   always_ff @(posedge clk_core) begin
@@ -27,11 +30,30 @@ module crx_input_dist
     input_index_q <= div_count + 2'd1;
   end
 
+  // words after a core reset
+  // The slices' tap shadows run on clk_div2, which stops during a core reset,
+  // so they keep the old taps until the clk_div2 domain reset that follows.
+  // Words are dropped until that reset has ended, when the identity taps and
+  // the zero phase are in use.
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      div2_reset_seen_q <= 1'b0;
+      taps_ready_q <= 1'b0;
+    end else begin
+      if (!div2_rst_n) begin
+        div2_reset_seen_q <= 1'b1;
+      end
+      if (div2_reset_seen_q && div2_rst_n) begin
+        taps_ready_q <= 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       input_valid_q <= 1'b0;
     end else begin
-      input_valid_q <= adc_valid;
+      input_valid_q <= adc_valid && taps_ready_q;
     end
   end
 

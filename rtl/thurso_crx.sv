@@ -130,6 +130,7 @@ module thurso_crx
   crx_input_dist u_input_dist (
     .clk_core(clk_core_gated),
     .core_rst_n(core_rst_n),
+    .div2_rst_n(div2_rst_n),
     .div_count(div_count),
     .adc_data(adc_data),
     .adc_valid(adc_valid),
