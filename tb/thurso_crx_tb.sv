@@ -7,6 +7,9 @@ package crx_bench_pkg;
   typedef int coef_set_t [NUM_COEFS];
 
   // opcodes and response status
+  // words dropped after the core synchronizer releases, while the slices wait for the identity taps
+  localparam int CORE_RESET_DROPPED_WORDS = 13;
+
   localparam int OP_WRITE = 1;
   localparam int OP_READ = 2;
   localparam int OP_SNAP_READ = 3;
@@ -195,7 +198,6 @@ module thurso_crx_tb;
   real period_ns = 0.9412;
   string test_name;
   int errors = 0;
-  int debug_theta;
 
   logic clk_core = 0;
   logic scan_clk = 0;
@@ -264,13 +266,18 @@ module thurso_crx_tb;
 
   longint core_edge = 0;
   logic [1:0] core_sync_model = 2'b00;
+  int released_edges = 0;
   bit capture_now = 0;
+  longint core_reset_edge = -1;
   longint div4_edge = 0;
+  longint div4_count = 0;
 
   always @(posedge clk_core) begin
     core_edge++;
-    capture_now = core_sync_model[1];
+    if (core_sync_model[1]) released_edges++;
+    capture_now = released_edges > CORE_RESET_DROPPED_WORDS;
     core_sync_model = rst_core_n ? {core_sync_model[0], 1'b1} : 2'b00;
+    if (!rst_core_n) released_edges = 0;
   end
 
   always @(posedge cfg_clk) begin
@@ -393,6 +400,7 @@ module thurso_crx_tb;
   int alt_sin = 0;
   bit ref_alt_on = 0;
   bit ref_switched = 0;
+  int ref_epoch = 0;
   logic [383:0] prev_word = '0;
 
   int slot_mode [RING_SLOTS];
@@ -401,14 +409,15 @@ module thurso_crx_tb;
   logic [63:0] slot_alt [RING_SLOTS];
   logic [63:0] slot_mixed [RING_SLOTS];
   bit slot_has_alt [RING_SLOTS];
+  int slot_epoch [RING_SLOTS];
   longint slot_word [RING_SLOTS];
-  logic [383:0] slot_debug_prev [RING_SLOTS];
 
   function automatic void check_slot(longint edge_number);
     int slot = int'(edge_number % RING_SLOTS);
     bit match_primary;
     bit match_alt;
     bit match_mixed;
+    bit current;
     if (slot_mode[slot] == 0) return;
     if (dec_valid !== slot_valid[slot]) begin
       fail($sformatf("dec_valid %b after edge %0d, expected %b (word %0d)", dec_valid, edge_number,
@@ -426,15 +435,18 @@ module thurso_crx_tb;
       match_primary = dec_data === slot_primary[slot];
       match_alt = slot_has_alt[slot] && dec_data === slot_alt[slot];
       match_mixed = slot_has_alt[slot] && dec_data === slot_mixed[slot];
+
+      // the order of old and new is judged only on words of the latest transition
+      current = slot_epoch[slot] == ref_epoch;
       if (slot_has_alt[slot]) begin
-        if (match_alt && !match_primary && !match_mixed) begin
-          ref_switched = 1;
+        if (match_alt && !match_primary && (!match_mixed || slot_alt[slot] === slot_mixed[slot])) begin
+          if (current) ref_switched = 1;
         end else if (match_mixed && !match_alt && !match_primary) begin
-          if (ref_switched) fail($sformatf("word at edge %0d: old phasor after the new one", edge_number - 10));
+          if (current && ref_switched) fail($sformatf("word at edge %0d: old phasor after the new one", edge_number - 10));
         end else if (!match_alt && !match_primary) begin
           fail($sformatf("word at edge %0d: dec_data %h matches neither tap set (%h, %h)", edge_number - 10,
                          dec_data, slot_primary[slot], slot_alt[slot]));
-        end else if (!match_alt && ref_switched) begin
+        end else if (!match_alt && current && ref_switched) begin
           fail($sformatf("word at edge %0d: decisions went back to the old tap set", edge_number - 10));
         end
       end else if (!match_primary) begin
@@ -443,11 +455,6 @@ module thurso_crx_tb;
         end else begin
           fail($sformatf("word at edge %0d: dec_data %h, expected %h", edge_number - 10, dec_data,
                          slot_primary[slot]));
-          if (errors < 12) begin
-          $display("DEBUG word %h prev %h", driven_data[(edge_number-10)%RING_SLOTS], slot_debug_prev[slot]);
-          foreach (ref_taps[i]) $display("DEBUG tap %0d old %0d new %0d", i, ref_taps[i], ref_taps[i]);
-          $display("DEBUG cos %0d %0d sin %0d %0d", ref_cos, alt_cos, ref_sin, alt_sin);
-          end
         end
       end
     end
@@ -462,7 +469,7 @@ module thurso_crx_tb;
     slot_mode[slot] = 0;
     slot_word[slot] = edge_number;
     slot_has_alt[slot] = 0;
-    if (!capture_now) begin
+    if (!capture_now || core_reset_edge >= edge_number) begin
       if (check_level > 0 || case_active) begin
         slot_mode[slot] = 1;
         slot_valid[slot] = 0;
@@ -480,6 +487,7 @@ module thurso_crx_tb;
       if (valid && check_level == 2) begin
         slot_primary[slot] = decide_word(data, prev_word, ref_taps, ref_cos, ref_sin);
         slot_has_alt[slot] = ref_alt_on;
+        slot_epoch[slot] = ref_epoch;
         // the taps of a restore reach the multipliers one word ahead of its phasor, so one word may pair them
         if (ref_alt_on) begin
           slot_alt[slot] = decide_word(data, prev_word, alt_taps, alt_cos, alt_sin);
@@ -487,7 +495,6 @@ module thurso_crx_tb;
         end
       end
     end
-    slot_debug_prev[slot] = prev_word;
     if (valid) prev_word = data;
   endfunction
 
@@ -497,8 +504,12 @@ module thurso_crx_tb;
     drive_next(core_edge + 1);
   end
 
-  // the input register drops its last word at once, and no word in flight comes out
+  // The synchronizer clears without a clock edge, so the word in the input register is lost as
+  // well. Its slot can be filled after this at the same negedge, so the edge is recorded.
   always @(negedge rst_core_n) begin
+    core_sync_model = 2'b00;
+    released_edges = 0;
+    core_reset_edge = core_edge;
     prev_word = '0;
     for (int i = 0; i < RING_SLOTS; i++) begin
       if (slot_mode[i] != 0) begin
@@ -521,6 +532,7 @@ module thurso_crx_tb;
     alt_sin = phasor_sin(theta);
     ref_alt_on = 1;
     ref_switched = 0;
+    ref_epoch++;
   endfunction
 
   function automatic void ref_commit();
@@ -568,6 +580,7 @@ module thurso_crx_tb;
   bit bp_level = 1;
   bit in_offered = 0;
   longint tx_accepted = 0;
+  longint accept_count = 0;
   logic [31:0] register_shadow [REG_COUNT];
 
   function automatic void take_response_word(logic [31:0] word);
@@ -608,6 +621,7 @@ module thurso_crx_tb;
     bit in_fire;
     bit out_fire;
     logic [32:0] word;
+    div4_count++;
     in_fire = cfg_in_valid === 1'b1 && cfg_in_ready === 1'b1;
     out_fire = cfg_out_valid === 1'b1 && cfg_out_ready === 1'b1;
     if (out_hold && !(cfg_out_valid === 1'b1 && cfg_out_data === out_hold_data)) begin
@@ -621,6 +635,7 @@ module thurso_crx_tb;
       if (tx_queue.size() > 0) begin
         word = tx_queue.pop_front();
         tx_accepted++;
+        accept_count = div4_count;
         if (word[32]) begin
           if (outstanding > 0) fail($sformatf("header %h taken while a response was waiting", word[31:0]));
           outstanding++;
@@ -1518,9 +1533,17 @@ module thurso_crx_tb;
   task automatic run_div2_reset();
     coef_set_t identity;
     coef_set_t taps_b;
+    coef_set_t taps_c;
     logic [31:0] engine_b [$];
+    logic [31:0] engine_c [$];
+    logic [31:0] response [$];
     int locked, frozen, div2_reset, pointer, pointer_2;
+    int newer;
     longint release_edge;
+    longint accepted;
+    longint load_count;
+    longint fall_count;
+    bit ok;
     identity_taps(identity);
 
     reg_write(REG_LOCK_THRESH, {32'd8, 32'd64, 32'd0});
@@ -1535,8 +1558,24 @@ module thurso_crx_tb;
     read_status(locked, frozen, div2_reset, pointer);
     expect_snapshot((pointer - 1) & 255, snapshot_of(taps_b, 0), '1, "before the reset");
 
+    // a second tap set marks the clk_div4 edge from which the snapshots hold it
+    do near_identity_taps(6, taps_c, engine_c);
+    while (snapshot_of(taps_c, 0) === snapshot_of(taps_b, 0));
+    reg_write(REG_TAP0, engine_c);
+    ref_transition(taps_c, 0);
+    accepted = tx_accepted;
+    cfg_send(make_header(OP_WRITE, 1, REG_TAP_LOAD), {32'd1});
+    while (tx_accepted < accepted + 2) @(negedge clk_core);
+    load_count = accept_count;
+    cfg_receive(response, ok);
+    if (ok) void'(check_response(response, make_response(OP_WRITE, ST_OK, 0, REG_TAP_LOAD), 0, "TAP_LOAD"));
+    if (div4_count > load_count + 8) fail("TAP_LOAD response later than 8 clk_div4 cycles");
+    while (div4_count < load_count + 8) @(negedge clk_core);
+    ref_commit();
+
+    // rst_div2_n falls half a clk_core cycle after a clk_div4 edge
     ref_transition(identity, 0);
-    read_status(locked, frozen, div2_reset, pointer);
+    fall_count = div4_count;
     pulse_resets(0, 1, 0, 0.0, 96 * period_ns, 0.0);
     release_edge = core_edge;
     wait_cfg_ready(100, "rst_div2_n");
@@ -1544,10 +1583,16 @@ module thurso_crx_tb;
     check_field("locked after rst_div2_n", locked, 0);
     check_field("frozen after rst_div2_n", frozen, 1);
     check_field("STATUS bit 2 after rst_div2_n", div2_reset, 0);
-    if (ring_distance(pointer, pointer_2) > 4) begin
-      fail($sformatf("pointer moved from %0d to %0d across rst_div2_n", pointer, pointer_2));
-    end
-    expect_snapshot((pointer_2 - 1) & 255, snapshot_of(taps_b, 0), '1, "newest after rst_div2_n");
+
+    // One snapshot is due at every clk_div4 edge. The engine takes the load at the edge after the
+    // one that accepted it, and the first snapshot with the new set follows one edge later. The
+    // request is synchronized at the two edges after the fall, the freeze request is registered at
+    // the third, and the fourth is the last to write.
+    newer = int'(fall_count - load_count) + 3;
+    $display("%0d snapshots expected between the tap load and the freeze", newer);
+    expect_snapshot((pointer_2 - 1) & 255, snapshot_of(taps_c, 0), '1, "newest after rst_div2_n");
+    expect_snapshot((pointer_2 - newer) & 255, snapshot_of(taps_c, 0), '1, "first after the tap load");
+    expect_snapshot((pointer_2 - newer - 1) & 255, snapshot_of(taps_b, 0), '1, "last before the tap load");
     wait_core(20);
     ref_commit();
 
@@ -1581,22 +1626,32 @@ module thurso_crx_tb;
 
   // each reset alone, in traffic and in a packet
 
-  task automatic setup_reset_traffic(output coef_set_t taps_b);
+  task automatic setup_reset_traffic(output coef_set_t taps_b, output int theta);
+    coef_set_t identity;
     logic [31:0] engine_b [$];
-    reg_write(REG_LOCK_THRESH, {32'hFFFF, 32'd16, 32'd0});
-    near_identity_taps(12, taps_b, engine_b);
-    begin coef_set_t id; reg_write1(REG_CONTROL, CTRL_TRACK); traffic = TRAFFIC_NOISE; wait_core(200); reg_write1(REG_CONTROL, 0); wait_core(20); read_phase(debug_theta); $display("THETA %h", debug_theta); identity_taps(id); ref_set(id, debug_theta); end
-    load_taps(engine_b);
+    identity_taps(identity);
+
+    // A window of 128 words lasts 32 clk_div4 cycles, which keeps lock from returning after
+    // rst_div2_n before the first register read reaches STATUS.
+    check_level = 0;
     gap_percent = 0;
+    reg_write(REG_LOCK_THRESH, {32'hFFFF, 32'd128, 32'd0});
+
+    // a phase away from zero, so that a reset of the phase loop shows
+    reg_write1(REG_CONTROL, CTRL_TRACK);
     traffic = TRAFFIC_NOISE;
+    wait_core(200);
+    reg_write1(REG_CONTROL, 0);
+    wait_core(20);
+    read_phase(theta);
+    ref_set(identity, theta);
+
+    // loaded taps, checked word by word until lock
+    near_identity_taps(12, taps_b, engine_b);
+    load_taps(engine_b);
     check_level = 2;
-    switch_taps(taps_b, debug_theta, 60);
-    wait_locked(1, 400, "reset setup");
-    begin
-      logic [31:0] v [$]; int l, f, d, p; logic [255:0] sn;
-      reg_read(REG_TAP0, 16, v); $display("DEBUG taps %p engine %p", v, engine_b);
-      read_status(l, f, d, p); snap_read((p - 1) & 255, sn); $display("DEBUG status %0d %0d %0d snap %h exp %h", l, f, p, sn, snapshot_of(taps_b, 0));
-    end
+    switch_taps(taps_b, theta, 60);
+    wait_locked(1, 800, "reset setup");
   endtask
 
   task automatic first_read_after(bit core, bit div4, real length, string what);
@@ -1629,15 +1684,18 @@ module thurso_crx_tb;
     logic [31:0] values [$];
     logic [31:0] response [$];
     int locked, frozen, div2_reset, pointer;
+    int theta;
     longint accepted;
     bit ok;
     identity_taps(identity);
-    setup_reset_traffic(taps_b);
+    setup_reset_traffic(taps_b, theta);
 
-    // rst_div4_n alone in traffic: decisions go on with the loaded taps
+    // rst_div4_n alone in traffic: decisions go on with the loaded taps and phase 0
+    ref_transition(taps_b, 0);
     wait_core($urandom_range(7));
     first_read_after(0, 1, 24 * period_ns, "rst_div4_n in traffic");
     wait_core(40);
+    ref_commit();
 
     // rst_div4_n alone during a response and during a write
     reg_write(REG_LOCK_THRESH, {32'hFFFF, 32'd16, 32'd0});
@@ -1671,8 +1729,8 @@ module thurso_crx_tb;
     wait_core(40);
 
     // rst_div2_n alone in locked traffic; the first packet waits for cfg_in_ready
-    setup_reset_traffic(taps_b);
-    ref_transition(identity, 0);
+    setup_reset_traffic(taps_b, theta);
+    ref_transition(identity, theta);
     fork
       pulse_resets(0, 1, 0, 0.0, 40 * period_ns, 0.0);
       begin
@@ -1713,10 +1771,10 @@ module thurso_crx_tb;
       if (values[i] !== (engine_c[i] & 32'h3FFFF)) fail($sformatf("TAP%0d reads %h after rst_div2_n in its write", i, values[i]));
     end
     reg_write1(REG_TAP_LOAD, 1);
-    switch_taps(taps_c, 0, 60);
+    switch_taps(taps_c, theta, 60);
 
     // a tap load accepted just before rst_div2_n completes, and the reset then restores the identity
-    ref_transition(identity, 0);
+    ref_transition(identity, theta);
     fork
       reg_write1(REG_TAP_LOAD, 1);
       begin
