@@ -138,4 +138,5 @@ clean-slice:
 -include flow/slice.mk
 -include flow/top.mk
 -include flow/scan.mk
+-include flow/measure/measure.mk
 -include flow/ci.mk

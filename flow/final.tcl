@@ -6,13 +6,18 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 
 # fill
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# every threshold flavour in use needs fillers of its own implant
+set fillers {}
+foreach flavour {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
 write_db $::env(LEVEL_DIR)/6_final.odb
 write_def $::env(LEVEL_DIR)/6_final.def
-write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $::env(LEVEL_DIR)/6_final.v
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_SL] $::env(LEVEL_DIR)/6_final.v
 
 # parasitics for the hand-off and the reports
 define_process_corner -ext_model_index 0 X

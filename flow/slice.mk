@@ -73,8 +73,8 @@ $(SLICE_DIR)/6_final_gds.stamp: $(SLICE_DIR)/6_final.def FORCE
 $(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final_gds.stamp
 	$(PYTHON) flow/stream_gds.py --def $(SLICE_DIR)/6_final.def --top crx_slice \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) \
-	  --gds $(SLICE_GDS_FILES) --out $@.tmp > $(SLICE_DIR)/6_final_gds.log
-	mv $@.tmp $@
+	  --gds $(SLICE_GDS_FILES) --out $(@:.gds=.tmp.gds) > $(SLICE_DIR)/6_final_gds.log
+	mv $(@:.gds=.tmp.gds) $@
 
 slice-gds: $(SLICE_DIR)/6_final.gds
 

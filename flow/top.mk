@@ -126,8 +126,8 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final_gds.stamp
 	$(PYTHON) flow/stream_gds.py --def $(TOP_DIR)/6_final.def --top thurso_crx \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(RAM_LEF) $(SLICE_DIR)/crx_slice.lef \
 	  --gds $(SLICE_GDS_FILES) $(SLICE_DIR)/6_final.gds --allow-empty fakeram_256x64 \
-	  --out $@.tmp > $(TOP_DIR)/6_final_gds.log
-	mv $@.tmp $@
+	  --out $(@:.gds=.tmp.gds) > $(TOP_DIR)/6_final_gds.log
+	mv $(@:.gds=.tmp.gds) $@
 
 top-gds: $(TOP_DIR)/6_final.gds
 
