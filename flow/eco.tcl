@@ -24,8 +24,34 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# input ports that meet logic get a buffer of their own beside the pin
+foreach port [all_inputs -no_clocks] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set net [$bterm getNet]
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
+      -location [list $x $y] -buffer_name port_buffer -net_name port_buffer
+  }
+}
+
+repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 2
 repair_timing -hold -hold_margin 8
+
+# Scan enable is held by case analysis in the functional mode, so its hold
+# paths are repaired with the shift constraints loaded.
+read_sdc [string map {_func.sdc _shift.sdc} $::env(LEVEL_SDC)]
+repair_timing -hold -hold_margin 8
+read_sdc $::env(LEVEL_SDC)
 
 set changed {}
 foreach inst [$block getInsts] {

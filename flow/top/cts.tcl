@@ -23,9 +23,11 @@ foreach clock {clk_core clk_div2 clk_div4} net [list [[$slice findITerm clk_core
 
   # Each mux drives one buffer beside it, so that the three see the same load
   # whatever their trees are. The trees hang from these buffers. The tool
-  # numbers the buffer's name and keeps the old net on its output.
+  # numbers the buffer's name and keeps the old net on its output. The cell is
+  # kept out of the tree's buffer list, because the tree builder skips a net
+  # that such a buffer drives (CTS-0105) and would leave it unbuffered.
   set box [[$output getInst] getBBox]
-  set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [$net getName] \
+  set buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$net getName] \
     -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [expr {[ord::dbu_to_microns [$box yMin]] - 0.27}]] \
     -buffer_name ${clock}_root -net_name ${clock}_root]
   lappend roots $clock [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]]
