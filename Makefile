@@ -139,4 +139,5 @@ clean-slice:
 -include flow/top.mk
 -include flow/scan.mk
 -include flow/measure/measure.mk
+-include flow/signoff.mk
 -include flow/ci.mk

@@ -26,12 +26,13 @@ ci-step:
 ci-model:
 	$(PYTHON) model/crx_model.py
 
-# both levels at once, since each builds the whole bench
+# Both levels at once, since each builds the whole bench. The top runs the
+# coverage and the mutants of the whole design, the slice its own coverage.
 ci-function:
 	@mkdir -p $(CI_DIR)
-	$(SIGNOFF) run signoff/thurso_crx.toml --only lock,design,bench --out $(CI_DIR)/thurso_crx_function \
+	$(SIGNOFF) run signoff/thurso_crx.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/thurso_crx_function \
 	  > $(CI_DIR)/thurso_crx_function.log 2>&1 & top=$$!; \
-	$(SIGNOFF) run signoff/crx_slice.toml --only lock,design,bench --out $(CI_DIR)/crx_slice_function \
+	$(SIGNOFF) run signoff/crx_slice.toml --only lock,design,bench,coverage --out $(CI_DIR)/crx_slice_function \
 	  > $(CI_DIR)/crx_slice_function.log 2>&1 & slice=$$!; \
 	wait $$top; top_status=$$?; wait $$slice; slice_status=$$?; \
 	cat $(CI_DIR)/thurso_crx_function.log $(CI_DIR)/crx_slice_function.log; \
