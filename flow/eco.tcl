@@ -48,10 +48,13 @@ repair_timing -setup -repair_tns 100 -setup_margin 2
 repair_timing -hold -hold_margin 8
 
 # Scan enable is held by case analysis in the functional mode, so its hold
-# paths are repaired with the shift constraints loaded.
-read_sdc [string map {_func.sdc _shift.sdc} $::env(LEVEL_SDC)]
+# paths and the chains' are repaired with the case lifted and the shift
+# mode's input budget on the port. Reading the shift constraints over the
+# functional ones here crashed the timer (ORD-2018).
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival [lindex [all_clocks] 0]] -min 0 [get_ports scan_en]
 repair_timing -hold -hold_margin 8
-read_sdc $::env(LEVEL_SDC)
+set_case_analysis 0 [get_ports scan_en]
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -69,6 +72,9 @@ if {[llength $changed]} {
     }
   }
   remove_fillers
+  if {[info procs global_routing_layers] ne ""} {
+    global_routing_layers
+  }
   global_route -start_incremental
   detailed_placement
   foreach inst [$block getInsts] {
@@ -93,6 +99,7 @@ if {[llength $changed]} {
     }
   }
   global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+  source [file dirname $::env(LEVEL_KIT)]/layers.tcl
   global_connect
   detailed_route \
     -output_drc $reports/5_3_eco_drc.rpt \

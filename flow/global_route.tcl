@@ -2,6 +2,9 @@ source $::env(LEVEL_KIT)
 read_db $::env(LEVEL_DIR)/4_cts.odb
 apply_kit_settings
 source [file dirname $::env(LEVEL_KIT)]/layers.tcl
+if {[info procs global_routing_layers] ne ""} {
+  global_routing_layers
+}
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 

@@ -82,9 +82,11 @@ set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$ar
 puts $file [format "spread %.1f ps" $spread]
 close $file
 
-# the divided trees against clk_core at the top's registers
+# clk_div2 against clk_core at the top's registers
+# clk_div4 comes out latest of the three, and delaying the other two to meet
+# it took clk_core past its insertion limit, so only clk_div2 is raised.
 source [file dirname [info script]]/../clock_balance.tcl
-balance_clock_roots $roots BUFx4_ASAP7_75t_L 20.0 4
+balance_clock_roots [lrange $roots 0 3] BUFx4_ASAP7_75t_L 20.0 5
 
 # timing repair with the tree in place
 # the constraints are read again, so that the port budgets follow the tree

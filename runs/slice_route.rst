@@ -1,0 +1,80 @@
+Slice from placement to GDS
+===========================
+
+The placed slice of run 7 was taken through scan stitching, clock tree
+synthesis, global and detailed routing, a timing ECO, fill and stream-out,
+and then through a whole ``signoff run``. Each stage reads the checkpoint of
+the one before it, so a change was rerun from the stage that it touched.
+
+Placement again, with scan_en buffered
+--------------------------------------
+
+scan_en is held at 0 by case analysis in the functional constraints, so
+repair left its net of 4,400 loads unbuffered. Placement now frees the case
+for repair_design, which gives the net a tree of 185 buffers. The rerun ends
+with 49,003 cells at 56.6% utilization and +2.6 ps (clk_core) and +128.8 ps
+(clk_div2) at SS with ideal clocks.
+
+Scan, tree and route
+--------------------
+
+================ =================================================================
+stage            result
+================ =================================================================
+scan             4 chains of 1236, 1236, 1237 (clk_core) and 699 (clk_div2) flops
+clock tree       setup +9.1 ps, hold +12.4 ps with SS and FF loaded, 1,982 hold buffers
+global route     0 overflow, 25.4% of tracks (M2 50.8%), 302,802 um, setup -4.0 ps, hold +7.4 ps
+detailed route   0 violations after 4 passes, 40 min on 8 threads, 14.6 GB peak
+extracted        setup +21.2 ps, hold +3.9 ps (RCX, SS and FF)
+================ =================================================================
+
+The first ECO stopped in detailed routing with ``checkConnectivity break,
+net err_thresh[3]`` and a crash. The ECO had extracted parasitics in the same
+session, and extraction drops the router's patch wires from the loaded
+database, so the incremental route found broken nets that it had not
+touched. Extraction now runs in a session of its own, and the ECO reads its
+SPEF. The rerun added two hold buffers and routed clean. Final fill then
+stopped with DPL-0050, because the rows hold RVT cells and only LVT fillers
+were named; fillers of all three flavours are now given.
+
+Clock trees, measured
+---------------------
+
+``make measure-slice`` on the final database with its SPEF, one corner and
+mode a session (insertion is the late arrival with the 5% derates, skew the
+spread of those arrivals):
+
+====== ===================== ===================== ===================== ================
+corner clk_core ins. / skew  clk_div2 ins. / skew  clk_core vs clk_div2  worst tree slew
+====== ===================== ===================== ===================== ================
+SS     210.9 / 16.7 ps       226.3 / 25.9 ps       11.2 ps               62.7 ps
+FF     127.9 / 12.1 ps       136.9 / 22.7 ps       3.2 ps                49.3 ps
+====== ===================== ===================== ===================== ================
+
+The targets are 595 ps (clk_core) and 714 ps (clk_div2) of insertion, 80 ps of
+skew and 60 ps between the two. SLVT is 0.4% of cells (176 of 46,826), and
+utilization 56.5%.
+
+First sign-off run
+------------------
+
+``signoff run signoff/crx_slice.toml`` on that database ended in SIGNOFF
+FAIL, with 23 checks passed, among them drc, lvs, routing, equiv, crossings,
+coverage, mutants, gatesim and power. It failed on:
+
+============ ==================================================================== ===============================
+check        report                                                               cause
+============ ==================================================================== ===============================
+electrical   46 ports meet logic with no buffer (in_samples, in_valid, scan_en)   no input buffers at placement
+electrical   20 to 26 pins over the 320 ps slew limit, worst 371 ps at SS         no design repair after routing
+slack        hold in shift mode -30.5 ps at SS, scan_en to SE pins, 10 endpoints  functional case held scan_en
+ir           VDD 0.668%, VSS 0.632% against 0.5%, at a clk_core leaf buffer       23.1 mW on the grid
+record       runs/signoff.csv has no row for crx_slice                            run without --record
+============ ==================================================================== ===============================
+
+The ECO now buffers every input port that meets logic, runs repair_design,
+and repairs hold a second time with the shift constraints loaded. The drop
+comes from the grid itself. The slice takes 23.1 mW at TT in the workload,
+about twice the 12 mW of the plan's estimate, and its straps were sized for
+that estimate. Wider M5 and M6 straps need a new floorplan and a full rerun
+of the slice, which was not made.
