@@ -1622,6 +1622,44 @@ module thurso_crx_tb;
     traffic = TRAFFIC_IDLE;
     wait_core(16);
     check_level = 0;
+
+    // requests seen at one to five clk_div4 edges, the shortest below the minimum length
+    for (int edges = 1; edges <= 5; edges++) div2_request_sequence(edges);
+  endtask
+
+  // A request low across n cfg_clk edges (E1 to En) reaches the decoder at E3 and ends there at
+  // En+3. cfg_in_ready falls at E3, the domain reset is asserted at E4 and released at En+3 or,
+  // for n = 1, at E5 after one cycle in reset, and cfg_in_ready rises one edge later.
+  task automatic div2_request_sequence(int edges);
+    int rise = (edges > 2 ? edges : 2) + 4;
+    int locked, frozen, div2_reset, pointer;
+    logic ready [$];
+
+    @(posedge cfg_clk);
+    #(1.5 * period_ns);
+    if (cfg_in_ready !== 1'b1) fail($sformatf("cfg_in_ready is %b before a request of %0d edges", cfg_in_ready, edges));
+    rst_div2_n = 0;
+    fork
+      begin
+        #((4 * edges - 0.5) * period_ns);
+        rst_div2_n = 1;
+      end
+      for (int k = 1; k <= rise + 3; k++) begin
+        @(posedge cfg_clk);
+        #(period_ns / 2.0);
+        ready.push_back(cfg_in_ready);
+      end
+    join
+    foreach (ready[i]) begin
+      logic expected = (i + 1 <= 2 || i + 1 >= rise) ? 1'b1 : 1'b0;
+      if (ready[i] !== expected) begin
+        fail($sformatf("request of %0d edges: cfg_in_ready %b after edge %0d of it, expected %b", edges, ready[i],
+                       i + 1, expected));
+      end
+    end
+    read_status(locked, frozen, div2_reset, pointer);
+    check_field($sformatf("request of %0d edges: frozen", edges), frozen, 1);
+    check_field($sformatf("request of %0d edges: STATUS bit 2", edges), div2_reset, 0);
   endtask
 
   // each reset alone, in traffic and in a packet
@@ -1793,6 +1831,57 @@ module thurso_crx_tb;
     gap_percent = 0;
     wait_core(16);
     check_level = 0;
+
+    shift_hold();
+  endtask
+
+  // Every register is clocked by scan_clk in shift mode, so with scan_clk held low and traffic on
+  // the ADC bus no output may move, although clk_core runs and scan_en opens the clock gates.
+  task automatic shift_hold();
+    coef_set_t identity;
+    logic [63:0] held_data;
+    logic held_valid;
+    logic held_ready;
+    logic held_out_valid;
+    logic [31:0] held_out_data;
+    int moved = 0;
+    identity_taps(identity);
+
+    gap_percent = 30;
+    traffic = TRAFFIC_NOISE;
+    wait_core(30);
+    test_mode = 1;
+    scan_en = 1;
+    wait_core(4);
+    held_data = dec_data;
+    held_valid = dec_valid;
+    held_ready = cfg_in_ready;
+    held_out_valid = cfg_out_valid;
+    held_out_data = cfg_out_data;
+    repeat (64) begin
+      @(posedge clk_core);
+      #(period_ns / 4.0);
+      if (dec_data !== held_data || dec_valid !== held_valid || cfg_in_ready !== held_ready ||
+          cfg_out_valid !== held_out_valid || cfg_out_data !== held_out_data || cfg_clk !== 1'b0) begin
+        moved++;
+      end
+    end
+    if (moved > 0) fail($sformatf("outputs moved in %0d of 64 clk_core cycles of shift mode with scan_clk low", moved));
+    @(negedge clk_core);
+    test_mode = 0;
+    scan_en = 0;
+    traffic = TRAFFIC_IDLE;
+    gap_percent = 0;
+
+    // back in func mode after a core reset
+    reset_all();
+    ref_set(identity, 0);
+    check_level = 2;
+    traffic = TRAFFIC_NOISE;
+    wait_core(40);
+    traffic = TRAFFIC_IDLE;
+    wait_core(12);
+    check_level = 0;
   endtask
 
   // every reset at its minimum length, from a random state and at every clk_core phase of clk_div4
@@ -1934,6 +2023,7 @@ module thurso_crx_tb;
       "saturation": begin
         run_case("saturation", 0);
         run_case("saturation_min", 0);
+        run_case("noise_adapt", 0);
       end
       "latency": run_latency();
       "resets": run_resets();

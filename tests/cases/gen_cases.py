@@ -195,6 +195,23 @@ def saturation_min():
           (model.theta, model.integrator, [c >> 8 for c in model.coefs][:6]))
 
 
+def noise_adapt():
+    rng = random.Random(1006)
+    words = [(1, [tuple(rng.randrange(-32, 32) for _ in range(4)) for _ in range(SYMBOLS)]) for _ in range(4000)]
+
+    # Uniform samples put many outputs next to a decision boundary, and a step size of 0 passes
+    # every gradient to the taps unscaled, so an error of one in a low product bit of one slice
+    # reaches the taps in use and then the decisions within about a thousand words.
+    registers = [("STEP", 0), ("LOOP_GAIN", 0x0A02), ("CONTROL", control(1, 1, 2, 3))]
+    model, results = write_case("noise_adapt", registers, words)
+    theta = [value for _, value in model.trace["theta"]]
+    steps = sum(1 for before, after in zip(theta, theta[1:]) if before >> 8 != after >> 8)
+    saturated = sum(1 for c in model.coefs if c in (131071, -131072))
+    print("noise_adapt: %d words, %d phasor changes, %d coefficients at the limit, taps in use %s" %
+          (len(words), steps, saturated, [c >> 8 for c in model.coefs]))
+    assert steps > 100 and not saturated
+
+
 def latency():
     for rule in range(4):
         for interval in (1, 2):
@@ -219,6 +236,7 @@ def main():
     gaps()
     saturation()
     saturation_min()
+    noise_adapt()
     latency()
 
     total = 0
