@@ -48,9 +48,11 @@ shows the case. A cover marked open has not been run yet.
      - Handshake outputs are gated by their domain's synchronizer output, and
        ``cfg_in_ready`` is low from a clk_div4 register while the clk_div2
        domain is in reset.
-     - ``resets`` and ``reset_min`` runs, which fail on the first word after a
-       core reset (listed in ``signoff/pending``), and the four-state reset
-       simulation (open).
+     - ``resets`` and ``reset_min`` runs: pass. The ``resets`` run found that
+       the words right after a core reset were equalized with the taps from
+       before it, which the input register now drops until the clk_div2
+       domain reset has ended. The four-state reset simulation
+       (``make reset-sim``): passes.
    * - 4
      - 300 ps of top tree, 200 ps of slice tree, the divider and the clock mux
        add up to 610 to 640 ps at SS against 595 ps of clk_core insertion.
@@ -58,8 +60,10 @@ shows the case. A cover marked open has not been run yet.
      - The generator is booked at 120 ps, the trees at 290 ps and 180 ps, and
        the three generator outputs pass identical clock gates so that they are
        aligned within 15 ps.
-     - The insertion, skew and insertion-match scripts per partition after the
-       clock tree and after routing (open).
+     - ``make measure``. The routed slice has 210.9 ps of clk_core insertion
+       at SS. The top's tree gives 501.3 ps at the top's own registers, but
+       the generator outputs leave 166.8 ps apart against the 15 ps booked
+       (listed). Flat figures across the hierarchy wait for the routed top.
    * - 5
      - Over the southern slice of a column, two gradients and the tap bus need
        about 88% of the M7 tracks left after straps, and the southeast strip
@@ -69,8 +73,9 @@ shows the case. A cover marked open has not been run yet.
        gradient pins on two sides of the slice, and side strips, with every
        footprint, channel and strip below 60% of its tracks.
      - The routing demand table of ``runs/routing_demand.rst`` before the first
-       placement (57% at most, in the southeast strip), and the top's
-       global-route congestion report (open).
+       placement (57% at most, in the southeast strip), and the top's global
+       route: no overflow, M7 at 11.7%. The router had first blocked M7 over
+       the slices, see ``runs/top_route.rst``.
    * - 6
      - At four taps a snapshot needs 336 bits against 256 per address, and
        fewer bits per coefficient restore taps that move an output by as much
@@ -104,9 +109,10 @@ shows the case. A cover marked open has not been run yet.
      - medium
      - The clk_div2 reset freezes the ring and drops lock, and lock returns
        only after a full window taken after the reset.
-     - ``div2_reset`` run, with a snapshot readout after the reset. It fails:
-       the ring pointer moves 6 entries across the reset against the bench's
-       bound of 4 (listed).
+     - ``div2_reset`` run, with a snapshot readout after the reset: passes.
+       It counts exactly which snapshots hold the taps loaded before the
+       reset, and fails on copies of the RTL whose freeze comes one cycle
+       early or late (``tests/cases/history_freeze_*.patch``).
    * - 10
      - A restore meets gradients formed with the old taps, which are then
        applied to the restored ones, and a closed accumulator gate keeps a
@@ -123,7 +129,9 @@ shows the case. A cover marked open has not been run yet.
      - medium
      - 0.5% for the slice and 2.5% for the top, with each bump given to
        sign-off as several points under its pad.
-     - Sign-off ir at both levels (open).
+     - Sign-off ir. The slice reads 0.668% against 0.5%, because it takes
+       23.1 mW, twice the estimate (listed). The top waits for its routed
+       database, with the 60 bumps of the integration notes as sources.
    * - 12
      - With cell ceilings at twice the estimates, the size check fails only at
        72,000 and 45,000 cells, so a slice too large for its quarter passes.
@@ -152,8 +160,7 @@ shows the case. A cover marked open has not been run yet.
        rises from a clk_div4 register, and the clk_div2 domain is reset only
        after accepted loads have finished.
      - ``resets`` run (rst_div2_n in mid-packet at every clk_core phase of a
-       clk_div4 cycle), and ``reset_min``; both fail at present on another
-       case (listed).
+       clk_div4 cycle), and ``reset_min``: pass.
    * - 15
      - With ``adc_valid`` low the loops kept adapting on a repeated word, an
        invalid window could declare lock, and slice 0 took its wrap symbols
@@ -178,5 +185,5 @@ shows the case. A cover marked open has not been run yet.
      - medium
      - The freeze request is registered in clk_div4 first, and the clk_div2
        domain is reset only after the ring has stopped writing.
-     - ``div2_reset`` run with a snapshot interval of zero, which fails as
-       listed for finding 9.
+     - ``div2_reset`` run with a snapshot interval of zero: passes, as for
+       finding 9.

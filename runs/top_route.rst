@@ -1,0 +1,65 @@
+Top from placement to routing
+=============================
+
+The top was placed again on the RTL of f2f787b (input register held after a
+core reset), with the views of the slice from its tree stage. Placement ends
+with 32,882 cells, 8.2% of the rows outside the slices, and -19.6 ps
+(clk_core) and -0.1 ps (clk_div2) at SS with ideal clocks.
+
+Scan
+----
+
+The stitch gives eight top chains within their domains: two on clk_core (570
+and 571 flops), four on clk_div2 (506 to 507) and two on clk_div4 (431 and
+432). The synchronizers have no scan twin and stay off the chains, and so do
+three registers of the clock generator, which are clocked by clk_core ahead of
+the clock muxes and so see no scan_clk in shift.
+
+Clock trees
+-----------
+
+Each generator output drives a root buffer beside its mux, and the trees hang
+from those buffers. The first tree run built no tree at all::
+
+    [WARNING CTS-0105] Net "clk_core_gated" already has clock buffer clk_core_root21266. Skipping...
+
+The tree builder skips a net whose driver is one of its own buffer cells, and
+the root buffer was a BUFx12f, which is in the list. Only the repair of long
+clock wires then buffered the nets, the history gate hung unbuffered on the
+clk_div4 root (649 ps to its output), and hold repair stopped at its buffer
+limit (RSZ-0060) with 8,995 buffers and -626 ps left. With a BUFx12 root the
+trees are built.
+
+The mean arrival at the top's own registers, with SS and FF loaded, was then
+479.0 ps on clk_core, 389.9 ps on clk_div2 and 554.5 ps on clk_div4. Raising
+every clock to clk_div4 took clk_core to 613 ps, past its 595 ps limit, so
+only clk_div2 is raised, to 490.3 ps against clk_core's 501.3 ps. clk_div4
+stays later by about 110 ps; that clock's flops meet the divided-clock limit
+of 714 ps. The three mux outputs leave 103.4, 91.9 and 258.7 ps after the
+clk_core pin, 166.8 ps apart against the 15 ps of the plan; the cause of the
+late clk_div4 output was not found.
+
+With one corner loaded at a time after the tree, worst setup is -72.4 ps at
+SS (a functional-mode path from the slice's clk_div2 chain output to the
+scan_out port, whose budget counts from clk_core) and worst hold -9.2 ps at
+FF.
+
+Global route
+------------
+
+With M2 to M7 in range, no net crossed a slice. Every gcell over a slice read
+M7 as 9 of 9 tracks used, and after five iterations 127,636 gcells on M3 and
+M5 overflowed, each with capacity 0 and one wire. The router blocks the top
+layer of its range above a block that obstructs the layer below, as if that
+layer were shut in from both sides. Putting M8 in range at an adjustment of
+1.0 frees M7 and gives M8 no capacity:
+
+====== ============================ ===========================
+layer  M2 to M7, five iterations    M2 to M8, M8 at no capacity
+====== ============================ ===========================
+M3     33.0%, 112,069 overflow      25.9%, 0
+M5     19.7%, 15,566 overflow       19.0%, 0
+M7     5.1%                         11.7%
+====== ============================ ===========================
+
+Detailed routing keeps M2 to M7, so no signal reaches M8.

@@ -15,8 +15,8 @@ OpenROAD flow, as the slice `crx_slice` (placed eight times) and the top
 ![placed top](runs/thurso_crx_place.png)
 
 The placed top, an L of 349.1 by 609.1 um with the eight slices in three columns
-and the four history SRAMs at the elbow (`runs/top_place.rst`). The placed
-slice, 149.9 by 79.9 um, is `runs/crx_slice_place.png`.
+and the four history SRAMs at the elbow (`runs/top_place.rst`). The routed
+slice, 149.9 by 79.9 um, is `runs/crx_slice_route.png`.
 
 ## Documents
 
@@ -24,44 +24,63 @@ slice, 149.9 by 79.9 um, is `runs/crx_slice_place.png`.
   clocks, resets, modes and floorplan.
 - `doc/interface.rst`: ports, packets, registers, and the outcome wherever
   requests meet.
+- `doc/integration.rst`: bump map, clocking of the configuration master and
+  the ADC and decision ports, and the reset order.
 - `doc/design_review.rst`: the findings of the plan review and what covers them.
 - `runs/`: the table of runs and the records of the runs that decided something.
 
 ## Targets and results
 
-Figures are from commit 4a33b25 or later as stated; each names its run.
-Nothing is signed off yet.
+Nothing is signed off. Each figure names its run and the commit whose files
+made it.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput | 16 symbols per clk_core | 16 (`FIGURE symbols_per_core_cycle`) | bench `workload`, 4f49406 |
-| update loop latency | at most 8 clk_div2 cycles | 6 (`FIGURE update_latency_div2_cycles`) | bench `latency`, 4f49406 |
-| bench | every run passes | 8 of 11 runs pass (sign-off verdict OPEN, misses in `signoff/pending`) | CI on 9a57c98 |
-| slice cells | estimate 24,000, ceiling 72,000 logic | 45,128 cells, 42,736 logic | synthesis, 4f49406 (`runs/sizing.rst`) |
-| top cells | estimate 15,000, ceiling 45,000 logic | 23,835 cells, 22,905 logic | synthesis, 6a43a80 |
-| slice setup at placement, SS, 5% OCV | within 47 ps (clk_core), 94 ps (clk_div2) | +6.1 ps, +128.8 ps | slice run 7, 4a33b25 |
-| slice utilization | start at 56% | 56.0% | slice run 7, 4a33b25 |
-| slice SLVT | at most 35% | 0% | slice run 7, 4a33b25 |
-| top setup at placement, SS, 5% OCV | within 47 ps (clk_core), 94 ps (clk_div2) | +2.2 ps, +4.9 ps (clk_div4 +691 ps, cfg_clk +1,334 ps) | `runs/top_place.rst`, top RTL of dd86104 |
+| throughput | 16 symbols per clk_core | 16 (`FIGURE symbols_per_core_cycle`) | bench `workload`, f47a883 |
+| update loop latency | at most 8 clk_div2 cycles | 6 (`FIGURE update_latency_div2_cycles`) | bench `latency`, f47a883 |
+| bench | every run passes | 11 of 11 | `signoff --only lock,design,bench,mutants`, f47a883 |
+| mutants | survivors get better tests | check passes, 96.7% killed, 7 survivors listed | same run |
+| coverage (slice RTL) | 90% of lines and branches | 99.2% lines, 98.2% branches | slice sign-off run 1, e35fa10 |
+| four-state reset simulation | no unknown control output | 5 runs pass, a run without the core reset fails | `make reset-sim`, 2e45c74 |
+| scan shift simulation | every chain flushes | 4 slice and 40 top chains pass on netlists of the stitched databases, a broken chain fails | `make scan-sim-slice`, `scan-sim-top`, 8907aa4 |
+| slice cells | estimate 24,000, ceiling 72,000 logic | 45,128 synthesized, 46,826 placed | slice sign-off run 1, e35fa10 |
+| slice setup and hold, SS and FF, func | 0 ps | +21.0 ps setup (SS), +9.1 ps hold (FF) | slice sign-off run 1, e35fa10 |
+| slice hold, shift | 0 ps | -30.5 ps (SS), 10 endpoints | slice sign-off run 1, e35fa10 |
+| slice insertion, clk_core / clk_div2 (SS) | 595 / 714 ps | 210.9 / 226.3 ps | `make measure-slice`, e35fa10 |
+| slice skew, clk_core / clk_div2 (SS) | 80 ps | 16.7 / 25.9 ps | `make measure-slice`, e35fa10 |
+| slice clk_core against clk_div2 (SS, FF) | 60 ps | 11.2, 3.2 ps | `make measure-slice`, e35fa10 |
+| slice clock slew at register pins (TT) | 60 ps | 52.7 ps | slice sign-off run 1, e35fa10 |
+| slice utilization, SLVT share | start at 56%, SLVT at most 35% | 56.5%, 0.4% | `make measure-slice`, e35fa10 |
+| slice IR drop | 0.5% | 0.668% VDD, 0.632% VSS | slice sign-off run 1, e35fa10 |
+| slice routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | slice sign-off run 1, e35fa10 |
+| slice power (TT, workload) | none | 23.1 mW | slice sign-off run 1, e35fa10 |
+| top cells | estimate 15,000, ceiling 45,000 logic | 23,835 synthesized, 32,882 placed | top placement, f2f787b |
+| top setup at placement, SS | within 47 ps (clk_core), 94 ps (clk_div2) | -19.6 ps, -0.1 ps | top placement, f2f787b |
+| generator outputs aligned | 15 ps at SS and FF | 166.8 ps (clk_div4 mux output late) | top clock tree, 21bf8d6 |
+| top insertion at the top's flops (SS) | 595 ps (clk_core), 714 ps (divided) | 501.3 ps, 490.3 ps (clk_div2), 613.2 ps (clk_div4) mean | top clock tree, 21bf8d6 |
+| top global route | no overflow | 0, M7 11.7%, M3 25.9% | top global route, 21bf8d6 |
 | routing demand | under 60% of tracks | 57% at most (southeast strip) | `runs/routing_demand.rst`, pin counts |
-| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | passes, 18 min 49 s (5 passed, 0 failed) | 9a57c98 |
-| insertion, skew, IR drop, routing, DRC, LVS | specification | not run | |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | see Status | |
 
 ## Status
 
 Closed: the specification, the reference model and its generated cases, the
 full RTL of both levels at NUM_TAPS = 2, both levels placed at full size on
-the designed floorplan within the clock at SS, the constraints of both levels
-and modes, and CI.
+the designed floorplan, every bench run passing with mutants and coverage in
+CI, the scan stitch and shift simulation at both levels, the four-state reset
+simulation, the slice routed to GDS with a whole sign-off run, and the top
+through its clock tree and global routing with no overflow.
 
 Open, each listed in `signoff/pending` where sign-off sees it:
-- Three bench runs fail (`resets`, `reset_min`, `div2_reset`). They stay in the
-  bench as listed misses.
-- Mutants are not in CI yet: sign-off runs them only once every bench run
-  passes with no mutant on.
-- Both levels are about twice the plan's cell estimates (`runs/sizing.rst`).
-- Scan stitching, clock trees, routing, GDS, hand-off views and the whole
-  sign-off run have not been run.
+- The slice misses its IR drop limit (0.668% against 0.5%). Its grid was sized
+  for the plan's 12 mW and the slice takes 23.1 mW.
+- The slice's second ECO (input port buffers, slew repair, shift-mode hold)
+  and the top's detailed routing, ECO, GDS and whole sign-off run are in
+  progress; `runs/` says where each stands.
+- The three clock generator outputs leave 166.8 ps apart at SS, against 15 ps.
+- Three registers of the clock generator are clocked by clk_core directly and
+  are not on a scan chain, because only scan_clk runs in shift.
+- Seven mutants survive the bench; better tests are being written.
 
 ## Building and testing
 
@@ -71,16 +90,20 @@ OpenROAD, OpenSTA, Verilator, Icarus, KLayout and the ASAP7 platform under
 the project needs and does not contain; only its SIGNOFF PASS is signed off.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
-self-checks, `signoff run --only lock,design,bench` at both levels, the slice
-through synthesis, floorplan and global placement with its flow checks,
-`signoff run --early` at both levels, and the floorplan check of the placed
-slice.
+self-checks, `signoff run --only lock,design,bench,coverage,mutants` at the
+top and `--only lock,design,bench,coverage` at the slice, the four-state
+reset simulation, the slice through synthesis, floorplan and global placement
+with its flow checks, `signoff run --early` at both levels, and the floorplan
+check of the placed slice.
 
 | target | what it builds |
 |---|---|
-| `make slice-synth`, `slice-floorplan`, `slice-place`, `slice-abstract` | the slice stages into `build/crx_slice/` |
-| `make top-synth`, `top-floorplan`, `top-pins`, `top-pdn`, `top-place` | the top stages into `build/thurso_crx/` |
-| `make top-notch-order` | the notch pin order |
+| `make slice-place`, `slice-scan`, `slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-final`, `slice-gds`, `slice-abstract` | the slice stages into `build/crx_slice/` |
+| `make top-place`, `top-scan`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final`, `top-gds` | the top stages into `build/thurso_crx/` |
+| `make top-notch-order`, `top-bumps`, `check-bumps` | the notch pin order, the bump map and its check against the sign-off configuration |
+| `make reset-sim`, `scan-sim-slice`, `scan-sim-top`, `scan-sim-broken` | the four-state reset simulation and the scan shift simulations |
+| `make measure` | insertion, skew, clock match, clock-tree slew, SLVT share and utilization per partition, and flat timing |
+| `make signoff` | both levels to GDS, `signoff run` at each, and every check above |
 | `make ci` | the CI run above |
 
 Stages rebuild when the hash of their inputs changes, so a fresh checkout
