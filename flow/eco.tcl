@@ -39,7 +39,7 @@ foreach port [all_inputs -no_clocks] {
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
-      -location [list $x $y] -buffer_name port_buffer -net_name port_buffer
+      -location [list $x $y] -buffer_name port_buffer -net_name port_net
   }
 }
 
