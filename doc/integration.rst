@@ -81,6 +81,10 @@ The ADC bus must be launched, and the decisions captured, by a clock that is
 delayed by this arrival, for example a tree of the deserializer and the
 decoder matched to it.
 
+The arrival at each corner is taken from the routed top. It has not been
+measured yet; after the top's clock tree the mean clk_core arrival at the
+top's own registers was 501.3 ps at SS with estimated wires.
+
 Resets
 ------
 

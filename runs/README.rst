@@ -4,13 +4,13 @@ Runs
 One row a run that decided something. Slack is in ps at SS with 5% OCV and
 the specification's uncertainty, with wires estimated from placement and ideal
 clocks. Hold with ideal clocks is not a result and is given only as read.
-Overflow, DRC and routed figures come only with routing, which no run has
-reached yet.
+Routed rows give sign-off's own figures (RCX parasitics, one corner a
+session), with setup at SS and hold at the worst corner.
 
 ============================ ============ ============== ================= ========== ====== ======== === ========== ============
 run                          stage        commit         WNS clk_core      WNS div2   hold   overflow DRC area um2   record
 ============================ ============ ============== ================= ========== ====== ======== === ========== ============
-slice sizing, 9 netlists     synthesis    working tree   see record                                       5,788-13,552 sizing.rst
+slice sizing, 9 netlists     synthesis    working tree   see record                                       5.8k-13.6k sizing.rst
 slice synthesis              synthesis    4f49406        0 (ideal wires)   +218                           5,916      sizing.rst
 top synthesis                synthesis    6a43a80                                                         3,143      sizing.rst
 slice run 1, three taps      placement    working tree   -118 / -52,943    -97        -10                 11,817     slice_place.rst
@@ -19,8 +19,13 @@ slice run 3, no synth bufs   placement    working tree   -197 / -95,356    -57  
 slice run 5, SLVT in repair  placement    working tree   -32.8 / -2,016    +26.6      -10                 7,595      slice_place.rst
 slice run 7                  placement    4a33b25        +6.1 / 0          +128.8     -6.7                6,400      slice_place.rst
 slice CI placement           global place 4a33b25        not timed                                        6,430      ci
-top floorplan and demand     floorplan    6a43a80                                                         232,970 die routing_demand.rst
+top floorplan, die area      floorplan    6a43a80                                                         232,970    routing_demand.rst
 top placement                placement    dd86104        +2.2 / 0          +4.9       +19.4               4,330      top_place.rst
+top placement, new RTL       placement    f2f787b        -19.6 / -36       -0.1       +19.4               4,394      top_route.rst
+slice route, sign-off run 1  GDS          e35fa10        +21.0 / 0                    +9.1   0        0   6,458      slice_route.rst
+slice second ECO, run 2      GDS          21bf8d6                                     -3.7   0        0   6,462      slice_route.rst
+top clock tree, one corner   tree         21bf8d6        -72.4                        -9.2                           top_route.rst
+top global route, SS+FF      global route 21bf8d6        -51.8 / -1,998               -25.5  0                       top_route.rst
 ============================ ============ ============== ================= ========== ====== ======== === ========== ============
 
-Area is cell area, without taps and fill, except where a die is named.
+Area is cell area, without taps and fill, except for the die area of the floorplan row.

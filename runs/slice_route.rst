@@ -78,3 +78,45 @@ comes from the grid itself. The slice takes 23.1 mW at TT in the workload,
 about twice the 12 mW of the plan's estimate, and its straps were sized for
 that estimate. Wider M5 and M6 straps need a new floorplan and a full rerun
 of the slice, which was not made.
+
+Second ECO and sign-off run
+---------------------------
+
+The ECO on the routed database of the first run added 47 port buffers, 3
+slew buffers and 16 hold buffers (66 cells), and its incremental route came
+from 604 violations to 0 in 32 minutes. A first attempt was lost after its
+route, because the ECO script was edited while the session was reading it
+(``invalid command name "lobal_connect"``).
+
+``signoff run signoff/crx_slice.toml --record`` on the result passed
+electrical (the port buffers and the slew misses are gone), drc, bench,
+coverage and mutants, and failed as follows:
+
+============ ========================================================================
+check        report
+============ ========================================================================
+netlist      Yosys refuses the final netlist in rtl, structure, crossings, equiv,
+             power and gatesim: ``Cannot add cell \port_buffer9437 because a
+             signal with the same name was already created``
+parasitics   52 nets without parasitics, the port buffers' nets
+slack        hold -3.7 ps at FF in func (in_samples[7] to u_mimo_eq.digits_q[12]),
+             -3.6 ps at FF in shift (scan_en to SE), 9 endpoints each
+lvs, routing 6 nets open on M1 at hold buffers after the incremental route
+============ ========================================================================
+
+=============== ================= =================
+figure          run 1             run 2
+=============== ================= =================
+setup, SS       +21.0 ps          see slack row
+hold, func      +9.1 ps (FF)      -3.7 ps (FF)
+hold, shift     -30.5 ps (SS)     -3.6 ps (FF)
+slew misses     20 to 26 pins     0
+port buffers    46 ports missing  0
+opens           0                 6
+=============== ================= =================
+
+insert_buffer numbers the buffer's name and the net's with one counter, so
+``-buffer_name port_buffer -net_name port_buffer`` gave both one name. The
+ECO now names the nets ``port_net``; it has not been rerun. The opens and the
+remaining hold misses have no fix yet, and the IR drop was not judged in run
+2 because its power step could not read the netlist.

@@ -39,7 +39,7 @@ made it.
 | throughput | 16 symbols per clk_core | 16 (`FIGURE symbols_per_core_cycle`) | bench `workload`, f47a883 |
 | update loop latency | at most 8 clk_div2 cycles | 6 (`FIGURE update_latency_div2_cycles`) | bench `latency`, f47a883 |
 | bench | every run passes | 11 of 11 | `signoff --only lock,design,bench,mutants`, f47a883 |
-| mutants | survivors get better tests | check passes, 96.7% killed, 7 survivors listed | same run |
+| mutants | survivors get better tests | 30 of 30 and 19 of 20 control mutants killed, one equivalent survivor | `signoff --only lock,design,bench,mutants`, af09799 |
 | coverage (slice RTL) | 90% of lines and branches | 99.2% lines, 98.2% branches | slice sign-off run 1, e35fa10 |
 | four-state reset simulation | no unknown control output | 5 runs pass, a run without the core reset fails | `make reset-sim`, 2e45c74 |
 | scan shift simulation | every chain flushes | 4 slice and 40 top chains pass on netlists of the stitched databases, a broken chain fails | `make scan-sim-slice`, `scan-sim-top`, 8907aa4 |
@@ -52,7 +52,8 @@ made it.
 | slice clock slew at register pins (TT) | 60 ps | 52.7 ps | slice sign-off run 1, e35fa10 |
 | slice utilization, SLVT share | start at 56%, SLVT at most 35% | 56.5%, 0.4% | `make measure-slice`, e35fa10 |
 | slice IR drop | 0.5% | 0.668% VDD, 0.632% VSS | slice sign-off run 1, e35fa10 |
-| slice routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | slice sign-off run 1, e35fa10 |
+| slice routing, DRC, LVS | clean | run 1: 0 router violations, DRC and LVS pass; run 2: DRC passes, 6 opens | slice sign-off runs 1 and 2, e35fa10 and 21bf8d6 |
+| slice slew and port buffers | no miss | run 1: 26 pins over 320 ps, 46 ports unbuffered; run 2: none | slice sign-off runs 1 and 2 |
 | slice power (TT, workload) | none | 23.1 mW | slice sign-off run 1, e35fa10 |
 | top cells | estimate 15,000, ceiling 45,000 logic | 23,835 synthesized, 32,882 placed | top placement, f2f787b |
 | top setup at placement, SS | within 47 ps (clk_core), 94 ps (clk_div2) | -19.6 ps, -0.1 ps | top placement, f2f787b |
@@ -68,19 +69,28 @@ Closed: the specification, the reference model and its generated cases, the
 full RTL of both levels at NUM_TAPS = 2, both levels placed at full size on
 the designed floorplan, every bench run passing with mutants and coverage in
 CI, the scan stitch and shift simulation at both levels, the four-state reset
-simulation, the slice routed to GDS with a whole sign-off run, and the top
+simulation, the slice routed to GDS with two whole sign-off runs, and the top
 through its clock tree and global routing with no overflow.
 
 Open, each listed in `signoff/pending` where sign-off sees it:
 - The slice misses its IR drop limit (0.668% against 0.5%). Its grid was sized
   for the plan's 12 mW and the slice takes 23.1 mW.
 - The slice's second ECO (input port buffers, slew repair, shift-mode hold)
-  and the top's detailed routing, ECO, GDS and whole sign-off run are in
-  progress; `runs/` says where each stands.
+  cleared the slew and port-buffer misses, but its sign-off run 2 found the
+  final netlist unreadable (each port buffer and its net had one name, since
+  fixed in the ECO script and not rerun), 6 nets open after the incremental
+  route, and hold misses of 3.7 ps at FF (`runs/slice_route.rst`).
+- The top is in detailed routing (iteration 0 at 70% with 4,537 markers after
+  33 minutes). Its ECO, GDS, whole sign-off run, flat timing and IR drop have
+  not been made, so the figures of issue-level sign-off for the top are open.
+- The clk_core phase at the ADC and decision port registers for each corner,
+  which the integration notes are to give, waits for the routed top.
 - The three clock generator outputs leave 166.8 ps apart at SS, against 15 ps.
 - Three registers of the clock generator are clocked by clk_core directly and
   are not on a scan chain, because only scan_clk runs in shift.
-- Seven mutants survive the bench; better tests are being written.
+- One mutant of the top's draw survives (slice 3 reloading its selected
+  phasor every cycle), which is equivalent in the functional mode; the
+  slice's own draw in run 2 left three control survivors (105, 108, 109).
 
 ## Building and testing
 
