@@ -61,7 +61,7 @@ made it.
 | top insertion at the top's flops (SS) | 595 ps (clk_core), 714 ps (divided) | 501.3 ps, 490.3 ps (clk_div2), 613.2 ps (clk_div4) mean | top clock tree, 21bf8d6 |
 | top global route | no overflow | 0, M7 11.7%, M3 25.9% | top global route, 21bf8d6 |
 | routing demand | under 60% of tracks | 57% at most (southeast strip) | `runs/routing_demand.rst`, pin counts |
-| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | see Status | |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | passes, 29 min 13 s (6 passed, 0 failed), of which 20 min in the bench, coverage and mutants | clean clone of 30e2214 |
 
 ## Status
 
