@@ -43,9 +43,11 @@ foreach port [all_inputs -no_clocks] {
   }
 }
 
+# The incremental route after the first ECO took up to 12 ps of hold
+# margin, so hold is repaired to 15 ps.
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 2
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 15
 
 # Scan enable is held by case analysis in the functional mode, so its hold
 # paths and the chains' are repaired with the case lifted and the shift
