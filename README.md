@@ -78,10 +78,13 @@ Open, each listed in `signoff/pending` where sign-off sees it:
 - The slice's second ECO (input port buffers, slew repair, shift-mode hold)
   cleared the slew and port-buffer misses, but its sign-off run 2 found the
   final netlist unreadable (each port buffer and its net had one name, since
-  fixed in the ECO script and not rerun), 6 nets open after the incremental
-  route, and hold misses of 3.7 ps at FF (`runs/slice_route.rst`).
-- The top is in detailed routing (iteration 0 at 70% with 4,537 markers after
-  33 minutes). Its ECO, GDS, whole sign-off run, flat timing and IR drop have
+  fixed in the ECO script), 6 nets open after the incremental route, and hold
+  misses of 3.7 ps at FF. Run 3, with the names fixed and a 15 ps hold margin,
+  reads the netlist and passes functional hold, but has 167 open nets and
+  -85.5 ps of setup at SS on the input paths (`runs/slice_route.rst`). Run 1
+  remains the best slice database.
+- The top is in detailed routing (8,536 markers after iteration 0, 29 after
+  the later iterations, 43 GB peak). Its ECO, GDS, whole sign-off run, flat timing and IR drop have
   not been made, so the figures of issue-level sign-off for the top are open.
 - The clk_core phase at the ADC and decision port registers for each corner,
   which the integration notes are to give, waits for the routed top.
