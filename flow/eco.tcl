@@ -54,7 +54,7 @@ repair_timing -hold -hold_margin 15
 # mode's input budget on the port. Reading the shift constraints over the
 # functional ones here crashed the timer (ORD-2018).
 unset_case_analysis [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival [lindex [all_clocks] 0]] -min 0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports scan_en]
 repair_timing -hold -hold_margin 8
 set_case_analysis 0 [get_ports scan_en]
 

@@ -97,6 +97,6 @@ $(SLICE_CTS_VIEWS)/crx_slice.lef $(SLICE_CTS_VIEWS)/crx_slice_SS.lib $(SLICE_CTS
 slice-views-cts: $(SLICE_CTS_VIEWS)/crx_slice.lef
 
 # routed picture; the offscreen display can abort on exit after the image is saved
-$(SLICE_REPORTS)/6_final_route.png: $(SLICE_DIR)/6_final.odb flow/route_image.tcl
-	-IMAGE_DB=$< IMAGE_FILE=$@ IMAGE_WIDTH=1000 $(OPENROAD_GUI) -log $(SLICE_DIR)/6_final_route_image.log flow/route_image.tcl
+$(SLICE_REPORTS)/6_final_route.png: $(SLICE_DIR)/6_final.odb flow/slice/image.tcl
+	-IMAGE_DB=$< IMAGE_FILE=$@ IMAGE_VIEW=routing $(OPENROAD_GUI) -log $(SLICE_DIR)/6_final_route_image.log flow/slice/image.tcl
 	test -s $@

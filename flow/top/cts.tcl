@@ -86,7 +86,7 @@ close $file
 # clk_div4 comes out latest of the three, and delaying the other two to meet
 # it took clk_core past its insertion limit, so only clk_div2 is raised.
 source [file dirname [info script]]/../clock_balance.tcl
-balance_clock_roots [lrange $roots 0 3] BUFx4_ASAP7_75t_L 20.0 5
+balance_clock_roots [dict filter $roots key clk_core clk_div2] BUFx4_ASAP7_75t_L 20.0 5
 
 # timing repair with the tree in place
 # the constraints are read again, so that the port budgets follow the tree
