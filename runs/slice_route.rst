@@ -126,8 +126,7 @@ Third ECO and sign-off run
 
 With the nets named apart and hold repaired to a 15 ps margin, the ECO changed
 428 cells, and its incremental route ended with 0 violations. Sign-off run 3
-(``signoff run signoff/crx_slice.toml``, read while its later checks were still
-running) reads the netlist again, so structure, crossings and equiv pass, and
+(``signoff run signoff/crx_slice.toml``, SIGNOFF FAIL) reads the netlist again, so structure, crossings and equiv pass, and
 functional hold passes. It finds:
 
 =============== ============== ============== ==============
@@ -137,12 +136,14 @@ setup, func SS  +21.0 ps       not read       -85.5 ps
 hold, func      +9.1 ps (FF)   -3.7 ps (FF)   passes
 hold, shift     -30.5 ps (SS)  -3.6 ps (FF)   -0.2 ps (FF)
 opens           0              6              167
+IR drop, VDD    0.668%         not read       0.688%
 =============== ============== ============== ==============
 
 The setup miss lies on the input paths (in_samples[50] to
 u_mimo_eq.digits_q[83]), where the port buffer and the new hold buffers add
 up, because setup was repaired ahead of hold. The opens are M1 connections at
 hold buffers that the incremental route left, and they grow with the number of
-buffers. Run 1 is the best slice database so far. A fix to try next is to
+buffers. The run also failed its record check, because runs/signoff.csv holds
+run 2's figures, which have no power figure. Run 1 is the best slice database so far. A fix to try next is to
 destroy and reroute the wires of every net that touches a new cell's
 neighbours, and to repair setup again after hold.

@@ -44,15 +44,15 @@ made it.
 | four-state reset simulation | no unknown control output | 5 runs pass, a run without the core reset fails | `make reset-sim`, 2e45c74 |
 | scan shift simulation | every chain flushes | 4 slice and 40 top chains pass on netlists of the stitched databases, a broken chain fails | `make scan-sim-slice`, `scan-sim-top`, 8907aa4 |
 | slice cells | estimate 24,000, ceiling 72,000 logic | 45,128 synthesized, 46,826 placed | slice sign-off run 1, e35fa10 |
-| slice setup and hold, SS and FF, func | 0 ps | +21.0 ps setup (SS), +9.1 ps hold (FF) | slice sign-off run 1, e35fa10 |
-| slice hold, shift | 0 ps | -30.5 ps (SS), 10 endpoints | slice sign-off run 1, e35fa10 |
+| slice setup and hold, SS and FF, func | 0 ps | run 1: +21.0 ps setup (SS), +9.1 ps hold (FF); run 3: -85.5 ps setup (SS), hold met | slice sign-off runs 1 (e35fa10) and 3 (d63f8b0) |
+| slice hold, shift | 0 ps | run 1: -30.5 ps (SS), 10 endpoints; run 3: -0.2 ps (FF), 3 endpoints | slice sign-off runs 1 (e35fa10) and 3 (d63f8b0) |
 | slice insertion, clk_core / clk_div2 (SS) | 595 / 714 ps | 210.9 / 226.3 ps | `make measure-slice`, e35fa10 |
 | slice skew, clk_core / clk_div2 (SS) | 80 ps | 16.7 / 25.9 ps | `make measure-slice`, e35fa10 |
 | slice clk_core against clk_div2 (SS, FF) | 60 ps | 11.2, 3.2 ps | `make measure-slice`, e35fa10 |
 | slice clock slew at register pins (TT) | 60 ps | 52.7 ps | slice sign-off run 1, e35fa10 |
 | slice utilization, SLVT share | start at 56%, SLVT at most 35% | 56.5%, 0.4% | `make measure-slice`, e35fa10 |
-| slice IR drop | 0.5% | 0.668% VDD, 0.632% VSS | slice sign-off run 1, e35fa10 |
-| slice routing, DRC, LVS | clean | run 1: 0 router violations, DRC and LVS pass; run 2: DRC passes, 6 opens | slice sign-off runs 1 and 2, e35fa10 and 21bf8d6 |
+| slice IR drop | 0.5% | run 1: 0.668% VDD, 0.632% VSS; run 3: 0.688%, 0.668% | slice sign-off runs 1 (e35fa10) and 3 (d63f8b0) |
+| slice routing, DRC, LVS | clean | run 1: 0 router violations, DRC and LVS pass; runs 2 and 3: DRC passes, 6 and 167 opens | slice sign-off runs 1, 2, 3 (e35fa10, 21bf8d6, d63f8b0) |
 | slice slew and port buffers | no miss | run 1: 26 pins over 320 ps, 46 ports unbuffered; run 2: none | slice sign-off runs 1 and 2 |
 | slice power (TT, workload) | none | 23.1 mW | slice sign-off run 1, e35fa10 |
 | top cells | estimate 15,000, ceiling 45,000 logic | 23,835 synthesized, 32,882 placed | top placement, f2f787b |
