@@ -24,6 +24,7 @@ top placement                placement    dd86104        +2.2 / 0          +4.9 
 top placement, new RTL       placement    f2f787b        -19.6 / -36       -0.1       +19.4               4,394      top_route.rst
 slice route, sign-off run 1  GDS          e35fa10        +21.0 / 0                    +9.1   0        0   6,458      slice_route.rst
 slice second ECO, run 2      GDS          21bf8d6                                     -3.7   0        0   6,462      slice_route.rst
+slice third ECO, run 3       GDS          d63f8b0        -85.5 / -377                 +14.3  0        0   6,489      slice_route.rst
 top clock tree, one corner   tree         21bf8d6        -72.4                        -9.2                           top_route.rst
 top global route, SS+FF      global route 21bf8d6        -51.8 / -1,998               -25.5  0                       top_route.rst
 ============================ ============ ============== ================= ========== ====== ======== === ========== ============

@@ -44,7 +44,7 @@ made it.
 | four-state reset simulation | no unknown control output | 5 runs pass, a run without the core reset fails | `make reset-sim`, 2e45c74 |
 | scan shift simulation | every chain flushes | 4 slice and 40 top chains pass on netlists of the stitched databases, a broken chain fails | `make scan-sim-slice`, `scan-sim-top`, 8907aa4 |
 | slice cells | estimate 24,000, ceiling 72,000 logic | 45,128 synthesized, 46,826 placed | slice sign-off run 1, e35fa10 |
-| slice setup and hold, SS and FF, func | 0 ps | run 1: +21.0 ps setup (SS), +9.1 ps hold (FF); run 3: -85.5 ps setup (SS), hold met | slice sign-off runs 1 (e35fa10) and 3 (d63f8b0) |
+| slice setup and hold, SS and FF, func | 0 ps | run 1: +21.0 ps setup (SS), +9.1 ps hold (FF); run 3: -85.5 ps setup (SS), +14.3 ps hold (FF) | slice sign-off runs 1 (e35fa10) and 3 (d63f8b0) |
 | slice hold, shift | 0 ps | run 1: -30.5 ps (SS), 10 endpoints; run 3: -0.2 ps (FF), 3 endpoints | slice sign-off runs 1 (e35fa10) and 3 (d63f8b0) |
 | slice insertion, clk_core / clk_div2 (SS) | 595 / 714 ps | 210.9 / 226.3 ps | `make measure-slice`, e35fa10 |
 | slice skew, clk_core / clk_div2 (SS) | 80 ps | 16.7 / 25.9 ps | `make measure-slice`, e35fa10 |
