@@ -15,7 +15,7 @@ OpenROAD flow, as the slice `crx_slice` (placed eight times) and the top
 ![placed top](runs/thurso_crx_place.png)
 
 The placed top, an L of 349.1 by 609.1 um with the eight slices in three columns
-and the four history SRAMs at the elbow (`runs/top_place.rst`). The routed
+and the four history SRAMs at the elbow, as placed on the RTL of f2f787b (`runs/top_place.rst`, `runs/top_route.rst`). The routed
 slice, 149.9 by 79.9 um, is `runs/crx_slice_route.png`.
 
 ## Documents
