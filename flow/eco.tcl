@@ -6,7 +6,12 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set reports $::env(LEVEL_DIR)/reports
 
-# parasitics of the routed wires, one file serves both corners
+# Parasitics: placement estimates first, so that the nets which the repairs
+# create or change are estimated again as they change, then the routed
+# wires' extraction over every net that the route made. With the extraction
+# alone, new nets had no wire load, and the repairs' buffers cost 85 ps of
+# setup that they did not see. One file serves both corners.
+estimate_parasitics -placement
 foreach name $corners {
   read_spef -corner $name $::env(LEVEL_DIR)/5_3_eco_in.spef
 }
@@ -17,8 +22,16 @@ report_worst_slack -min
 # repairs
 # Only cells are added or resized. Unchanged cells are locked around the
 # legalisation, so that nothing else moves, and only the nets whose pins moved
-# lose their wires before the incremental route.
+# lose their wires before the incremental route. The incremental global
+# route starts ahead of the repairs, so that every net they make or change
+# gets a guide: started after them, it left the new nets without guides, and
+# the detailed route left 167 of them open on M1.
 set block [ord::get_db_block]
+remove_fillers
+if {[info procs global_routing_layers] ne ""} {
+  global_routing_layers
+}
+global_route -start_incremental
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -55,8 +68,12 @@ repair_timing -hold -hold_margin 15
 # functional ones here crashed the timer (ORD-2018).
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports scan_en]
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 15
 set_case_analysis 0 [get_ports scan_en]
+
+puts "eco: after the repairs, estimated on the changed nets"
+report_worst_slack -max
+report_worst_slack -min
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -73,11 +90,6 @@ if {[llength $changed]} {
       $inst setPlacementStatus LOCKED
     }
   }
-  remove_fillers
-  if {[info procs global_routing_layers] ne ""} {
-    global_routing_layers
-  }
-  global_route -start_incremental
   detailed_placement
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
@@ -103,9 +115,14 @@ if {[llength $changed]} {
   global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
   source [file dirname $::env(LEVEL_KIT)]/layers.tcl
   global_connect
+  set route_args {}
+  if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
+    lappend route_args -droute_end_iter $::env(DROUTE_END_ITER)
+  }
   detailed_route \
     -output_drc $reports/5_3_eco_drc.rpt \
-    -verbose 1
+    -verbose 1 \
+    {*}$route_args
 }
 
 write_db $::env(LEVEL_DIR)/5_3_eco.odb

@@ -92,21 +92,27 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_1_grt.stamp
 
 top-grt: $(TOP_DIR)/5_1_grt.odb
 
+# The search stood at 29 markers from iteration 7 on, all of them shorts
+# with the slices' outlines, and its stubborn-tile passes took 40 GB. The
+# route ends after iteration 7, and the ECO's route before it.
+TOP_DROUTE_END_ITER := 7
+TOP_ECO_DROUTE_END_ITER := 6
+
 $(TOP_DIR)/5_2_route.stamp: $(TOP_DIR)/5_1_grt.odb FORCE
-	$(call write_stamp,$< flow/detail_route.tcl flow/top/kit.tcl flow/top/layers.tcl,$(TOOL_VERSIONS))
+	$(call write_stamp,$< flow/detail_route.tcl flow/top/kit.tcl flow/top/layers.tcl,DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(TOOL_VERSIONS))
 
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_2_route.stamp
-	$(TOP_LEVEL) $(OPENROAD_RUN) -log $(TOP_DIR)/5_2_route.log flow/detail_route.tcl
+	$(TOP_LEVEL) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(OPENROAD_RUN) -log $(TOP_DIR)/5_2_route.log flow/detail_route.tcl
 
 top-route: $(TOP_DIR)/5_2_route.odb
 
 $(TOP_DIR)/5_3_eco.stamp: $(TOP_DIR)/5_2_route.odb $(SLICE_FINAL_VIEWS) FORCE
-	$(call write_stamp,$< $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) $(TOOL_VERSIONS))
+	$(call write_stamp,$< $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER) $(TOOL_VERSIONS))
 
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_3_eco.stamp
 	$(TOP_LEVEL) SLICE_VIEWS=$(SLICE_DIR) EXTRACT_DB=$(TOP_DIR)/5_2_route.odb EXTRACT_SPEF=$(TOP_DIR)/5_3_eco_in.spef \
 	$(OPENROAD_RUN) -log $(TOP_DIR)/5_3_extract.log flow/extract.tcl
-	$(TOP_STA) $(TOP_LEVEL) SLICE_VIEWS=$(SLICE_DIR) $(OPENROAD_RUN) -log $(TOP_DIR)/5_3_eco.log flow/eco.tcl
+	$(TOP_STA) $(TOP_LEVEL) SLICE_VIEWS=$(SLICE_DIR) DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER) $(OPENROAD_RUN) -log $(TOP_DIR)/5_3_eco.log flow/eco.tcl
 
 top-eco: $(TOP_DIR)/5_3_eco.odb
 
@@ -130,6 +136,30 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final_gds.stamp
 	mv $(@:.gds=.tmp.gds) $@
 
 top-gds: $(TOP_DIR)/6_final.gds
+
+# hand-off views
+# The Liberty views come one corner a session, from the final database and
+# its extraction. The constraints of both modes go with them as they stand.
+TOP_VIEWS := $(TOP_DIR)/views
+TOP_VIEW_CORNERS := SS TT FF
+
+$(TOP_VIEWS)/views.stamp: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(SLICE_FINAL_VIEWS) FORCE
+	$(call write_stamp,$< $(TOP_DIR)/6_final.spef $(SLICE_FINAL_VIEWS) $(SLICE_DIR)/crx_slice_TT.lib flow/top/views.tcl flow/top/kit.tcl constraints/thurso_crx_func.sdc,$(TOOL_VERSIONS))
+
+$(TOP_VIEWS)/thurso_crx.lef $(addprefix $(TOP_VIEWS)/thurso_crx_,$(addsuffix .lib,$(TOP_VIEW_CORNERS))) &: $(TOP_VIEWS)/views.stamp
+	for corner in $(TOP_VIEW_CORNERS); do \
+	  SLICE_VIEWS=$(SLICE_DIR) STA_CORNERS=$$corner VIEW_DB=$(TOP_DIR)/6_final.odb VIEW_SPEF=$(TOP_DIR)/6_final.spef \
+	  VIEW_DIR=$(TOP_VIEWS) $(OPENROAD_RUN) -log $(TOP_VIEWS)/$$corner.log flow/top/views.tcl || exit 1; \
+	done
+
+top-views: $(TOP_VIEWS)/thurso_crx.lef $(TOP_DIR)/6_final.gds $(TOP_DIR)/notch_pin_order.txt
+	cp $(TOP_DIR)/6_final.gds $(TOP_VIEWS)/thurso_crx.gds
+	cp $(TOP_DIR)/6_final.v $(TOP_VIEWS)/thurso_crx.v
+	cp $(TOP_DIR)/6_final.spef $(TOP_VIEWS)/thurso_crx.spef
+	cp constraints/thurso_crx_func.sdc constraints/thurso_crx_shift.sdc $(TOP_DIR)/notch_pin_order.txt $(TOP_VIEWS)/
+	ls -l $(TOP_VIEWS)
+
+.PHONY: top-views
 
 # floorplan and scan targets
 # CI holds the slice at its global placement and the top at its power grid,

@@ -44,6 +44,34 @@ SS (a functional-mode path from the slice's clk_div2 chain output to the
 scan_out port, whose budget counts from clk_core) and worst hold -9.2 ps at
 FF.
 
+The late clk_div4 output has been traced on the tree-stage database. The
+tree builder moves the driver of each listed root net to the centre of its
+tree, so the clk_div4 root buffer left its mux for a spot 130 um away, near
+the first register buffer, and the mux drove that wire alone::
+
+    _42286_/A2  rise  50.8 ps   slew  19.0 ps
+    _42286_/Y   rise 258.4 ps   slew 501.1 ps
+    clk_div4_root22302  BUFx12_ASAP7_75t_L  (101.5, 192.8) um, mux at (167.8, 303.5) um
+
+The clk_core root buffer moved 12 um and the clk_div2 one 1 um. A trial in a
+scratch session (the scan database, the three root buffers, the same tree
+command, then the root buffers put back beside their muxes and legalised;
+SS, placement parasitics, before balancing and repair) gave:
+
+=============== =========== ===================== =====================
+output          as built    roots moved back, Y   root buffer Y
+=============== =========== ===================== =====================
+clk_core mux    103.4 ps    87.7 ps               120.6 ps
+clk_div2 mux    91.9 ps     86.4 ps               121.3 ps
+clk_div4 mux    258.7 ps    85.4 ps               123.6 ps
+spread          166.8 ps    2.3 ps                3.0 ps
+=============== =========== ===================== =====================
+
+The step is not yet in ``flow/top/cts.tcl``, because it changes the tree and
+every later stage of the top, which were already being routed. The FF corner
+and the clk_div4 arrival at the top's registers were not measured in the
+trial.
+
 Global route
 ------------
 
