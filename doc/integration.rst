@@ -3,9 +3,11 @@ Thurso-CRX integration notes
 
 Thurso-CRX is delivered as a hard macro, ``thurso_crx``, with eight hardened
 ``crx_slice`` instances and four ``fakeram_256x64`` history macros inside. The
-hand-off views are built by ``make top-gds`` and the view targets of the
-Makefile: GDS, LEF, Liberty at SS and FF, the netlist, SPEF, the SDC of each
-mode and the notch pin order (``build/thurso_crx/notch_pin_order.txt``).
+hand-off views are built by ``make top-views`` into
+``build/thurso_crx/views/``: GDS, LEF, Liberty at SS, TT and FF, the netlist,
+SPEF, the SDC of each mode and the notch pin order. The Liberty views are
+written one corner a session from the functional SDC without its driving
+cell, so their arcs hold no input driver delay.
 
 Power and bumps
 ---------------

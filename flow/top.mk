@@ -107,12 +107,12 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_2_route.stamp
 top-route: $(TOP_DIR)/5_2_route.odb
 
 $(TOP_DIR)/5_3_eco.stamp: $(TOP_DIR)/5_2_route.odb $(SLICE_FINAL_VIEWS) FORCE
-	$(call write_stamp,$< $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER) $(TOOL_VERSIONS))
+	$(call write_stamp,$< $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER) ECO_ROUTE_AFTER_REPAIR=1 $(TOOL_VERSIONS))
 
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_3_eco.stamp
 	$(TOP_LEVEL) SLICE_VIEWS=$(SLICE_DIR) EXTRACT_DB=$(TOP_DIR)/5_2_route.odb EXTRACT_SPEF=$(TOP_DIR)/5_3_eco_in.spef \
 	$(OPENROAD_RUN) -log $(TOP_DIR)/5_3_extract.log flow/extract.tcl
-	$(TOP_STA) $(TOP_LEVEL) SLICE_VIEWS=$(SLICE_DIR) DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER) $(OPENROAD_RUN) -log $(TOP_DIR)/5_3_eco.log flow/eco.tcl
+	$(TOP_STA) $(TOP_LEVEL) SLICE_VIEWS=$(SLICE_DIR) DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER) ECO_ROUTE_AFTER_REPAIR=1 $(OPENROAD_RUN) -log $(TOP_DIR)/5_3_eco.log flow/eco.tcl
 
 top-eco: $(TOP_DIR)/5_3_eco.odb
 

@@ -310,6 +310,7 @@ module thurso_crx_tb;
   logic [387:0] case_stimulus [CASE_WORDS_MAX];
   logic [67:0] case_expected [CASE_WORDS_MAX];
   logic [47:0] case_config [256];
+  logic [63:0] case_writes [32];
   int case_words = 0;
   longint case_base = 0;
 
@@ -581,6 +582,7 @@ module thurso_crx_tb;
   bit in_offered = 0;
   longint tx_accepted = 0;
   longint accept_count = 0;
+  longint accept_edge = 0;
   logic [31:0] register_shadow [REG_COUNT];
 
   function automatic void take_response_word(logic [31:0] word);
@@ -643,6 +645,9 @@ module thurso_crx_tb;
       end
     end
     #(CFG_DRIVE_DELAY);
+
+    // core_edge is counted in the same time step as the cfg_clk edge, so it is read afterwards
+    if (in_fire) accept_edge = core_edge;
     cfg_drive();
   end
 
@@ -954,6 +959,20 @@ module thurso_crx_tb;
 
   // common steps
 
+  // a short stream of noise words checked against the identity taps at phase theta
+  task automatic checked_noise(int theta, int level_after);
+    coef_set_t identity;
+    identity_taps(identity);
+    ref_set(identity, theta);
+    gap_percent = 0;
+    check_level = 2;
+    traffic = TRAFFIC_NOISE;
+    wait_core(40);
+    traffic = TRAFFIC_IDLE;
+    wait_core(12);
+    check_level = level_after;
+  endtask
+
   function automatic void near_identity_taps(int spread, output coef_set_t in_use, output logic [31:0] engine [$]);
     identity_taps(in_use);
     engine = {};
@@ -1024,6 +1043,14 @@ module thurso_crx_tb;
     $readmemh({folder, "config.hex"}, case_config);
     $readmemh({folder, "stimulus.hex"}, case_stimulus);
     $readmemh({folder, "expected.hex"}, case_expected);
+
+    // register writes during the stream, for the cases that have them
+    for (int i = 0; i < 32; i++) case_writes[i] = '1;
+    handle = $fopen({folder, "writes.hex"}, "r");
+    if (handle != 0) begin
+      $fclose(handle);
+      $readmemh({folder, "writes.hex"}, case_writes);
+    end
     case_words = -1;
     for (int i = 0; i < CASE_WORDS_MAX; i++) begin
       if (case_stimulus[i][387]) begin
@@ -1036,6 +1063,39 @@ module thurso_crx_tb;
       return;
     end
     ok = 1;
+  endtask
+
+  // The header goes ahead, and the data word is offered after the clk_div4 edge before word k,
+  // so that the write takes effect at the edge of word k as in the model.
+  task automatic case_write(logic [63:0] entry);
+    longint word_number = longint'(entry[63:48]);
+    longint edge_number = case_base + word_number;
+    int address = int'(entry[47:32]);
+    logic [31:0] response [$];
+    longint accepted;
+    bit ok;
+    if (word_number % 4 != 0 || edge_number - 32 < core_edge) begin
+      fail($sformatf("case write at word %0d can't be made from edge %0d", word_number, core_edge));
+      return;
+    end
+    wait_edge(edge_number - 32);
+    accepted = tx_accepted;
+    cfg_send(make_header(OP_WRITE, 1, address), no_data);
+    wait_edge(edge_number - 3);
+    if (tx_accepted != accepted + 1) begin
+      fail($sformatf("header of the case write at word %0d not taken by edge %0d", word_number, core_edge));
+      return;
+    end
+    tx_queue.push_back({1'b0, entry[31:0]});
+    cfg_drive_now();
+    cfg_receive(response, ok);
+    if (!ok || !check_response(response, make_response(OP_WRITE, ST_OK, 0, address), 0,
+                               $sformatf("case write at word %0d", word_number))) return;
+    if (accept_edge != edge_number) begin
+      fail($sformatf("case write for word %0d taken at edge %0d, word %0d", word_number, accept_edge,
+                     accept_edge - case_base));
+    end
+    shadow_write(address, entry[31:0]);
   endtask
 
   task automatic run_case(string name, bit print_figure);
@@ -1055,6 +1115,7 @@ module thurso_crx_tb;
     case_symbols_out = 0;
     case_active = 1;
     traffic = TRAFFIC_CASE;
+    for (int i = 0; i < 32 && case_writes[i] !== '1; i++) case_write(case_writes[i]);
     wait_edge(case_base + case_words + 11);
     traffic = TRAFFIC_IDLE;
     case_active = 0;
@@ -1838,14 +1899,12 @@ module thurso_crx_tb;
   // Every register is clocked by scan_clk in shift mode, so with scan_clk held low and traffic on
   // the ADC bus no output may move, although clk_core runs and scan_en opens the clock gates.
   task automatic shift_hold();
-    coef_set_t identity;
     logic [63:0] held_data;
     logic held_valid;
     logic held_ready;
     logic held_out_valid;
     logic [31:0] held_out_data;
     int moved = 0;
-    identity_taps(identity);
 
     gap_percent = 30;
     traffic = TRAFFIC_NOISE;
@@ -1875,13 +1934,7 @@ module thurso_crx_tb;
 
     // back in func mode after a core reset
     reset_all();
-    ref_set(identity, 0);
-    check_level = 2;
-    traffic = TRAFFIC_NOISE;
-    wait_core(40);
-    traffic = TRAFFIC_IDLE;
-    wait_core(12);
-    check_level = 0;
+    checked_noise(0, 0);
   endtask
 
   // every reset at its minimum length, from a random state and at every clk_core phase of clk_div4
@@ -1911,12 +1964,10 @@ module thurso_crx_tb;
   endtask
 
   task automatic run_reset_min();
-    coef_set_t identity;
     logic [31:0] values [$];
     logic [31:0] response [$];
     int theta;
     bit ok;
-    identity_taps(identity);
 
     for (int combo = 0; combo < 4; combo++) begin
       for (int phase = 0; phase < 8; phase++) begin
@@ -1986,14 +2037,7 @@ module thurso_crx_tb;
         theta = 0;
         if (!core && !div4) read_phase(theta);
         wait_core(24);
-        ref_set(identity, theta);
-        gap_percent = 0;
-        check_level = 2;
-        traffic = TRAFFIC_NOISE;
-        wait_core(40);
-        traffic = TRAFFIC_IDLE;
-        wait_core(12);
-        check_level = 1;
+        checked_noise(theta, 1);
       end
     end
     check_level = 0;
@@ -2024,6 +2068,7 @@ module thurso_crx_tb;
         run_case("saturation", 0);
         run_case("saturation_min", 0);
         run_case("noise_adapt", 0);
+        run_case("adapt_pause", 0);
       end
       "latency": run_latency();
       "resets": run_resets();
