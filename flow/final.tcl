@@ -15,6 +15,21 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+# names
+# insert_buffer numbers a buffer and its net with one counter, so the tree's
+# root buffers and their nets share names, which a netlist reader refuses
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    if {[$block findNet ${name}_net] ne "NULL"} {
+      error "net ${name}_net exists already"
+    }
+    $net rename ${name}_net
+    puts "renamed net $name to ${name}_net"
+  }
+}
+
 write_db $::env(LEVEL_DIR)/6_final.odb
 write_def $::env(LEVEL_DIR)/6_final.def
 write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_SL] $::env(LEVEL_DIR)/6_final.v

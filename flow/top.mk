@@ -137,6 +137,29 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final_gds.stamp
 
 top-gds: $(TOP_DIR)/6_final.gds
 
+# the routed top without the ECO
+# The fill, netlist, extraction and stream of the routed database, in a
+# folder of its own, so that the top can be signed off (-D top=...) while
+# the ECO's route is still being made.
+TOP_UNREPAIRED := $(TOP_DIR)/unrepaired
+
+$(TOP_UNREPAIRED)/6_final.stamp: $(TOP_DIR)/5_2_route.odb $(SLICE_FINAL_VIEWS) FORCE
+	$(call write_stamp,$< $(SLICE_FINAL_VIEWS) $(SLICE_DIR)/6_final.gds flow/final.tcl flow/stream_gds.py flow/top/kit.tcl flow/top/layers.tcl,$(TOOL_VERSIONS))
+
+$(TOP_UNREPAIRED)/6_final.gds: $(TOP_UNREPAIRED)/6_final.stamp
+	mkdir -p $(TOP_UNREPAIRED)/reports
+	cp $(TOP_DIR)/5_2_route.odb $(TOP_UNREPAIRED)/5_3_eco.odb
+	$(TOP_LEVEL) LEVEL_DIR=$(TOP_UNREPAIRED) SLICE_VIEWS=$(SLICE_DIR) $(OPENROAD_RUN) -log $(TOP_UNREPAIRED)/6_final.log flow/final.tcl
+	$(PYTHON) flow/stream_gds.py --def $(TOP_UNREPAIRED)/6_final.def --top thurso_crx \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(RAM_LEF) $(SLICE_DIR)/crx_slice.lef \
+	  --gds $(SLICE_GDS_FILES) $(SLICE_DIR)/6_final.gds --allow-empty fakeram_256x64 \
+	  --out $(@:.gds=.tmp.gds) > $(TOP_UNREPAIRED)/6_final_gds.log
+	mv $(@:.gds=.tmp.gds) $@
+
+top-unrepaired: $(TOP_UNREPAIRED)/6_final.gds
+
+.PHONY: top-unrepaired
+
 # hand-off views
 # The Liberty views come one corner a session, from the final database and
 # its extraction. The constraints of both modes go with them as they stand.

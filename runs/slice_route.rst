@@ -147,3 +147,59 @@ buffers. The run also failed its record check, because runs/signoff.csv holds
 run 2's figures, which have no power figure. Run 1 is the best slice database so far. A fix to try next is to
 destroy and reroute the wires of every net that touches a new cell's
 neighbours, and to repair setup again after hold.
+
+Fourth ECO and sign-off run
+---------------------------
+
+Two causes were found in the ECO script. The incremental global route
+started after the repairs, so the nets that the repairs made had no guides,
+and the detailed route left them open. And the repairs read the routed
+extraction alone, in which a new net has no wire load, so the hold buffers on
+the input paths cost setup that the repair did not see::
+
+    in_samples[50] (in)         0.7687
+    hold9526/Y  BUFx2           0.7963
+    hold9487/Y  BUFx2           0.8224
+    port_buffer9458/Y  BUFx2    0.9016   20.58 fF, slew 169.9 ps
+    hold9488/Y  BUFx2           1.0332
+    ...                                  -85.5 ps at SS
+
+The ECO now estimates every net from placement first and reads the
+extraction over it, so that a net that a repair changes is estimated again,
+and it starts the incremental route ahead of the repairs. It changed 369 cells,
+with +9.0 ps of setup and +15.0 ps of hold in its own estimate, and its route
+ended with 0 violations (47 min at 4 threads).
+
+=============== ============== ============== ==============
+figure          run 1          run 3          run 4
+=============== ============== ============== ==============
+setup, func SS  +21.0 ps       -85.5 ps       RUN4_SETUP
+hold, func      +9.1 ps (FF)   passes         RUN4_HOLD
+hold, shift     -30.5 ps (SS)  -0.2 ps (FF)   passes
+opens           0              167            0
+IR drop, VDD    0.668%         0.688%         RUN4_IR
+=============== ============== ============== ==============
+
+Sign-off run 4 (``signoff run signoff/crx_slice.toml --record``, commit
+RUN4_COMMIT) RUN4_VERDICT
+
+IR drop
+-------
+
+The drop lies in the M1 and M2 rails between the M5 straps, which stand
+10.8 um apart for each net. The solver of run 3 was run again in a scratch
+session on run 3's layout and power, with the grid of the floorplan stage
+rebuilt at other M5 pitches (M1, M2 and M6 unchanged, the M6 supply pins
+unchanged):
+
+============================ ============ ============
+M5 straps                    VDD drop     of VDD
+============================ ============ ============
+0.12 um at 10.8 um (built)   4.82 mV      0.69%
+0.12 um at 5.4 um            3.17 mV      0.45%
+0.12 um at 3.6 um            1.54 mV      0.22%
+============================ ============ ============
+
+The slice has not been rebuilt with a denser M5 grid. That needs a new
+floorplan and every later stage of the slice. At a 5.4 um pitch the straps
+cover 5.8% of the M5 area instead of 2.9%.

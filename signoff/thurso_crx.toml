@@ -3,13 +3,15 @@ design = "design.json"
 patience = 4
 
 # the slice views: the placed slice, or the CI placement for an early run
+# the top's layout: the final stage, or build/thurso_crx/unrepaired before the ECO
 [vars]
 slice_views = "build/crx_slice"
+top = "build/thurso_crx"
 
 [files]
 synth = "build/thurso_crx/1_synth.v"
-odb = "build/thurso_crx/6_final.odb"
-gds = "build/thurso_crx/6_final.gds"
+odb = "$top/6_final.odb"
+gds = "$top/6_final.gds"
 
 [[mode]]
 name = "func"
