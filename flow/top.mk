@@ -156,7 +156,12 @@ $(TOP_UNREPAIRED)/6_final.gds: $(TOP_UNREPAIRED)/6_final.stamp
 	  --out $(@:.gds=.tmp.gds) > $(TOP_UNREPAIRED)/6_final_gds.log
 	mv $(@:.gds=.tmp.gds) $@
 
-top-unrepaired: $(TOP_UNREPAIRED)/6_final.gds
+# routed picture; the offscreen display can abort on exit after the image is saved
+$(TOP_UNREPAIRED)/6_final_route.png: $(TOP_UNREPAIRED)/6_final.gds flow/slice/image.tcl
+	-IMAGE_DB=$(TOP_UNREPAIRED)/6_final.odb IMAGE_FILE=$@ IMAGE_VIEW=routing $(OPENROAD_GUI) -log $(TOP_UNREPAIRED)/6_final_image.log flow/slice/image.tcl
+	test -s $@
+
+top-unrepaired: $(TOP_UNREPAIRED)/6_final.gds $(TOP_UNREPAIRED)/6_final_route.png
 
 .PHONY: top-unrepaired
 

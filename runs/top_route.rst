@@ -91,3 +91,87 @@ M7     5.1%                         11.7%
 ====== ============================ ===========================
 
 Detailed routing keeps M2 to M7, so no signal reaches M8.
+
+Detailed route
+--------------
+
+At 11 threads the route took 1 h 44 min to save (``-droute_end_iter 7``),
+with the markers falling as in the run before it at 8 threads:
+
+========== ====== ====== ====== ====== ====== ====== ====== ======
+iteration  0      1      2      3      4      5      6      7
+========== ====== ====== ====== ====== ====== ====== ====== ======
+markers    8,536  960    712    86     63     57     57     29
+========== ====== ====== ====== ====== ====== ====== ====== ======
+
+Iteration 7 peaked at 39.8 GB; in the earlier run the later stubborn passes
+reached 43 GB and stayed at 29 markers. All 29 are shorts (27), one spacing
+and one end-of-line marker on M2 to M6, each between a top net and a slice
+instance at the slice's edge (x = 160.70 um and 335.03 um), for example::
+
+    srcs: inst:u_slice_3 net:net17320
+    bbox = (160.6740, 95.8080) - (160.7040, 95.8400) on Layer M6
+
+The slice's abstract makes every obstruction as large as its outline, so
+a top wire on the last track beside a slice overlaps it by up to 30 nm.
+Whether the GDS holds a short there is for sign-off's routing and LVS checks.
+
+ECO
+---
+
+The first ECO stopped in its setup repair::
+
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+Rebuffering read the global route of a net from the guides that the
+detailed route saved, and those miss some slice pins. With the incremental
+route started after the repairs, the ECO ran through. At its start, with the
+slice's final views and the routed extraction, SS and FF loaded together, it
+read -170.9 ps of setup and -129.6 ps of hold; after repair design, setup
+and hold repair it estimated +2.9 ps and +15.0 ps, with 37 shift-mode hold
+endpoints on scan_en left at -92.3 ps (RSZ-0064). It changed 4,489 cells,
+and the first iteration of its route ended with 9,459 markers. The run was
+stopped there, in its second iteration, to free memory for the sign-off run
+below, and it has not been made again.
+
+One corner at a time on the routed database (before the ECO), the worst
+setup is -151.6 ps at SS, on clk_div2 to clk_div4 paths in the phase loop
+that carry about 20 hold buffers each from the earlier stages' two-corner
+hold repair, and the worst hold is -76.0 ps at FF (clk_div4 to clk_div2,
+u_config.tap_q to u_tap_update.coef_q).
+
+Routed top without the ECO
+--------------------------
+
+``make top-unrepaired`` fills, extracts and streams the routed database in
+``build/thurso_crx/unrepaired``. The netlist reader refused the first one::
+
+    ERROR: Cannot add cell `\clk_core_root22300' because a signal with the same name was already created
+
+The tree's root buffers and their nets share names, because insert_buffer
+numbers both with one counter. The final stage now renames such nets.
+
+Flat timing (``make measure-flat`` on this layout and the slice's run 4
+layout), functional mode:
+
+============== =============== ===============
+figure         SS              FF
+============== =============== ===============
+setup clk_core -172.9 ps       +120.9 ps
+setup clk_div2 -65.1 ps        +254.5 ps
+hold clk_core  -31.7 ps        -53.6 ps
+hold clk_div2  -111.9 ps       -80.7 ps
+skew clk_core  599.9 ps        391.2 ps
+skew clk_div2  256.0 ps        181.6 ps
+clk_core to clk_div2 in the slices  67.1 to 112.6 ps  up to 72.2 ps
+============== =============== ===============
+
+The clk_core skew counts the three generator registers, which are clocked
+ahead of the gates (19.8 ps at SS). The clock slew limit fails at the
+clk_div4 mux output (367.5 ps at SS), the moved root buffer of the clock
+tree section.
+
+In shift mode the same layout gives scan_clk -288.9 ps of setup at SS and
+-102.4 ps (SS) and -85.4 ps (FF) of hold. The scan shift simulation on its
+netlist flushes all 40 top chains with the slices' final netlist
+(``make scan-sim-top``).
