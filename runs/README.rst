@@ -25,8 +25,10 @@ top placement, new RTL       placement    f2f787b        -19.6 / -36       -0.1 
 slice route, sign-off run 1  GDS          e35fa10        +21.0 / 0                    +9.1   0        0   6,458      slice_route.rst
 slice second ECO, run 2      GDS          21bf8d6                                     -3.7   0        0   6,462      slice_route.rst
 slice third ECO, run 3       GDS          d63f8b0        -85.5 / -377                 +14.3  0        0   6,489      slice_route.rst
+slice fourth ECO, run 4      GDS          a4d561b        +16.9 / 0                    +13.6  0        0   6,485      slice_route.rst
 top clock tree, one corner   tree         21bf8d6        -72.4                        -9.2                           top_route.rst
 top global route, SS+FF      global route 21bf8d6        -51.8 / -1,998               -25.5  0                       top_route.rst
+top route, before the ECO    GDS          4dbc18a        -172.9 flat       -65.1      -111.9 0        29             top_route.rst
 ============================ ============ ============== ================= ========== ====== ======== === ========== ============
 
 Area is cell area, without taps and fill, except for the die area of the floorplan row.

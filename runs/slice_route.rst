@@ -173,15 +173,19 @@ ended with 0 violations (47 min at 4 threads).
 =============== ============== ============== ==============
 figure          run 1          run 3          run 4
 =============== ============== ============== ==============
-setup, func SS  +21.0 ps       -85.5 ps       RUN4_SETUP
-hold, func      +9.1 ps (FF)   passes         RUN4_HOLD
+setup, func SS  +21.0 ps       -85.5 ps       +16.9 ps
+hold, func      +9.1 ps (FF)   passes         +13.6 ps
 hold, shift     -30.5 ps (SS)  -0.2 ps (FF)   passes
 opens           0              167            0
-IR drop, VDD    0.668%         0.688%         RUN4_IR
+IR drop, VDD    0.668%         0.688%         0.686%
 =============== ============== ============== ==============
 
-Sign-off run 4 (``signoff run signoff/crx_slice.toml --record``, commit
-RUN4_COMMIT) RUN4_VERDICT
+Sign-off run 4 (``signoff run signoff/crx_slice.toml --record``, layout from
+the flow of a4d561b, bench of 7dab4b2) passed every check but the IR drop
+(0.686% on VDD, 0.684% on VSS) and the pending rows that it cleared, which
+have since been taken off the list: routing, lvs, parasitics, slack and
+record failed only on those rows. Its figures are in ``runs/signoff.csv``
+(23.3 mW, 6,484.7 um2 of cells).
 
 IR drop
 -------
