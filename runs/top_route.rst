@@ -175,3 +175,23 @@ In shift mode the same layout gives scan_clk -288.9 ps of setup at SS and
 -102.4 ps (SS) and -85.4 ps (FF) of hold. The scan shift simulation on its
 netlist flushes all 40 top chains with the slices' final netlist
 (``make scan-sim-top``).
+
+Sign-off run 1
+--------------
+
+``signoff run signoff/thurso_crx.toml -D top=build/thurso_crx/unrepaired``
+(commit 4dbc18a, the slice's run 4 layout and views) was started on the
+layout above. When this record was written it had passed lock, size, design,
+structure, equiv, crossings, bench, coverage, gatesim (22 items) and
+placement, and failed lvs::
+
+    fail gds/cells: 11 cells differ between the GDS and the database: crx_slice is
+    not drawn as in its library, u_slice_3 (crx_slice) is not at its place in the GDS, ...
+    error run: the connections were not traced, since the cells differ
+
+The cause is not found yet. The five slices named are exactly those placed
+flipped (FS in the DEF), so the transform that the merged stream gives a
+flipped slice is the first suspect, together with the difference between the
+slice's own GDS and its cell in the merged stream. The remaining checks
+(routing, power, IR drop, DRC, timing) had not reported, and the run is not
+complete.
