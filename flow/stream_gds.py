@@ -1,6 +1,7 @@
 """Stream a routed DEF to GDS with the cells' and macros' own layouts merged in."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -23,7 +24,14 @@ def main():
     options = tech.load_layout_options
     # LEF paths in the technology file count from the DEF's folder, so every
     # LEF is named here by its full path instead.
-    options.lefdef_config.lef_files = args.lef
+    # The reader takes a relative LEF path from the DEF's folder, and makes a
+    # macro that it can't find an empty dummy of no size, which puts every
+    # flipped instance of it a cell height off.
+    missing = [name for name in args.lef if not os.path.isfile(name)]
+    if missing:
+        print(f"error: no LEF {' '.join(missing)}")
+        return 1
+    options.lefdef_config.lef_files = [os.path.abspath(name) for name in args.lef]
     options.lefdef_config.read_lef_with_def = False
 
     layout = db.Layout()

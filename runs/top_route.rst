@@ -189,9 +189,24 @@ placement, and failed lvs::
     not drawn as in its library, u_slice_3 (crx_slice) is not at its place in the GDS, ...
     error run: the connections were not traced, since the cells differ
 
-The cause is not found yet. The five slices named are exactly those placed
-flipped (FS in the DEF), so the transform that the merged stream gives a
-flipped slice is the first suspect, together with the difference between the
-slice's own GDS and its cell in the merged stream. The remaining checks
-(routing, power, IR drop, DRC, timing) had not reported, and the run is not
-complete.
+The five slices named are exactly those placed flipped (FS in the DEF).
+The stream's log holds the cause::
+
+    Warning: Macro not found in LEF file: crx_slice - creating dummy macro
+
+The layout reader takes a relative LEF path from the DEF's folder, so it did
+not find the slice's LEF, and it placed each flipped slice about the DEF
+point of an empty cell, 79.92 um (the slice's height) too low::
+
+    m0 *1 10.8,2.712 (10.8,-77.208;160.704,2.712)     before
+    m0 *1 10.8,82.632 (10.8,2.712;160.704,82.632)     with absolute LEF paths
+
+``flow/stream_gds.py`` now makes every LEF path absolute and stops on a LEF
+that does not exist (seen to stop on a missing one). The stream of the slice
+names only absolute LEF paths, so its GDS is unaffected.
+
+The run also failed rtl: 860 of 3675 registers' next states differ from the
+RTL, and registers on both sides have no partner (u_config.state_q[3] and
+state_q[4] exist only in the netlist), which suggests the state encoding that
+synthesis chose. It passed mutants.
+

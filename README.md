@@ -90,10 +90,12 @@ Open, each listed in `signoff/pending` where sign-off sees it:
   and hold at both corners in flat timing (-172.9 ps setup at SS, -111.9 ps
   hold), and its route leaves 29 shorts at the slices' edges. Its sign-off
   run 1 passed lock, size, design, structure, equiv, crossings, bench,
-  coverage, gatesim and placement, and failed lvs, which found the slice
-  cell drawn otherwise than in its library and the five flipped slices not at
-  their places in the GDS; the later checks had not reported when this was
-  written.
+  coverage, gatesim, placement, mutants and power. It failed lvs, because
+  the stream had not found the slice's LEF and placed the five flipped slices
+  a slice height too low (the stream is fixed, the run is not repeated), and
+  rtl, where 860 of 3675 registers do not match the RTL, which suggests the
+  state encoding of synthesis. The later checks had not reported when this
+  was written.
 - The three clock generator outputs leave 166.8 ps apart at SS, against
   15 ps, because the tree builder moves the clk_div4 root buffer 130 um from
   its mux. Putting the root buffers back after the tree gave 2.3 ps in a
