@@ -203,7 +203,16 @@ point of an empty cell, 79.92 um (the slice's height) too low::
 
 ``flow/stream_gds.py`` now makes every LEF path absolute and stops on a LEF
 that does not exist (seen to stop on a missing one). The stream of the slice
-names only absolute LEF paths, so its GDS is unaffected.
+names only absolute LEF paths, so its GDS is unaffected. ``signoff run
+--only lvs`` on the same database with such a stream (built by hand in a
+scratch folder with the fixed script) no longer finds the flipped slices out
+of place, but still finds one difference::
+
+    fail gds/cells: 1 cells differ between the GDS and the database: crx_slice is not drawn as in its library
+
+Its cause is not found. Cells of the same name in the slice's GDS and in the
+top's layout, such as the router's via cells, merge when the stream reads
+them, which makes them the first suspect.
 
 The run also failed rtl: 860 of 3675 registers' next states differ from the
 RTL, and registers on both sides have no partner (u_config.state_q[3] and

@@ -92,7 +92,8 @@ Open, each listed in `signoff/pending` where sign-off sees it:
   run 1 passed lock, size, design, structure, equiv, crossings, bench,
   coverage, gatesim, placement, mutants and power. It failed lvs, because
   the stream had not found the slice's LEF and placed the five flipped slices
-  a slice height too low (the stream is fixed, the run is not repeated), and
+  a slice height too low (the stream is fixed; lvs alone on it still finds
+  the slice cell drawn otherwise than in its library), and
   rtl, where 860 of 3675 registers do not match the RTL, which suggests the
   state encoding of synthesis. The later checks had not reported when this
   was written.
