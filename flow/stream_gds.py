@@ -22,11 +22,10 @@ def main():
     tech = db.Technology()
     tech.load(args.tech)
     options = tech.load_layout_options
-    # LEF paths in the technology file count from the DEF's folder, so every
-    # LEF is named here by its full path instead.
     # The reader takes a relative LEF path from the DEF's folder, and makes a
     # macro that it can't find an empty dummy of no size, which puts every
-    # flipped instance of it a cell height off.
+    # flipped instance of it a cell height off. So every LEF must exist and
+    # is named by its full path.
     missing = [name for name in args.lef if not os.path.isfile(name)]
     if missing:
         print(f"error: no LEF {' '.join(missing)}")

@@ -128,12 +128,14 @@ top-final: $(TOP_DIR)/6_final.odb
 $(TOP_DIR)/6_final_gds.stamp: $(TOP_DIR)/6_final.def $(SLICE_DIR)/6_final.gds FORCE
 	$(call write_stamp,$< $(SLICE_DIR)/6_final.gds flow/stream_gds.py,$(TOOL_VERSIONS))
 
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final_gds.stamp
-	$(PYTHON) flow/stream_gds.py --def $(TOP_DIR)/6_final.def --top thurso_crx \
+# stream of a top layout folder, with the slice's layout merged in
+top_stream = $(PYTHON) flow/stream_gds.py --def $(1)/6_final.def --top thurso_crx \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(RAM_LEF) $(SLICE_DIR)/crx_slice.lef \
 	  --gds $(SLICE_GDS_FILES) $(SLICE_DIR)/6_final.gds --allow-empty fakeram_256x64 \
-	  --out $(@:.gds=.tmp.gds) > $(TOP_DIR)/6_final_gds.log
-	mv $(@:.gds=.tmp.gds) $@
+	  --out $(1)/6_final.tmp.gds > $(1)/6_final_gds.log && mv $(1)/6_final.tmp.gds $(1)/6_final.gds
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final_gds.stamp
+	$(call top_stream,$(TOP_DIR))
 
 top-gds: $(TOP_DIR)/6_final.gds
 
@@ -150,11 +152,7 @@ $(TOP_UNREPAIRED)/6_final.gds: $(TOP_UNREPAIRED)/6_final.stamp
 	mkdir -p $(TOP_UNREPAIRED)/reports
 	cp $(TOP_DIR)/5_2_route.odb $(TOP_UNREPAIRED)/5_3_eco.odb
 	$(TOP_LEVEL) LEVEL_DIR=$(TOP_UNREPAIRED) SLICE_VIEWS=$(SLICE_DIR) $(OPENROAD_RUN) -log $(TOP_UNREPAIRED)/6_final.log flow/final.tcl
-	$(PYTHON) flow/stream_gds.py --def $(TOP_UNREPAIRED)/6_final.def --top thurso_crx \
-	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(RAM_LEF) $(SLICE_DIR)/crx_slice.lef \
-	  --gds $(SLICE_GDS_FILES) $(SLICE_DIR)/6_final.gds --allow-empty fakeram_256x64 \
-	  --out $(@:.gds=.tmp.gds) > $(TOP_UNREPAIRED)/6_final_gds.log
-	mv $(@:.gds=.tmp.gds) $@
+	$(call top_stream,$(TOP_UNREPAIRED))
 
 # routed picture; the offscreen display can abort on exit after the image is saved
 $(TOP_UNREPAIRED)/6_final_route.png: $(TOP_UNREPAIRED)/6_final.gds flow/slice/image.tcl
