@@ -29,6 +29,10 @@ slice fourth ECO, run 4      GDS          a4d561b        +16.9 / 0              
 top clock tree, one corner   tree         21bf8d6        -72.4                        -9.2                           top_route.rst
 top global route, SS+FF      global route 21bf8d6        -51.8 / -1,998               -25.5  0                       top_route.rst
 top route, before the ECO    GDS          4dbc18a        -172.9 flat       -65.1      -111.9 0        29             top_route.rst
+top ECO, first               ECO          a4d561b        GRT-0703                                                    top_route.rst
+top ECO, route after repair  ECO          7dab4b2        +2.9 est.                    +15.0                          top_route.rst
+top sign-off run 1           GDS          4dbc18a        see record                                                  top_route.rst
+top lvs, fixed stream        GDS          3cd6725                                                                    top_route.rst
 ============================ ============ ============== ================= ========== ====== ======== === ========== ============
 
 Area is cell area, without taps and fill, except for the die area of the floorplan row.

@@ -65,6 +65,7 @@ made it.
 | flat timing, func (SS / FF) | 0 ps | setup -172.9 / +120.9 ps, hold -111.9 / -80.7 ps, before the ECO | `make measure-flat` on `top-unrepaired`, 4dbc18a |
 | skew across the hierarchy, clk_core / clk_div2 (SS) | 100 ps | 599.9 / 256.0 ps, before the ECO | `make measure-flat` on `top-unrepaired`, 4dbc18a |
 | clk_core against clk_div2 in each slice instance (SS) | 60 ps | 67.1 to 112.6 ps | `make measure-flat` on `top-unrepaired`, 4dbc18a |
+| top sign-off | SIGNOFF PASS | run 1, before the ECO and not complete: 12 checks pass, lvs and rtl fail; lvs alone on the fixed stream still finds the slice cell differing from its library | `signoff run -D top=build/thurso_crx/unrepaired`, 4dbc18a; lvs at 3cd6725 |
 | scan shift on the final netlists | every chain flushes | 4 slice chains, 40 top chains pass | `make scan-sim-slice`, `scan-sim-top` on run 4 and `top-unrepaired` |
 | routing demand | under 60% of tracks | 57% at most (southeast strip) | `runs/routing_demand.rst`, pin counts |
 | CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | passes, 32 min 54 s (6 passed, 0 failed) on a loaded machine | clean clone of 4dbc18a |
