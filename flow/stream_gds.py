@@ -41,8 +41,24 @@ def main():
     for cell in layout.each_cell():
         if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
             cell.clear()
+
+    # A hardened block's GDS holds its own vias and a copy of the kit's cells.
+    # Read on top of this layout, a via of the same name as one of this DEF's
+    # but of other shapes took the shapes of both, and the kit's cells got
+    # every shape twice. This DEF's vias are renamed where a GDS uses the
+    # name, and each GDS replaces the cells that it defines.
+    defined = set()
     for gds in args.gds:
-        layout.read(gds)
+        source = db.Layout()
+        source.read(gds)
+        defined.update(cell.name for cell in source.each_cell())
+    for cell in list(layout.each_cell()):
+        if cell.name.startswith("VIA_") and cell.name in defined:
+            layout.rename_cell(cell.cell_index(), f"{args.top}_{cell.name}")
+    gds_options = db.LoadLayoutOptions()
+    gds_options.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
+    for gds in args.gds:
+        layout.read(gds, gds_options)
 
     merged = db.Layout()
     merged.dbu = layout.dbu

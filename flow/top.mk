@@ -151,6 +151,7 @@ $(TOP_UNREPAIRED)/6_final.stamp: $(TOP_DIR)/5_2_route.odb $(SLICE_FINAL_VIEWS) F
 $(TOP_UNREPAIRED)/6_final.gds: $(TOP_UNREPAIRED)/6_final.stamp
 	mkdir -p $(TOP_UNREPAIRED)/reports
 	cp $(TOP_DIR)/5_2_route.odb $(TOP_UNREPAIRED)/5_3_eco.odb
+	cp $(TOP_NETLIST) $(TOP_UNREPAIRED)/1_synth.v
 	$(TOP_LEVEL) LEVEL_DIR=$(TOP_UNREPAIRED) SLICE_VIEWS=$(SLICE_DIR) $(OPENROAD_RUN) -log $(TOP_UNREPAIRED)/6_final.log flow/final.tcl
 	$(call top_stream,$(TOP_UNREPAIRED))
 

@@ -3,13 +3,15 @@ design = "design.json"
 patience = 4
 
 # the slice views: the placed slice, or the CI placement for an early run
+# the slice's GDS: the final slice, or a copy of an earlier one
 # the top's layout: the final stage, or build/thurso_crx/unrepaired before the ECO
 [vars]
 slice_views = "build/crx_slice"
+slice_stream = "build/crx_slice/6_final.gds"
 top = "build/thurso_crx"
 
 [files]
-synth = "build/thurso_crx/1_synth.v"
+synth = "$top/1_synth.v"
 odb = "$top/6_final.odb"
 gds = "$top/6_final.gds"
 
@@ -27,7 +29,7 @@ name = "fakeram_256x64"
 [[macro]]
 name = "crx_slice"
 lef = "$slice_views/crx_slice.lef"
-gds = "build/crx_slice/6_final.gds"
+gds = "$slice_stream"
 lib = { slow = "$slice_views/crx_slice_SS.lib", typical = "$slice_views/crx_slice_TT.lib", fast = "$slice_views/crx_slice_FF.lib" }
 
 [[inserted]]

@@ -93,6 +93,9 @@ if {$tap_reach > 30} {
 # power grid
 # M1 and M2 rails, M5 straps, and M6 straps that are also the supply pins for
 # the M7 straps of the top. M3 stays free for the multiplier arrays.
+# The M5 straps stand 3.6 um apart: at 10.8 um the slice, which takes 23 mW,
+# dropped 0.69% against 0.5%, and a solve on that layout gave 0.45% at 5.4 um
+# and 0.22% at 3.6 um.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -100,7 +103,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name slice -voltage_domains CORE -pins M6
 add_pdn_stripe -grid slice -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 3.6 -offset 2.7
 add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}

@@ -10,6 +10,7 @@ set block [ord::get_db_block]
 set slice [$block findInst u_slice_0]
 set generator_outputs {}
 set roots {}
+set root_buffers {}
 foreach clock {clk_core clk_div2 clk_div4} net [list [[$slice findITerm clk_core] getNet] \
     [[$slice findITerm clk_div2] getNet] [[$block findBTerm cfg_clk] getNet]] {
   set output [$net getFirstOutput]
@@ -31,6 +32,7 @@ foreach clock {clk_core clk_div2 clk_div4} net [list [[$slice findITerm clk_core
     -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [expr {[ord::dbu_to_microns [$box yMin]] - 0.27}]] \
     -buffer_name ${clock}_root -net_name ${clock}_root]
   lappend roots $clock [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]]
+  lappend root_buffers [get_full_name $buffer] [$output getInst]
 }
 
 # the history macros' gate
@@ -59,6 +61,16 @@ clock_tree_synthesis \
   -sink_clustering_size 24 \
   -sink_clustering_max_diameter 40 \
   -repair_clock_nets
+
+# The tree builder moves each root buffer to the middle of the tree below it,
+# which put the clk_div4 buffer 130 um from its mux and gave that mux's output
+# a slew of 500 ps. Each is put back beside its mux, where the three muxes
+# see the same load, and the tree's first wire runs from there.
+foreach {name mux} $root_buffers {
+  set box [$mux getBBox]
+  [$block findInst $name] setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - [[$mux getMaster] getHeight]}]
+}
+detailed_placement
 
 set ::clock_tree_built 1
 read_sdc [lindex $::env(TOP_SDC) 0]
