@@ -13,8 +13,8 @@ Power and bumps
 ---------------
 
 The block has one supply pair, VDD and VSS, at 0.7 V nominal. Its grid has
-straps on M7, M8 and M9, and its supply pins are the M9 straps (1.6 um wide,
-VDD and VSS alternating, each net every 21.6 um). The package must place its
+straps on M7, M8 and M9, and its supply pins are the M9 straps (2 um wide,
+VDD and VSS alternating, each net every 7.2 um). The package must place its
 bumps as below, because the IR analysis of the block is made with exactly
 these feed points.
 
@@ -22,7 +22,8 @@ Bumps stand on a 50 um grid with their first centre at (25, 25) um from the
 lower left corner of the outline. VDD and VSS alternate in both directions.
 Only bumps whose 25 um pad lies wholly inside the L outline are used. The
 analysis feeds each bump at three points 8 um apart on every M9 strap of its
-net under the pad. ``make top-bumps`` writes the list of bumps and points from
+net under the pad, which gives 12 points to each VDD bump and 9 to each
+VSS bump. ``make top-bumps`` writes the list of bumps and points from
 the power grid, and ``make check-bumps`` holds the sign-off configuration to
 it.
 

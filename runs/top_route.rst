@@ -219,3 +219,79 @@ RTL, and registers on both sides have no partner (u_config.state_q[3] and
 state_q[4] exist only in the netlist), which suggests the state encoding that
 synthesis chose. It passed mutants.
 
+
+Sign-off run 2
+--------------
+
+The whole run was made again on the same routed database without the ECO,
+streamed with the fixed script, against a copy of the slice's run 4 layout
+and views (``-D top=build/thurso_crx/unrepaired -D slice_views=build/slice_r4
+-D slice_stream=build/slice_r4/6_final.gds``, flow of 2ebe874, 150 min at
+``-j 5``). It ran every check to its end::
+
+    SIGNOFF FAIL thurso_crx (not signed off): 20 passed; failed: routing, ir, drc,
+    slack, clocks, electrical, levels; open: rtl, lvs
+
+The slice cell in run 1's stream differed from its library because the
+stream read the slice's GDS on top of the top's own layout. A via of the
+same name but other shapes took the shapes of both (VIA_VIA45_1_2_58_58 was
+0.48 by 0.18 um in the slice and 0.48 by 0.38 um in the merged cell), and
+every kit cell got its shapes twice. The top's vias are now renamed where a
+GDS uses the name, and each GDS replaces the cells that it defines. All 100
+cells under the slice then have the shape count of the slice's own GDS, and
+lvs finds no cell that differs, 0 opens and 0 shorts on 43,025 nets.
+
+============ ==================================================================
+check        what failed
+============ ==================================================================
+lvs          1,144 n-wells reach no tap; the five listed lie at x = 85.752 um,
+             the middle of the west slices
+rtl          862 of 3,675 registers differ (the names of synthesis, below)
+slack        setup -65.1 ps (func, SS), -288.9 ps (shift, SS); hold -56.8 ps
+             (FF), slice 1's dec_bits[3] to u_decision_out.collect_bits_q[11]
+clocks       clk_core drives the three generator registers with no buffer;
+             port skew of clk_core at the decision port registers 134.4 ps
+             (SS) against 47.1 ps
+electrical   209 pins over the 320 ps slew limit at SS (worst 486.8 ps at
+             output549/A); clk_core has no port buffer
+ir           4.70% on VDD and 4.48% on VSS against 2.5%, at the slices
+routing      the 29 router markers at the slices' edges
+drc          53,579 V6.S.1-2-3 markers in the grid's M2 to M7 via stacks
+levels       the slice's run 4 says FAIL (its IR drop)
+============ ==================================================================
+
+The n-wells that lvs lists lie inside the slices. The slice's own lvs on the
+same GDS (run 4) finds every n-well tapped. At the top the slice is traced
+to its pins only, and its taps (TAPCELL_ASAP7_75t_L) do not count for the
+wells there. This is listed as a limit of the check, with the slice's own
+wells item standing in for it.
+
+Four of the misses were fixed in the flow afterwards, and none of these
+fixes is built into a routed top yet. Synthesis maps the register arrays a
+word at a time ahead of its memory passes and keeps the configuration state
+as written (``flow/synth_top.tcl``). ``--only rtl`` on an unplaced database of
+that netlist passed its register item, with 309 of 14,775 points settled by
+random simulation. The M2 to M7 via stacks take a cut pitch of 0.078 um.
+clk_core gets a port buffer beside its pin. The M8 and M9 straps are 2 um
+wide on a 7.2 um pitch instead of 1.6 um on 21.6 um.
+
+The drop sits in the short rows between the slices and at the slices' pins,
+20 to 27 mV for the top's own cells there against 5.1 mV at the median
+(read from the run's voltage file), which points to the straps above M7 that
+spread the bumps' current.
+
+A trial checked the new M8 and M9 straps on the same routed database. The
+grid was taken off and built again by a scratch session with the new straps
+(the M2 to M7 stacks still without the new cut pitch), the bumps were mapped
+from it, and ``signoff run --only ir`` was run on the result with run 2's
+power:
+
+============ =============================== ==============================
+net          1.6 um straps every 21.6 um     2 um straps every 7.2 um
+============ =============================== ==============================
+VDD          4.70%, 32.9 mV (108 points)     1.84%, 12.9 mV (360 points)
+VSS          4.48%, 31.3 mV (108 points)     1.95%, 13.6 mV (270 points)
+============ =============================== ==============================
+
+Both are still worst at the slices' pins. The slice's own drop adds to these
+figures, within the 3% that the two levels share.

@@ -108,7 +108,6 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -repair_tns 100 -setup_margin 10
-repair_timing -hold -hold_margin 15
 
 global_connect
 detailed_placement
@@ -118,9 +117,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_clock_latency > $reports/4_cts_latency.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/4_cts_paths.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/4_cts_hold_paths.rpt
 report_worst_slack -max
-report_worst_slack -min
 report_tns
 
 write_db $::env(CTS_DB_OUT)

@@ -10,16 +10,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # top grid
 # Rails on M1 and M2, straps on M7, M8 and M9, with the supply pins on M9 for
 # the bumps. A VDD and VSS pair of M7 straps every 10.8 um takes 11% of the M7
-# tracks, which the routing demand table allows for.
+# tracks, which the routing demand table allows for. M8 and M9 carry no
+# signals, so their straps are as wide as the rules allow (2 um) on a 7.2 um
+# pitch: at 1.6 um every 21.6 um the top dropped 4.7% against 2.5%.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.6 -pitch 7.2 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.6 -pitch 7.2 -offset 1.0
 
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# cut pitch: the default V6 rows under the M7 straps stand 34 nm apart
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 # cut pitch: pdngen's default V8 array breaks the GDS wire check
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114

@@ -178,7 +178,14 @@ foreach slice {5 6 7} {
 }
 
 # port buffers
+# buffer_ports leaves the clock input alone, and clk_core would then reach the
+# generator's three enable registers with no buffer, so it gets one beside
+# its pin.
 buffer_ports -inputs -outputs
+set clock_pin [[[ord::get_db_block] findBTerm clk_core] getBBox]
+insert_buffer -net clk_core -buffer_cell BUFx12_ASAP7_75t_L \
+  -location [list [ord::dbu_to_microns [expr {[$clock_pin xMin] - [ord::microns_to_dbu 2.0]}]] [ord::dbu_to_microns [$clock_pin yMin]]] \
+  -buffer_name clk_core_port -net_name clk_core_port
 
 # global placement
 global_placement -timing_driven -density 0.6

@@ -1,0 +1,23 @@
+# Hold is repaired with the fast corner alone. With the slow one loaded too,
+# the divided clocks took the slow latency up to their gates at the fast
+# corner as well, which made up hold misses of 300 to 400 ps between the
+# divided clocks that one corner at a time does not have.
+source [file dirname [info script]]/kit.tcl
+read_db $::env(HOLD_DB_IN)
+apply_kit_settings
+source [file dirname [info script]]/layers.tcl
+set ::clock_tree_built 1
+read_sdc [lindex $::env(TOP_SDC) 0]
+estimate_parasitics -placement
+
+repair_timing -hold -hold_margin 15
+global_connect
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+set reports $::env(TOP_DIR)/reports
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/4_cts_hold_paths.rpt
+report_worst_slack -min
+
+write_db $::env(HOLD_DB_OUT)
