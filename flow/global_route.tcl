@@ -17,9 +17,7 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_con
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 5
-if {![info exists ::env(GRT_REPAIR_HOLD)] || $::env(GRT_REPAIR_HOLD)} {
-  repair_timing -hold -hold_margin 12
-}
+repair_timing -hold -hold_margin 12
 
 global_route -start_incremental
 detailed_placement

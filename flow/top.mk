@@ -75,8 +75,8 @@ $(TOP_DIR)/3_2_scan.odb $(TOP_REPORTS)/scan_chains.rpt &: $(TOP_DIR)/3_2_scan.st
 
 top-scan: $(TOP_DIR)/3_2_scan.odb
 
-# The tree and setup repair are timed at SS, hold repair at FF alone, see
-# flow/top/hold.tcl.
+# The tree and its repair are timed at SS alone, and hold is repaired again
+# at FF alone, see flow/top/hold.tcl.
 $(TOP_DIR)/4_cts.stamp: $(TOP_DIR)/3_2_scan.odb FORCE
 	$(call write_stamp,$< $(SLICE_VIEW_FILES) flow/top/cts.tcl flow/top/hold.tcl flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) $(TOOL_VERSIONS))
 
@@ -89,11 +89,11 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.stamp
 top-cts: $(TOP_DIR)/4_cts.odb
 
 $(TOP_DIR)/5_1_grt.stamp: $(TOP_DIR)/4_cts.odb FORCE
-	$(call write_stamp,$< $(SLICE_VIEW_FILES) flow/global_route.tcl flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) STA_CORNERS=SS GRT_REPAIR_HOLD=0 $(TOOL_VERSIONS))
+	$(call write_stamp,$< $(SLICE_VIEW_FILES) flow/global_route.tcl flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) STA_CORNERS=SS $(TOOL_VERSIONS))
 
-# setup at SS only, and hold is left to the tree stage and the ECO
+# repair at SS alone; the tree stage repaired hold at FF with a margin
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_1_grt.stamp
-	STA_CORNERS=SS GRT_REPAIR_HOLD=0 $(TOP_LEVEL) $(OPENROAD_RUN) -log $(TOP_DIR)/5_1_grt.log flow/global_route.tcl
+	STA_CORNERS=SS $(TOP_LEVEL) $(OPENROAD_RUN) -log $(TOP_DIR)/5_1_grt.log flow/global_route.tcl
 
 top-grt: $(TOP_DIR)/5_1_grt.odb
 

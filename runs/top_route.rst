@@ -295,3 +295,38 @@ VSS          4.48%, 31.3 mV (108 points)     1.95%, 13.6 mV (270 points)
 
 Both are still worst at the slices' pins. The slice's own drop adds to these
 figures, within the 3% that the two levels share.
+
+Rebuild from the grid
+---------------------
+
+The top was started again from synthesis with the names kept, and from its
+grid with the straps, cut pitch, port buffer and the split hold repair above
+(flow of 86cf57f, 6 threads). Synthesis gives 23,362 cells (23,944 before)
+and 4,033 flops, since the configuration state stays in three bits.
+Placement ends at -4.8 ps on clk_core at SS with ideal clocks.
+
+The tree stage, timed at SS alone, puts the generator outputs at 96.2, 95.7
+and 93.9 ps after the clk_core pin (2.3 ps apart; the port buffer adds about
+8 ps to each), and balances clk_div2 to 486.5 ps against clk_core's 487.9 ps
+at the top's registers. Setup after its repair is -58.3 ps. The hold stage,
+with FF alone, found 1,113 endpoints and added 2,484 buffers, against 5,606
+in the two-corner session of the first build, and ends at +8.6 ps with
+placement parasitics. Its worst miss before repair was real at FF
+(-269.6 ps at u_input_dist.input_index_q[0], behind the generator's enable
+registers, which are clocked from the port buffer ahead of the tree).
+
+Global route after that tree, with repair at SS alone and hold left out,
+read -215.2 ps of setup and -161.0 ps of hold at SS (TNS -539.6 ps). The
+worst setup paths run from the slices' and u_decision_out's scan chain ends
+to the scan_out ports, which the flow's constraints time in the functional
+mode as well; the first internal one misses by 16.7 ps. Hold at SS missed
+because FF was the only corner of the hold repair: the generator's enable
+registers are clocked from the port buffer, about 470 ps ahead of the tree's
+leaves at SS and 290 ps at FF, so such paths are shorter at SS. The route
+was stopped in its first iteration. The tree stage now repairs hold at SS
+too, in its own SS session, and the hold stage then repairs FF; global route
+repairs setup and hold at SS. Hold buffers only lengthen paths, so a repair
+at one corner does not undo the other.
+
+The ECO still repairs with SS and FF loaded together, which has the same
+flaw as the earlier stages had; it is not changed yet.

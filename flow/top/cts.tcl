@@ -108,6 +108,7 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -repair_tns 100 -setup_margin 10
+repair_timing -hold -hold_margin 15
 
 global_connect
 detailed_placement

@@ -1,7 +1,9 @@
-# Hold is repaired with the fast corner alone. With the slow one loaded too,
-# the divided clocks took the slow latency up to their gates at the fast
-# corner as well, which made up hold misses of 300 to 400 ps between the
-# divided clocks that one corner at a time does not have.
+# Hold is repaired a corner at a time, at SS with the tree and here at FF.
+# With both loaded, the divided clocks took the slow latency up to their
+# gates at the fast corner as well, which made up hold misses of 300 to 400 ps
+# between the divided clocks that one corner at a time does not have. Each
+# corner is needed, since the generator's enable registers are clocked ahead
+# of the tree, and that skew is larger at SS.
 source [file dirname [info script]]/kit.tcl
 read_db $::env(HOLD_DB_IN)
 apply_kit_settings

@@ -17,7 +17,7 @@ OpenROAD flow, as the slice `crx_slice` (placed eight times) and the top
 The placed top, an L of 349.1 by 609.1 um with the eight slices in three columns
 and the four history SRAMs at the elbow, as placed on the RTL of f2f787b (`runs/top_place.rst`, `runs/top_route.rst`). The routed
 top before its ECO is `runs/thurso_crx_route.png`, and the routed slice,
-149.9 by 79.9 um, of sign-off run 4 is `runs/crx_slice_route.png`.
+149.9 by 79.9 um, of sign-off runs 5 and 6 is `runs/crx_slice_route.png`.
 
 ## Documents
 
@@ -41,32 +41,34 @@ made it.
 | update loop latency | at most 8 clk_div2 cycles | 6 (`FIGURE update_latency_div2_cycles`) | bench `latency`, f47a883 |
 | bench | every run passes | 11 of 11 | `signoff --only lock,design,bench,mutants`, f47a883 |
 | mutants | survivors get better tests | 30 of 30 and 19 of 20 control mutants killed, one equivalent survivor | `signoff --only lock,design,bench,mutants`, af09799 |
-| coverage (slice RTL) | 90% of lines and branches | 99.2% lines, 98.2% branches | slice sign-off run 4, bench of 7dab4b2 |
+| coverage (slice RTL) | 90% of lines and branches | 99.2% lines, 98.2% branches | slice sign-off run 5, bench of 7dab4b2 |
 | four-state reset simulation | no unknown control output | 5 runs pass, a run without the core reset fails | `make reset-sim`, 2e45c74 |
 | scan shift simulation | every chain flushes | 4 slice and 40 top chains pass on netlists of the stitched databases, a broken chain fails | `make scan-sim-slice`, `scan-sim-top`, 8907aa4 |
 | slice cells | estimate 24,000, ceiling 72,000 logic | 45,128 synthesized, 46,826 placed | slice sign-off run 1, e35fa10 |
-| slice setup and hold, SS and FF, func | 0 ps | run 4: +16.9 ps setup (SS), +13.6 ps hold | slice sign-off run 4, layout from a4d561b |
-| slice hold, shift | 0 ps | run 4: met | slice sign-off run 4, layout from a4d561b |
-| slice insertion, clk_core / clk_div2 (SS) | 595 / 714 ps | 211.1 / 226.4 ps | `make measure-slice` on run 4's layout, a4d561b |
-| slice skew, clk_core / clk_div2 (SS) | 80 ps | 16.9 / 26.1 ps | `make measure-slice` on run 4's layout, a4d561b |
-| slice clk_core against clk_div2 (SS, FF) | 60 ps | 11.3, 3.2 ps | `make measure-slice` on run 4's layout, a4d561b |
-| slice clock slew at register pins (TT) | 60 ps | 52.7 ps | slice sign-off run 4, a4d561b |
-| slice utilization, SLVT share | start at 56%, SLVT at most 35% | 56.8%, 0.4% | `make measure-slice` on run 4's layout, a4d561b |
-| slice IR drop | 0.5% | run 4: 0.686% VDD, 0.684% VSS (0.45% in a trial with M5 straps at 5.4 um, not built) | slice sign-off run 4, a4d561b; `runs/slice_route.rst` |
-| slice routing, DRC, LVS | clean | run 4: 0 router violations, routing, DRC and LVS pass | slice sign-off run 4, a4d561b |
-| slice slew and port buffers | no miss | none | slice sign-off run 4, a4d561b |
-| slice power (TT, workload) | none | 23.3 mW | slice sign-off run 4, a4d561b |
+| slice setup and hold, SS and FF, func | 0 ps | run 5: +18.0 ps setup (SS), +14.5 ps hold (FF) | slice sign-off run 5, layout from 2ebe874 |
+| slice hold, shift | 0 ps | run 5: +12.8 ps (FF) | slice sign-off run 5, layout from 2ebe874 |
+| slice insertion, clk_core / clk_div2 (SS) | 595 / 714 ps | 212.9 / 227.6 ps | `make measure-slice` on run 5's layout, 2ebe874 |
+| slice skew, clk_core / clk_div2 (SS) | 80 ps | 18.0 / 25.9 ps | `make measure-slice` on run 5's layout, 2ebe874 |
+| slice clk_core against clk_div2 (SS, FF) | 60 ps | 11.5, 3.7 ps | `make measure-slice` on run 5's layout, 2ebe874 |
+| slice clock slew at register pins (TT) | 60 ps | 48.8 ps | slice sign-off run 5, 2ebe874 |
+| slice utilization, SLVT share | start at 56%, SLVT at most 35% | 56.8%, 0.3% | `make measure-slice` on run 5's layout, 2ebe874 |
+| slice IR drop | 0.5% | run 5: 0.218% VDD, 0.213% VSS with M5 straps at 3.6 um (run 4: 0.686%, 0.684% at 10.8 um) | slice sign-off run 5, 2ebe874 |
+| slice routing, DRC, LVS | clean | run 5: 0 router violations, routing, DRC and LVS pass | slice sign-off run 5, 2ebe874 |
+| slice slew and port buffers | no miss | none | slice sign-off run 5, 2ebe874 |
+| slice power (TT, workload) | none | 23.3 mW | slice sign-off run 5, 2ebe874 |
 | top cells | estimate 15,000, ceiling 45,000 logic | 23,835 synthesized, 32,882 placed | top placement, f2f787b |
 | top setup at placement, SS | within 47 ps (clk_core), 94 ps (clk_div2) | -19.6 ps, -0.1 ps | top placement, f2f787b |
-| generator outputs aligned | 15 ps at SS and FF | 166.8 ps (clk_div4 mux output late) | top clock tree, 21bf8d6 |
+| generator outputs aligned | 15 ps at SS and FF | routed top: 166.8 ps (clk_div4 mux output late); rebuilt top's tree stage: 2.3 ps at SS, FF not measured | top clock tree, 21bf8d6; tree stage of 86cf57f |
 | top insertion at the top's flops (SS) | 595 ps (clk_core), 714 ps (divided) | 501.3 ps, 490.3 ps (clk_div2), 613.2 ps (clk_div4) mean | top clock tree, 21bf8d6 |
 | top global route | no overflow | 0, M7 11.7%, M3 25.9% | top global route, 21bf8d6 |
 | top detailed route | no violation | 29 markers, shorts at the slices' edges | top route, a4d561b |
 | flat timing, func (SS / FF) | 0 ps | setup -172.9 / +120.9 ps, hold -111.9 / -80.7 ps, before the ECO | `make measure-flat` on `top-unrepaired`, 4dbc18a |
 | skew across the hierarchy, clk_core / clk_div2 (SS) | 100 ps | 599.9 / 256.0 ps, before the ECO | `make measure-flat` on `top-unrepaired`, 4dbc18a |
 | clk_core against clk_div2 in each slice instance (SS) | 60 ps | 67.1 to 112.6 ps | `make measure-flat` on `top-unrepaired`, 4dbc18a |
-| top sign-off | SIGNOFF PASS | run 1, before the ECO and not complete: 12 checks pass, lvs and rtl fail; lvs alone on the fixed stream still finds the slice cell differing from its library | `signoff run -D top=build/thurso_crx/unrepaired`, 4dbc18a; lvs at 3cd6725 |
-| scan shift on the final netlists | every chain flushes | 4 slice chains, 40 top chains pass | `make scan-sim-slice`, `scan-sim-top` on run 4 and `top-unrepaired` |
+| top sign-off | SIGNOFF PASS | run 2, before the ECO: 20 checks pass; routing, ir, drc, slack, clocks, electrical and levels fail, rtl and lvs open (`runs/top_route.rst`) | `signoff run -D top=build/thurso_crx/unrepaired`, flow of 2ebe874 |
+| top IR drop | 2.5% | run 2: 4.70% VDD, 4.48% VSS; 1.84%, 1.95% in a trial with the new M8 and M9 straps, not yet built | top sign-off run 2, 2ebe874; `--only ir` trial, 86cf57f |
+| top equivalence to the RTL (rtl) | every register | run 2: 862 of 3,675 differ; the new synthesis passes on an unplaced database | top sign-off run 2; `--only rtl`, 2ebe874 |
+| scan shift on the final netlists | every chain flushes | 4 slice chains, 40 top chains pass | `make scan-sim-slice`, `scan-sim-top` on run 5 and `top-unrepaired` |
 | routing demand | under 60% of tracks | 57% at most (southeast strip) | `runs/routing_demand.rst`, pin counts |
 | CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | passes, 32 min 54 s (6 passed, 0 failed) on a loaded machine | clean clone of 4dbc18a |
 
@@ -76,33 +78,28 @@ Closed: the specification, the reference model and its generated cases, the
 full RTL of both levels at NUM_TAPS = 2, both levels placed at full size on
 the designed floorplan, every bench run passing with mutants and coverage in
 CI, the scan stitch and shift simulation at both levels (on the final
-netlists too), the four-state reset simulation, the slice routed to GDS
-with every sign-off check passing but its IR drop, and the top routed to GDS
-without its ECO.
+netlists too), the four-state reset simulation, the slice routed to GDS with
+every sign-off check passing (runs 5 and 6), and a whole sign-off run of the
+routed top before its ECO (run 2), whose misses are listed below.
 
 Open, each listed in `signoff/pending` where sign-off sees it:
-- The slice misses its IR drop limit (0.686% against 0.5% in run 4). Its
-  grid was sized for the plan's 12 mW and the slice takes 23.3 mW. M5 straps
-  at half the pitch gave 0.45% in a trial on the slice's layout, and need a
-  new floorplan and every later stage (`runs/slice_route.rst`).
-- The top's ECO: its route was stopped in its second iteration, so the top
-  was signed off from the routed database without it
-  (`make top-unrepaired`, `runs/top_route.rst`). That layout misses setup
-  and hold at both corners in flat timing (-172.9 ps setup at SS, -111.9 ps
-  hold), and its route leaves 29 shorts at the slices' edges. Its sign-off
-  run 1 passed lock, size, design, structure, equiv, crossings, bench,
-  coverage, gatesim, placement, mutants and power. It failed lvs, because
-  the stream had not found the slice's LEF and placed the five flipped slices
-  a slice height too low (the stream is fixed; lvs alone on it still finds
-  the slice cell drawn otherwise than in its library), and
-  rtl, where 860 of 3675 registers do not match the RTL, which suggests the
-  state encoding of synthesis. The later checks had not reported when this
-  was written.
-- The three clock generator outputs leave 166.8 ps apart at SS, against
-  15 ps, because the tree builder moves the clk_div4 root buffer 130 um from
-  its mux. Putting the root buffers back after the tree gave 2.3 ps in a
-  trial, which is not yet in the tree stage. The skew and the clk_core
-  against clk_div2 match across the hierarchy fail with it.
+- The routed top is the one built before the flow changes below, and it has
+  no ECO. Its sign-off run 2 fails routing (29 markers at the slices' edges),
+  IR drop (4.70% against 2.5%), drc (V6 spacing in the grid's via stacks),
+  slack (setup -65.1 ps func and -288.9 ps shift at SS, hold -56.8 ps at FF),
+  clocks, electrical and levels, and has rtl and lvs open
+  (`runs/top_route.rst`).
+- The flow has since changed for each of these but routing: synthesis keeps
+  the RTL's register names, the tree stage puts its root buffers back at the
+  generator (2.3 ps apart in the rebuilt top's tree stage), hold is repaired
+  at FF alone, clk_core has a port buffer, the M8 and M9 straps are denser
+  (1.84% IR drop in a trial), and the M2 to M7 via stacks take a cut pitch.
+  The top is being rebuilt with them and has reached its tree stage; no
+  routed top has them yet. The ECO still repairs hold with SS and FF loaded
+  together.
+- lvs at the top lists the n-wells inside the slices as untapped. The slice
+  is checked there only to its pins, and the slice's own lvs finds every
+  n-well tapped; this is listed as a limit of the check.
 - The clk_core phase at the ADC and decision port registers for each corner,
   which the integration notes are to give, waits for a top that meets timing.
 - Three registers of the clock generator are clocked by clk_core directly and
