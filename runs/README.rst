@@ -34,10 +34,11 @@ top ECO, route after repair  ECO          7dab4b2        +2.9 est.              
 top sign-off run 1           GDS          4dbc18a        see record                                                  top_route.rst
 top lvs, fixed stream        GDS          3cd6725                                                                    top_route.rst
 slice M5 at 3.6 um, run 5    GDS          2ebe874        +18.0 / 0                    +12.8  0        0   6,486      slice_route.rst
+slice sign-off run 6, PASS   GDS          2ebe874        +18.0 / 0                    +12.8  0        0   6,486      slice_route.rst
 top sign-off run 2           GDS          2ebe874        -65.1                        -56.8  0        29  5,103      top_route.rst
 top grid trial, --only ir    GDS          86cf57f        see record                                                  top_route.rst
 top tree, SS then FF hold    tree         86cf57f        -58.3                        +8.6                           top_route.rst
-top global route, SS alone   global route 86cf57f        -215.2 / -540 scan_out       -161.0 0                       top_route.rst
+top global route, SS alone   global route 86cf57f        -215.2 / -540                -161.0 0                       top_route.rst
 ============================ ============ ============== ================= ========== ====== ======== === ========== ============
 
 Area is cell area, without taps and fill, except for the die area of the floorplan row.

@@ -224,3 +224,15 @@ IR drop was taken off while the run was going, and the run still read it, so
 its verdict is FAIL on that row alone. Setup is +18.0 ps (SS) and hold
 +12.8 ps (shift, FF), at 23.34 mW. ``make measure-slice`` and the scan flush
 of the final netlist (4 chains) pass on this layout.
+
+Sign-off run 6, the same command on the same layout with no pending row for
+the slice, signed it off (83 min at ``-j 4``)::
+
+    PASS  ir           2 of 2 items passed, 4839 s
+    PASS  drc          3 of 3 items passed, 4910 s
+    PASS  mutants      2 of 2 items passed, 4991 s
+    SIGNOFF PASS crx_slice: 26 passed; not applicable: frozen, macros, antenna,
+    rebuilt, levels, goals, faults, record
+
+The mutants check passed with survivors 6, 104, 105, 108 and 109, as in
+run 4.

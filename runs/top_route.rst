@@ -154,17 +154,17 @@ numbers both with one counter. The final stage now renames such nets.
 Flat timing (``make measure-flat`` on this layout and the slice's run 4
 layout), functional mode:
 
-============== =============== ===============
-figure         SS              FF
-============== =============== ===============
-setup clk_core -172.9 ps       +120.9 ps
-setup clk_div2 -65.1 ps        +254.5 ps
-hold clk_core  -31.7 ps        -53.6 ps
-hold clk_div2  -111.9 ps       -80.7 ps
-skew clk_core  599.9 ps        391.2 ps
-skew clk_div2  256.0 ps        181.6 ps
+=================================== ================= ===============
+figure                              SS                FF
+=================================== ================= ===============
+setup clk_core                      -172.9 ps         +120.9 ps
+setup clk_div2                      -65.1 ps          +254.5 ps
+hold clk_core                       -31.7 ps          -53.6 ps
+hold clk_div2                       -111.9 ps         -80.7 ps
+skew clk_core                       599.9 ps          391.2 ps
+skew clk_div2                       256.0 ps          181.6 ps
 clk_core to clk_div2 in the slices  67.1 to 112.6 ps  up to 72.2 ps
-============== =============== ===============
+=================================== ================= ===============
 
 The clk_core skew counts the three generator registers, which are clocked
 ahead of the gates (19.8 ps at SS). The clock slew limit fails at the

@@ -32,8 +32,8 @@ top before its ECO is `runs/thurso_crx_route.png`, and the routed slice,
 
 ## Targets and results
 
-Nothing is signed off. Each figure names its run and the commit whose files
-made it.
+The slice is signed off (SIGNOFF PASS in its run 6); the top is not. Each
+figure names its run and the commit whose files made it.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -44,6 +44,7 @@ made it.
 | coverage (slice RTL) | 90% of lines and branches | 99.2% lines, 98.2% branches | slice sign-off run 5, bench of 7dab4b2 |
 | four-state reset simulation | no unknown control output | 5 runs pass, a run without the core reset fails | `make reset-sim`, 2e45c74 |
 | scan shift simulation | every chain flushes | 4 slice and 40 top chains pass on netlists of the stitched databases, a broken chain fails | `make scan-sim-slice`, `scan-sim-top`, 8907aa4 |
+| slice sign-off | SIGNOFF PASS | run 6: SIGNOFF PASS, 26 checks pass | `signoff run signoff/crx_slice.toml`, layout from 2ebe874 |
 | slice cells | estimate 24,000, ceiling 72,000 logic | 45,128 synthesized, 46,826 placed | slice sign-off run 1, e35fa10 |
 | slice setup and hold, SS and FF, func | 0 ps | run 5: +18.0 ps setup (SS), +14.5 ps hold (FF) | slice sign-off run 5, layout from 2ebe874 |
 | slice hold, shift | 0 ps | run 5: +12.8 ps (FF) | slice sign-off run 5, layout from 2ebe874 |
@@ -79,7 +80,7 @@ full RTL of both levels at NUM_TAPS = 2, both levels placed at full size on
 the designed floorplan, every bench run passing with mutants and coverage in
 CI, the scan stitch and shift simulation at both levels (on the final
 netlists too), the four-state reset simulation, the slice routed to GDS with
-every sign-off check passing (runs 5 and 6), and a whole sign-off run of the
+SIGNOFF PASS (run 6), and a whole sign-off run of the
 routed top before its ECO (run 2), whose misses are listed below.
 
 Open, each listed in `signoff/pending` where sign-off sees it:
@@ -92,7 +93,7 @@ Open, each listed in `signoff/pending` where sign-off sees it:
 - The flow has since changed for each of these but routing: synthesis keeps
   the RTL's register names, the tree stage puts its root buffers back at the
   generator (2.3 ps apart in the rebuilt top's tree stage), hold is repaired
-  at FF alone, clk_core has a port buffer, the M8 and M9 straps are denser
+  a corner at a time, clk_core has a port buffer, the M8 and M9 straps are denser
   (1.84% IR drop in a trial), and the M2 to M7 via stacks take a cut pitch.
   The top is being rebuilt with them and has reached its tree stage; no
   routed top has them yet. The ECO still repairs hold with SS and FF loaded
