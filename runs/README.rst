@@ -39,6 +39,7 @@ top sign-off run 2           GDS          2ebe874        -65.1                  
 top grid trial, --only ir    GDS          86cf57f        see record                                                  top_route.rst
 top tree, SS then FF hold    tree         86cf57f        -58.3                        +8.6                           top_route.rst
 top global route, SS alone   global route 86cf57f        -215.2 / -540                -161.0 0                       top_route.rst
+top global route, both holds global route 38644c1        -214.9 / -278                -126.5 0                       top_route.rst
 ============================ ============ ============== ================= ========== ====== ======== === ========== ============
 
 Area is cell area, without taps and fill, except for the die area of the floorplan row.

@@ -328,5 +328,16 @@ too, in its own SS session, and the hold stage then repairs FF; global route
 repairs setup and hold at SS. Hold buffers only lengthen paths, so a repair
 at one corner does not undo the other.
 
+With that order (flow of 38644c1) the tree stage added 1,597 hold buffers at
+SS and the hold stage 1,661 at FF, 3,258 in all against 5,606 in the first
+build. Global route has no overflow (17.4% of the tracks, M3 27.2%, M7
+8.4%, 1,038,594 um) and, after its repair at SS, reads -214.9 ps of setup
+(TNS -278.1 ps) and -126.5 ps of hold. The setup misses are again the
+scan_out ports in the functional mode. Three hold paths miss, from
+err_thresh to slice 0 on clk_div4 to clk_div2 (-126.5 and -102.1 ps) and one
+at -8.4 ps; the repair found 253 endpoints and added 769 buffers, and why it
+left these is not yet read. The detailed route was started on this
+database at 8 threads and had not ended when this was written.
+
 The ECO still repairs with SS and FF loaded together, which has the same
 flaw as the earlier stages had; it is not changed yet.

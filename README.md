@@ -95,7 +95,9 @@ Open, each listed in `signoff/pending` where sign-off sees it:
   generator (2.3 ps apart in the rebuilt top's tree stage), hold is repaired
   a corner at a time, clk_core has a port buffer, the M8 and M9 straps are denser
   (1.84% IR drop in a trial), and the M2 to M7 via stacks take a cut pitch.
-  The top is being rebuilt with them and has reached its tree stage; no
+  The top rebuilt with them has a global route with no overflow (-214.9 ps
+  setup on the scan_out ports in the functional mode, -126.5 ps hold on two
+  paths into slice 0) and was in detailed routing when this was written; no
   routed top has them yet. The ECO still repairs hold with SS and FF loaded
   together.
 - lvs at the top lists the n-wells inside the slices as untapped. The slice
