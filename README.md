@@ -71,7 +71,7 @@ figure names its run and the commit whose files made it.
 | top equivalence to the RTL (rtl) | every register | run 2: 862 of 3,675 differ; the new synthesis passes on an unplaced database | top sign-off run 2; `--only rtl`, 2ebe874 |
 | scan shift on the final netlists | every chain flushes | 4 slice chains, 40 top chains pass | `make scan-sim-slice`, `scan-sim-top` on run 5 and `top-unrepaired` |
 | routing demand | under 60% of tracks | 57% at most (southeast strip) | `runs/routing_demand.rst`, pin counts |
-| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | passes, 32 min 54 s (6 passed, 0 failed) on a loaded machine | clean clone of 4dbc18a |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | passes, 31 min 11 s (6 passed, 0 failed) on a loaded machine | clean clone of afaf9a6 |
 
 ## Status
 
