@@ -59,7 +59,7 @@ figure names its run and the commit whose files made it.
 | slice power (TT, workload) | none | 23.3 mW | slice sign-off run 5, 2ebe874 |
 | top cells | estimate 15,000, ceiling 45,000 logic | 23,835 synthesized, 32,882 placed | top placement, f2f787b |
 | top setup at placement, SS | within 47 ps (clk_core), 94 ps (clk_div2) | -19.6 ps, -0.1 ps | top placement, f2f787b |
-| generator outputs aligned | 15 ps at SS and FF | routed top: 166.8 ps (clk_div4 mux output late); rebuilt top's tree stage: 2.3 ps at SS, FF not measured | top clock tree, 21bf8d6; tree stage of 86cf57f |
+| generator outputs aligned | 15 ps at SS and FF | routed top: 166.8 ps (clk_div4 mux output late); rebuilt top's tree stage: 2.3 ps at SS, FF not measured | top clock tree, 21bf8d6; tree stage of 38644c1 |
 | top insertion at the top's flops (SS) | 595 ps (clk_core), 714 ps (divided) | 501.3 ps, 490.3 ps (clk_div2), 613.2 ps (clk_div4) mean | top clock tree, 21bf8d6 |
 | top global route | no overflow | 0, M7 11.7%, M3 25.9% | top global route, 21bf8d6 |
 | top detailed route | no violation | 29 markers, shorts at the slices' edges | top route, a4d561b |
@@ -90,7 +90,8 @@ Open, each listed in `signoff/pending` where sign-off sees it:
   slack (setup -65.1 ps func and -288.9 ps shift at SS, hold -56.8 ps at FF),
   clocks, electrical and levels, and has rtl and lvs open
   (`runs/top_route.rst`).
-- The flow has since changed for each of these but routing: synthesis keeps
+- The flow has since changed for rtl, ir, drc, the clk_core buffer and the
+  hold repair, not for routing, slew or levels: synthesis keeps
   the RTL's register names, the tree stage puts its root buffers back at the
   generator (2.3 ps apart in the rebuilt top's tree stage), hold is repaired
   a corner at a time, clk_core has a port buffer, the M8 and M9 straps are denser
