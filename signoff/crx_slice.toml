@@ -49,3 +49,9 @@ output_ns = [0.0, 2.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# the slice alone, for its own port rules during and after each reset
+[[extra_bench]]
+top = "crx_slice_tb"
+files = ["tb/crx_slice_tb.sv"]
+plusargs = ["+test=traffic", "+test=valid_low", "+test=reset_outputs"]
