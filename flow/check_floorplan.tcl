@@ -165,8 +165,20 @@ foreach script $scripts {
   set file [open $script]
   set text [read $file]
   close $file
+  # a layer above the top one may stand in the global route's range only with
+  # no capacity, which keeps every signal below it
+  set closed {}
+  foreach {line layer} [regexp -all -inline -line {set_global_routing_layer_adjustment\s+M(\d+)\s+1\.0\s*$} $text] {
+    lappend closed $layer
+  }
   foreach {line highest} [regexp -all -inline -line {set_routing_layers.*-(?:signal|clock)\s+M\d+-M(\d+)} $text] {
-    check {$highest <= $top_layer_number} "[file tail $script] routes up to M$highest, above $top_layer"
+    set open_layers {}
+    for {set layer [expr {$top_layer_number + 1}]} {$layer <= $highest} {incr layer} {
+      if {$layer ni $closed} {
+        lappend open_layers M$layer
+      }
+    }
+    check {[llength $open_layers] == 0} "[file tail $script] routes on $open_layers, above $top_layer"
     incr settings
   }
 }
@@ -377,6 +389,8 @@ if {$level eq "slice"} {
     {dec_* "" "" west} \
     {cfg_* "" "" south} \
     {rst_* "" "" south} \
+    {scan_in 0 11 west} \
+    {scan_out 0 11 west} \
     {scan_* "" "" south} \
     {test_mode "" "" south}]
   if {[info exists notch_x]} {

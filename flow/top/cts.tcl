@@ -93,6 +93,9 @@ foreach pin $generator_outputs {
 set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
 puts $file [format "spread %.1f ps" $spread]
 close $file
+set file [open $reports/4_cts_generator_pins.txt w]
+puts $file $generator_outputs
+close $file
 
 # clk_div2 against clk_core at the top's registers
 # clk_div4 comes out latest of the three, and delaying the other two to meet

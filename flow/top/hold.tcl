@@ -22,4 +22,18 @@ set reports $::env(TOP_DIR)/reports
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/4_cts_hold_paths.rpt
 report_worst_slack -min
 
+# generator outputs at FF, as the tree stage reports them at SS
+set file [open $reports/4_cts_generator_pins.txt]
+set pins [read -nonewline $file]
+close $file
+set file [open $reports/4_cts_generator_FF.rpt w]
+set arrivals {}
+foreach pin $pins {
+  set arrival [get_property [get_pins $pin] arrival_max_rise]
+  lappend arrivals $arrival
+  puts $file [format "%s %.1f ps" $pin $arrival]
+}
+puts $file [format "spread %.1f ps" [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+close $file
+
 write_db $::env(HOLD_DB_OUT)

@@ -101,14 +101,28 @@ set names [concat dec_valid [bits dec_data 0 63]]
 set span [expr {64 * $decision_pitch}]
 place_row $names west M4 [expr {($y0 + $bottom + $span) / 2 + 32 * $decision_pitch}] -$decision_pitch
 
+# scan pins of slices 0 to 2
+# In the functional mode a chain's last flop is timed to its scan_out pin on
+# clk_core. From the northern slices to the south edge that wire missed by
+# 215 ps, so these slices' scan pins go on the west edge, in the channel
+# below each slice, where the slice's own scan pins are.
+for {set slice 0} {$slice < 3} {incr slice} {
+  lassign [slice_box $slice] x0 y0 x1 y1
+  set names {}
+  for {set chain [expr {4 * $slice}]} {$chain < 4 * $slice + 4} {incr chain} {
+    lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  place_row $names west M4 [expr {$y0 - 4.0 + 4 * 0.192}] -0.192
+}
+
 # south edge
-# Scan pins sit under the southern slices. Configuration, resets and clocks
+# Scan pins of the other slices and of the top sit under the southern slices. Configuration, resets and clocks
 # share the strip between the two southern columns, which leads to the elbow
 # without crossing a slice.
 set south_pitch 0.192
 lassign [slice_box 4] x0 y0 x1 y1
 set west_scan {}
-for {set chain 0} {$chain < 20} {incr chain} {
+for {set chain 12} {$chain < 20} {incr chain} {
   lappend west_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 for {set chain 32} {$chain < 40} {incr chain} {
