@@ -1,5 +1,14 @@
+# A level that repairs a corner at a time runs this script twice. The first
+# session (ECO_REPAIR_ONLY) repairs with its corner, writes the database
+# unrouted (ECO_DB_OUT) and the cells as they were before (ECO_BEFORE_OUT).
+# The second reads both (ECO_DB_IN, ECO_BEFORE_IN), repairs with its own
+# corner and routes every cell that either session added or resized.
 source $::env(LEVEL_KIT)
-read_db $::env(LEVEL_DIR)/5_2_route.odb
+set db_in $::env(LEVEL_DIR)/5_2_route.odb
+if {[info exists ::env(ECO_DB_IN)]} {
+  set db_in $::env(ECO_DB_IN)
+}
+read_db $db_in
 apply_kit_settings
 source [file dirname $::env(LEVEL_KIT)]/layers.tcl
 set ::clock_tree_built 1
@@ -12,8 +21,12 @@ set reports $::env(LEVEL_DIR)/reports
 # alone, new nets had no wire load, and the repairs' buffers cost 85 ps of
 # setup that they did not see. One file serves both corners.
 estimate_parasitics -placement
-foreach name $corners {
-  read_spef -corner $name $::env(LEVEL_DIR)/5_3_eco_in.spef
+if {[llength $corners] > 1} {
+  foreach name $corners {
+    read_spef -corner $name $::env(LEVEL_DIR)/5_3_eco_in.spef
+  }
+} else {
+  read_spef $::env(LEVEL_DIR)/5_3_eco_in.spef
 }
 
 report_worst_slack -max
@@ -39,9 +52,16 @@ if {[info procs global_routing_layers] ne ""} {
 if {$route_first} {
   global_route -start_incremental
 }
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+if {[info exists ::env(ECO_BEFORE_IN)]} {
+  source $::env(ECO_BEFORE_IN)
+  if {![info exists before] || [dict size $before] == 0} {
+    error "no cells read from $::env(ECO_BEFORE_IN)"
+  }
+} else {
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
 }
 
 # input ports that meet logic get a buffer of their own beside the pin
@@ -81,6 +101,16 @@ set_case_analysis 0 [get_ports scan_en]
 puts "eco: after the repairs, estimated on the changed nets"
 report_worst_slack -max
 report_worst_slack -min
+
+if {[info exists ::env(ECO_REPAIR_ONLY)]} {
+  set file [open $::env(ECO_BEFORE_OUT) w]
+  puts $file "# cells before the ECO, written by flow/eco.tcl"
+  puts $file [list set before $before]
+  close $file
+  write_db $::env(ECO_DB_OUT)
+  puts "eco: repairs written to $::env(ECO_DB_OUT), not routed"
+  exit
+}
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -134,10 +164,24 @@ if {[llength $changed]} {
   if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
     lappend route_args -droute_end_iter $::env(DROUTE_END_ITER)
   }
-  detailed_route \
-    -output_drc $reports/5_3_eco_drc.rpt \
-    -verbose 1 \
-    {*}$route_args
+  lappend route_args -output_drc $reports/5_3_eco_drc.rpt -verbose 1
+
+  # The top's ECO route stopped five minutes in on a flop's scan enable that
+  # had no access point left beside the moved cells (DRT-1231), on a net it
+  # had not touched. The route is then made again from the guides, with every
+  # signal net's wires taken off.
+  if {[catch {detailed_route {*}$route_args} message]} {
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    puts "eco: $message, every signal net routed again from its guides"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route {*}$route_args
+  }
 }
 
 write_db $::env(LEVEL_DIR)/5_3_eco.odb

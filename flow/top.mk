@@ -59,7 +59,6 @@ top-place: $(TOP_DIR)/3_place.odb
 # top from placement to GDS
 # Placement, the tree and routing use the slice's tree-stage views, and the
 # ECO and final stages its final views.
-TOP_STA = STA_CORNERS="SS FF"
 TOP_LEVEL = LEVEL_KIT=flow/top/kit.tcl LEVEL_DIR=$(TOP_DIR) LEVEL_SDC=constraints/thurso_crx_func.sdc
 SLICE_FINAL_VIEWS := $(SLICE_DIR)/crx_slice.lef $(SLICE_DIR)/crx_slice_SS.lib $(SLICE_DIR)/crx_slice_FF.lib
 
@@ -111,13 +110,19 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_2_route.stamp
 
 top-route: $(TOP_DIR)/5_2_route.odb
 
+# The ECO repairs setup and hold at SS in one session and hold at FF in a
+# second, which then routes the changes of both: with both corners in one
+# session the divided clocks take the slow latency at FF as well.
 $(TOP_DIR)/5_3_eco.stamp: $(TOP_DIR)/5_2_route.odb $(SLICE_FINAL_VIEWS) FORCE
-	$(call write_stamp,$< $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER) ECO_ROUTE_AFTER_REPAIR=1 $(TOOL_VERSIONS))
+	$(call write_stamp,$< $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) STA_CORNERS=SS,FF DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER) ECO_ROUTE_AFTER_REPAIR=1 $(TOOL_VERSIONS))
 
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_3_eco.stamp
 	$(TOP_LEVEL) SLICE_VIEWS=$(SLICE_DIR) EXTRACT_DB=$(TOP_DIR)/5_2_route.odb EXTRACT_SPEF=$(TOP_DIR)/5_3_eco_in.spef \
 	$(OPENROAD_RUN) -log $(TOP_DIR)/5_3_extract.log flow/extract.tcl
-	$(TOP_STA) $(TOP_LEVEL) SLICE_VIEWS=$(SLICE_DIR) DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER) ECO_ROUTE_AFTER_REPAIR=1 $(OPENROAD_RUN) -log $(TOP_DIR)/5_3_eco.log flow/eco.tcl
+	STA_CORNERS=SS $(TOP_LEVEL) SLICE_VIEWS=$(SLICE_DIR) ECO_ROUTE_AFTER_REPAIR=1 ECO_REPAIR_ONLY=1 ECO_DB_OUT=$(TOP_DIR)/5_3_eco_ss.odb \
+	ECO_BEFORE_OUT=$(TOP_DIR)/5_3_eco_before.tcl $(OPENROAD_RUN) -log $(TOP_DIR)/5_3_eco_ss.log flow/eco.tcl
+	STA_CORNERS=FF $(TOP_LEVEL) SLICE_VIEWS=$(SLICE_DIR) ECO_DB_IN=$(TOP_DIR)/5_3_eco_ss.odb ECO_BEFORE_IN=$(TOP_DIR)/5_3_eco_before.tcl \
+	DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER) ECO_ROUTE_AFTER_REPAIR=1 $(OPENROAD_RUN) -log $(TOP_DIR)/5_3_eco.log flow/eco.tcl
 
 top-eco: $(TOP_DIR)/5_3_eco.odb
 
