@@ -40,6 +40,9 @@ top grid trial, --only ir    GDS          86cf57f        see record             
 top tree, SS then FF hold    tree         86cf57f        -58.3                        +8.6                           top_route.rst
 top global route, SS alone   global route 86cf57f        -215.2 / -540                -161.0 0                       top_route.rst
 top global route, both holds global route 38644c1        -214.9 / -278                -126.5 0                       top_route.rst
+slice sign-off run 7, PASS   GDS          3169d91        +18.0 / 0                    +12.8  0        0   6,486      slice_route.rst
+top tree, scan pins moved    tree         e7ee78d        +18.0                        -9.6                           top_route.rst
+top global route, same       global route e7ee78d        +5.1 / 0                     +15.1  0                       top_route.rst
 ============================ ============ ============== ================= ========== ====== ======== === ========== ============
 
 Area is cell area, without taps and fill, except for the die area of the floorplan row.

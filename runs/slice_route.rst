@@ -236,3 +236,39 @@ the slice, signed it off (83 min at ``-j 4``)::
 
 The mutants check passed with survivors 6, 104, 105, 108 and 109, as in
 run 4.
+
+Sign-off run 7
+--------------
+
+The build folder was lost between sessions, and the slice was built again
+from synthesis with the flow of 2ebe874 (no slice stage had changed since).
+The layout came out the same: the ECO's own estimate (+14.57 ps setup,
++15.00 ps hold), ``make measure-slice`` (insertion 212.9 and 227.6 ps, skew
+18.0 and 25.9 ps, clk_core against clk_div2 11.5 ps at SS and 3.7 ps at FF,
+utilization 56.8%, SLVT 0.3%) and the scan flush of the final netlist (4
+chains) all match run 6.
+
+The slice now has a bench of its own (``tb/crx_slice_tb.sv``, listed as an
+extra bench of the slice), written from the port table. It drives the slice
+alone and checks every output during and after each reset and while the
+valids are low. Run by hand against copies of the RTL with one mutant each,
+it fails on survivors 6, 105, 108 and 109 of the earlier draw and passes on
+104.
+
+Sign-off run 7 (``signoff run signoff/crx_slice.toml --record -j 4``, commit
+3169d91 for the bench, 57 min) signed the slice off again::
+
+    PASS  mutants      2 of 2 items passed, 3174 s
+    SIGNOFF PASS crx_slice: 26 passed; not applicable: frozen, macros, antenna,
+    rebuilt, levels, goals, faults, record
+
+Setup is +18.0 ps (SS), hold +12.8 ps, power 23.34 mW and the IR drop 0.218%
+on VDD and 0.213% on VSS, as in run 6. The only mutant left alive is 104
+(``u_gradient.select`` stuck at 1, which reloads the selected phasor every
+cycle). An odd word's accumulator samples the product before a wrong phasor
+could reach it, and an even word's successor is derotated by the same phasor,
+so no input order that the specification allows shows it. An in_index that
+breaks the word order, or a gradient rule changed within an interval, could,
+and neither is specified, so no test was written for them. Coverage stays at
+99.2% of lines and 98.2% of branches (lines 275 and 276 of
+``crx_gradient.sv`` and the else branch at its line 273 are not reached).
