@@ -41,22 +41,22 @@ figure names its run and the commit whose files made it.
 | update loop latency | at most 8 clk_div2 cycles | 6 (`FIGURE update_latency_div2_cycles`) | bench `latency`, f47a883 |
 | bench | every run passes | 11 of 11 | `signoff --only lock,design,bench,mutants`, f47a883 |
 | mutants | survivors get better tests | 30 of 30 and 19 of 20 control mutants killed, one equivalent survivor | `signoff --only lock,design,bench,mutants`, af09799 |
-| coverage (slice RTL) | 90% of lines and branches | 99.2% lines, 98.2% branches | slice sign-off run 5, bench of 7dab4b2 |
+| coverage (slice RTL) | 90% of lines and branches | 99.2% lines, 98.2% branches | slice sign-off run 7, 3169d91 |
 | four-state reset simulation | no unknown control output | 5 runs pass, a run without the core reset fails | `make reset-sim`, 2e45c74 |
 | scan shift simulation | every chain flushes | 4 slice and 40 top chains pass on netlists of the stitched databases, a broken chain fails | `make scan-sim-slice`, `scan-sim-top`, 8907aa4 |
-| slice sign-off | SIGNOFF PASS | run 6: SIGNOFF PASS, 26 checks pass | `signoff run signoff/crx_slice.toml`, layout from 2ebe874 |
+| slice sign-off | SIGNOFF PASS | run 7: SIGNOFF PASS, 26 checks pass; mutants 30 of 30 and 19 of 20 control, survivor 104 alone | `signoff run signoff/crx_slice.toml`, 3169d91 (slice flow of 2ebe874) |
 | slice cells | estimate 24,000, ceiling 72,000 logic | 45,128 synthesized, 46,826 placed | slice sign-off run 1, e35fa10 |
-| slice setup and hold, SS and FF, func | 0 ps | run 5: +18.0 ps setup (SS), +14.5 ps hold (FF) | slice sign-off run 5, layout from 2ebe874 |
-| slice hold, shift | 0 ps | run 5: +12.8 ps (FF) | slice sign-off run 5, layout from 2ebe874 |
-| slice insertion, clk_core / clk_div2 (SS) | 595 / 714 ps | 212.9 / 227.6 ps | `make measure-slice` on run 5's layout, 2ebe874 |
-| slice skew, clk_core / clk_div2 (SS) | 80 ps | 18.0 / 25.9 ps | `make measure-slice` on run 5's layout, 2ebe874 |
-| slice clk_core against clk_div2 (SS, FF) | 60 ps | 11.5, 3.7 ps | `make measure-slice` on run 5's layout, 2ebe874 |
-| slice clock slew at register pins (TT) | 60 ps | 48.8 ps | slice sign-off run 5, 2ebe874 |
-| slice utilization, SLVT share | start at 56%, SLVT at most 35% | 56.8%, 0.3% | `make measure-slice` on run 5's layout, 2ebe874 |
-| slice IR drop | 0.5% | run 5: 0.218% VDD, 0.213% VSS with M5 straps at 3.6 um (run 4: 0.686%, 0.684% at 10.8 um) | slice sign-off run 5, 2ebe874 |
-| slice routing, DRC, LVS | clean | run 5: 0 router violations, routing, DRC and LVS pass | slice sign-off run 5, 2ebe874 |
-| slice slew and port buffers | no miss | none | slice sign-off run 5, 2ebe874 |
-| slice power (TT, workload) | none | 23.3 mW | slice sign-off run 5, 2ebe874 |
+| slice setup and hold, SS and FF, func | 0 ps | +18.0 ps setup (SS), +14.5 ps hold (FF) | slice sign-off runs 5 to 7, layout of the flow of 2ebe874 |
+| slice hold, shift | 0 ps | +12.8 ps (FF) | slice sign-off runs 5 to 7 |
+| slice insertion, clk_core / clk_div2 (SS) | 595 / 714 ps | 212.9 / 227.6 ps | `make measure-slice` on run 7's layout, 3169d91 |
+| slice skew, clk_core / clk_div2 (SS) | 80 ps | 18.0 / 25.9 ps | `make measure-slice` on run 7's layout, 3169d91 |
+| slice clk_core against clk_div2 (SS, FF) | 60 ps | 11.5, 3.7 ps | `make measure-slice` on run 7's layout, 3169d91 |
+| slice clock slew at register pins (TT) | 60 ps | 48.8 ps | slice sign-off run 7, 3169d91 |
+| slice utilization, SLVT share | start at 56%, SLVT at most 35% | 56.8%, 0.3% | `make measure-slice` on run 7's layout, 3169d91 |
+| slice IR drop | 0.5% | 0.218% VDD, 0.213% VSS with M5 straps at 3.6 um (run 4: 0.686%, 0.684% at 10.8 um) | slice sign-off run 7, 3169d91 |
+| slice routing, DRC, LVS | clean | 0 router violations, routing, DRC and LVS pass | slice sign-off run 7, 3169d91 |
+| slice slew and port buffers | no miss | none | slice sign-off run 7, 3169d91 |
+| slice power (TT, workload) | none | 23.3 mW | slice sign-off run 7, 3169d91 |
 | top cells | estimate 15,000, ceiling 45,000 logic | 23,835 synthesized, 32,882 placed | top placement, f2f787b |
 | top setup at placement, SS | within 47 ps (clk_core), 94 ps (clk_div2) | -19.6 ps, -0.1 ps | top placement, f2f787b |
 | generator outputs aligned | 15 ps at SS and FF | routed top: 166.8 ps (clk_div4 mux output late); rebuilt top's tree stage: 2.3 ps at SS, FF not measured | top clock tree, 21bf8d6; tree stage of 38644c1 |
