@@ -1,8 +1,7 @@
-# A level that repairs a corner at a time runs this script twice. The first
-# session (ECO_REPAIR_ONLY) repairs with its corner, writes the database
-# unrouted (ECO_DB_OUT) and the cells as they were before (ECO_BEFORE_OUT).
-# The second reads both (ECO_DB_IN, ECO_BEFORE_IN), repairs with its own
-# corner and routes every cell that either session added or resized.
+# A level that repairs a corner at a time runs this script once a corner.
+# With ECO_REPAIR_ONLY a session writes its repairs unrouted (ECO_DB_OUT) and
+# the cells as they were before the first session (ECO_BEFORE_OUT), which the
+# next session reads (ECO_DB_IN, ECO_BEFORE_IN).
 source $::env(LEVEL_KIT)
 set db_in $::env(LEVEL_DIR)/5_2_route.odb
 if {[info exists ::env(ECO_DB_IN)]} {
@@ -164,24 +163,10 @@ if {[llength $changed]} {
   if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
     lappend route_args -droute_end_iter $::env(DROUTE_END_ITER)
   }
-  lappend route_args -output_drc $reports/5_3_eco_drc.rpt -verbose 1
-
-  # The top's ECO route stopped five minutes in on a flop's scan enable that
-  # had no access point left beside the moved cells (DRT-1231), on a net it
-  # had not touched. The route is then made again from the guides, with every
-  # signal net's wires taken off.
-  if {[catch {detailed_route {*}$route_args} message]} {
-    if {![string match *DRT-1231* $message]} {
-      error $message
-    }
-    puts "eco: $message, every signal net routed again from its guides"
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    detailed_route {*}$route_args
-  }
+  detailed_route \
+    -output_drc $reports/5_3_eco_drc.rpt \
+    -verbose 1 \
+    {*}$route_args
 }
 
 write_db $::env(LEVEL_DIR)/5_3_eco.odb

@@ -98,9 +98,8 @@ top-grt: $(TOP_DIR)/5_1_grt.odb
 
 # The search stood at 29 markers from iteration 7 on, all of them shorts
 # with the slices' outlines, and its stubborn-tile passes took 40 GB. The
-# route ends after iteration 7, and the ECO's route before it.
+# route and the ECO's route end after iteration 7.
 TOP_DROUTE_END_ITER := 7
-TOP_ECO_DROUTE_END_ITER := 6
 
 $(TOP_DIR)/5_2_route.stamp: $(TOP_DIR)/5_1_grt.odb FORCE
 	$(call write_stamp,$< flow/detail_route.tcl flow/top/kit.tcl flow/top/layers.tcl,DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(TOOL_VERSIONS))
@@ -110,19 +109,23 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_2_route.stamp
 
 top-route: $(TOP_DIR)/5_2_route.odb
 
-# The ECO repairs setup and hold at SS in one session and hold at FF in a
-# second, which then routes the changes of both: with both corners in one
-# session the divided clocks take the slow latency at FF as well.
+# The ECO repairs setup, slew and hold at SS in one session and hold at FF in
+# a second, since with both corners in one session the divided clocks take
+# the slow latency at FF as well. The repaired placement is then routed
+# afresh, see flow/top/eco_route.tcl.
 $(TOP_DIR)/5_3_eco.stamp: $(TOP_DIR)/5_2_route.odb $(SLICE_FINAL_VIEWS) FORCE
-	$(call write_stamp,$< $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) STA_CORNERS=SS,FF DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER) ECO_ROUTE_AFTER_REPAIR=1 $(TOOL_VERSIONS))
+	$(call write_stamp,$< $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl flow/top/eco_route.tcl flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) STA_CORNERS=SS,FF DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) ECO_ROUTE_AFTER_REPAIR=1 $(TOOL_VERSIONS))
 
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_3_eco.stamp
 	$(TOP_LEVEL) SLICE_VIEWS=$(SLICE_DIR) EXTRACT_DB=$(TOP_DIR)/5_2_route.odb EXTRACT_SPEF=$(TOP_DIR)/5_3_eco_in.spef \
 	$(OPENROAD_RUN) -log $(TOP_DIR)/5_3_extract.log flow/extract.tcl
 	STA_CORNERS=SS $(TOP_LEVEL) SLICE_VIEWS=$(SLICE_DIR) ECO_ROUTE_AFTER_REPAIR=1 ECO_REPAIR_ONLY=1 ECO_DB_OUT=$(TOP_DIR)/5_3_eco_ss.odb \
 	ECO_BEFORE_OUT=$(TOP_DIR)/5_3_eco_before.tcl $(OPENROAD_RUN) -log $(TOP_DIR)/5_3_eco_ss.log flow/eco.tcl
-	STA_CORNERS=FF $(TOP_LEVEL) SLICE_VIEWS=$(SLICE_DIR) ECO_DB_IN=$(TOP_DIR)/5_3_eco_ss.odb ECO_BEFORE_IN=$(TOP_DIR)/5_3_eco_before.tcl \
-	DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER) ECO_ROUTE_AFTER_REPAIR=1 $(OPENROAD_RUN) -log $(TOP_DIR)/5_3_eco.log flow/eco.tcl
+	STA_CORNERS=FF $(TOP_LEVEL) SLICE_VIEWS=$(SLICE_DIR) ECO_ROUTE_AFTER_REPAIR=1 ECO_REPAIR_ONLY=1 ECO_DB_IN=$(TOP_DIR)/5_3_eco_ss.odb \
+	ECO_BEFORE_IN=$(TOP_DIR)/5_3_eco_before.tcl ECO_DB_OUT=$(TOP_DIR)/5_3_eco_ff.odb ECO_BEFORE_OUT=$(TOP_DIR)/5_3_eco_before.tcl \
+	$(OPENROAD_RUN) -log $(TOP_DIR)/5_3_eco_ff.log flow/eco.tcl
+	$(TOP_LEVEL) SLICE_VIEWS=$(SLICE_DIR) ECO_DB_IN=$(TOP_DIR)/5_3_eco_ff.odb ECO_BEFORE_IN=$(TOP_DIR)/5_3_eco_before.tcl \
+	DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(OPENROAD_RUN) -log $(TOP_DIR)/5_3_eco.log flow/top/eco_route.tcl
 
 top-eco: $(TOP_DIR)/5_3_eco.odb
 
@@ -148,6 +151,15 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final_gds.stamp
 	$(call top_stream,$(TOP_DIR))
 
 top-gds: $(TOP_DIR)/6_final.gds
+
+# routed picture; the offscreen display can abort on exit after the image is saved
+$(TOP_REPORTS)/6_final_route.png: $(TOP_DIR)/6_final.odb flow/slice/image.tcl
+	-IMAGE_DB=$(TOP_DIR)/6_final.odb IMAGE_FILE=$@ IMAGE_VIEW=routing $(OPENROAD_GUI) -log $(TOP_DIR)/6_final_image.log flow/slice/image.tcl
+	test -s $@
+
+top-picture: $(TOP_REPORTS)/6_final_route.png
+
+.PHONY: top-picture
 
 # the routed top without the ECO
 # The fill, netlist, extraction and stream of the routed database, in a
