@@ -43,6 +43,10 @@ top global route, both holds global route 38644c1        -214.9 / -278          
 slice sign-off run 7, PASS   GDS          3169d91        +18.0 / 0                    +12.8  0        0   6,486      slice_route.rst
 top tree, scan pins moved    tree         e7ee78d        +18.0                        -9.6                           top_route.rst
 top global route, same       global route e7ee78d        +5.1 / 0                     +15.1  0                       top_route.rst
+top route, keepout ring      route        working tree                                       0        146            top_route.rst
+top route                    route        e7ee78d                                            0        29             top_route.rst
+top ECO, route in session    ECO          e2f9ee8                                                     2k             top_route.rst
+top ECO, fresh route, final  GDS          bd26c93        -90.2 flat        +6.3       -79.2  0        60             top_route.rst
 ============================ ============ ============== ================= ========== ====== ======== === ========== ============
 
 Area is cell area, without taps and fill, except for the die area of the floorplan row.

@@ -341,3 +341,189 @@ database at 8 threads and had not ended when this was written.
 
 The ECO still repairs with SS and FF loaded together, which has the same
 flaw as the earlier stages had; it is not changed yet.
+Rebuild with the scan pins beside the northern slices
+-----------------------------------------------------
+
+The build folder did not survive, so both levels were built again from
+synthesis. The slice came out as before (the same ECO estimate, +14.57 ps of
+setup and +15.00 ps of hold, and the same figures from ``make
+measure-slice``). The top's synthesis again gives 23,362 cells.
+
+At the global route of the last build the setup misses were the scan_out
+ports of slices 0 to 2 in the functional mode, whose pins sat on the south
+edge 350 to 600 um away. Those twelve chains now have their pins on the west
+edge, in the channel below each slice, where the slice's own scan pins are
+(``flow/top/pins.tcl``; the floorplan check takes the new sides). The tree
+stage also writes the generator outputs at FF from the hold stage's session.
+
+==================== ========================== ==============================
+stage                flow of 38644c1            scan pins moved (e7ee78d)
+==================== ========================== ==============================
+placement, clk_core  -4.8 ps                    +3.7 ps
+tree, setup (SS)     -58.3 ps                   +18.0 ps
+generator outputs    96.2, 95.7, 93.9 ps (SS)   97.3, 96.6, 94.9 ps (SS);
+                                                50.2, 50.1, 49.5 ps (FF)
+hold buffers         1,597 (SS), 1,661 (FF)     1,347 (SS), 791 (FF)
+global route         -214.9 ps setup,           +5.1 ps setup, +15.1 ps hold
+                     -126.5 ps hold             (SS), no overflow (17.1%)
+==================== ========================== ==============================
+
+The hold stage, at FF alone on placement parasitics, found 1,424 endpoints,
+added 791 buffers and left -9.6 ps on the history macros' write data (taps
+into ``wd_in``, clk_div2 to clk_div4). Global route, with repair at SS alone,
+ends with no overflow (17.1% of the tracks, M3 26.7%, 1,024,223 um), +5.1 ps
+of setup and +15.1 ps of hold.
+
+Keepouts beside the slices
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 29 markers of the last route were wires and via enclosures up to 30 nm
+inside a slice's outline next to its pins. A first attempt laid a ring of
+obstructions 0.096 um wide round each slice on M2 to M6 for the detailed
+route, open on each side's pin layer (M4 east and west, M5 south and north).
+It made things worse::
+
+    ring:     9,110  1,517  1,256  258  176  153  146  146   (iterations 0 to 7)
+    no ring:  8,889  1,450  1,185  171  113   93   35   29
+
+With the ring, 126 of the 146 markers lay at the east edge of the western
+slices (x = 160.7 um), where the sample pins stand 0.192 um apart on M4: the
+ring kept the vias off the edge, so the router went up from the pins inside
+the outline instead. The ring was dropped and the route made again without
+it, which gives the 29 markers of before, all shorts and spacing at the same
+edges (x = 160.70 and 185.33 um) on M2 to M7, and two between signal wires and
+the grid on M3.
+
+The cause is the abstract, whose obstruction covers every pin on its own
+layer. OpenROAD's abstract writer with ``-bloat_occupied_layers`` leaves no
+opening round a pin in this version. An opening of one track pitch round
+each pin on its own layer was written into the abstract in a scratch session
+(132 pins on M4, 375 on M5) and works on the LEF, but the database holds the
+slice's master frozen as it was read at the floorplan, and
+``odb::dbBox_destroy`` leaves its obstructions in place. Such an abstract
+must therefore be in the views before the floorplan, so it waits for the next
+build of the top, and it has not been routed. An opening as wide as a track
+pitch also exposes the slice's own wires on the next track to the top's
+router, which the slice's routing near its edge must be checked for first.
+
+Clock tree at the edges
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The decision port registers arrive 541 to 713 ps after the clk_core pin at
+SS in the tree stage, which is the port skew that sign-off run 2 failed. The
+late ones hang from leaf buffers at the die's west edge that the tree builder
+fed from a branch at (137.6, 431.7) um, 400 um away, through three long-wire
+repeaters::
+
+    clk_core_root  130.3 ps
+    max_length18354  (138.3, 349.1) um   460.4 ps
+    wire18353        (  6.9, 320.2) um   548.5 ps
+    wire18352        (  5.1, 166.3) um   639.1 ps
+    dec_data[45]$_DFF_P_/CLK             712.7 ps
+
+The branch buffers of all three trees stand in the channels and along the
+slices' edges, since the slices block the points that the tree's H shape
+asks for, and the registers in the narrow strips between the slices and the
+die's edges (the decision and gradient registers on the west, the sample
+registers beside the notch and on the east) come 100 to 240 ps after the
+middle. Trials of the tree stage in a scratch session on the scan database
+(SS, placement parasitics, root buffers put back as in the flow, before
+balancing and repair) gave, for the registers of each clock:
+
+================================== ================================ ================
+tree                               clk_core p5 / p50 / p95 / max    decision regs
+================================== ================================ ================
+as built                           449 / 473 / 618 / 713 ps         541 to 713 ps
+-no_obstruction_aware              max 673 ps                       495 to 672 ps
+-balance_levels                    as built                         as built
+clusters of 30 within 80 um        max 640 ps                       530 to 640 ps
+no sink clustering                 max 650 ps                       504 to 650 ps
+-distance_between_buffers 60       p50 401, max 606 ps              515 to 606 ps
+west and east strips on own roots  419 / 457 / 562 / 574 ps         470 to 497 ps
+strips cut every 60 to 150 um      max 585 to 608 ps                418 to 571 ps
+tiles of 70 to 140 um, own roots   max 591 to 710 ps                463 to 620 ps
+strips, then roots delayed to meet 524 / 559 / 630 / 650 ps         546 to 576 ps
+================================== ================================ ================
+
+A strip's own root buffer joins the slices as a sink of the macro tree, so it
+is clocked with the slices' pins, and its short tree then makes it later than
+the middle. Giving the strips their own roots brings the decision registers
+within 27 ps of each other, but the north strip of sample registers beside
+the notch stays late, and delaying the other roots to meet the strips takes
+the latest clk_core register past the 595 ps limit. None of these is in the
+flow yet. The tree for the next build needs the strips as separate trees with
+their roots delayed to the middle's arrival at their own pins.
+
+ECO
+~~~
+
+The ECO now repairs a corner a session. At SS alone, on the routed
+extraction, setup read +3.76 ps and hold -45.3 ps; repair design mended 213
+slew misses (79 buffers, 41 resized cells) and hold repair ended at +15.0 ps
+(36 buffers, and more with scan_en's case lifted). At FF alone, hold read
+-71.9 ps at 543 endpoints, and 743 buffers took it to +15.0 ps. The two
+sessions changed 977 cells.
+
+Their incremental route on the routed top stopped five minutes in::
+
+    [ERROR DRT-1231] Pin u_phase_loop.gather_phase_q\[5\]\[9\]$_SDFF_PN0_/SE does not have access point
+
+A retry in the same session, with every signal wire taken off and the saved
+guides kept, ended after six iterations at 1,801 markers spread over the
+die (10,553, 3,107, 2,932, 1,870, 1,825, 1,807, 1,801), against 29 for the
+route stage from its own global route. The ECO therefore now writes both
+repair sessions' databases unrouted and routes the repaired placement afresh
+in a third session (``flow/top/eco_route.tcl``): the new cells are legalized
+with the others locked (largest move 40.8 um), every signal wire goes, and
+global and detailed routing start over as in the route stage. Its global
+route has no overflow (16.5% of the tracks, 985,934 um).
+
+Its detailed route, ended after iteration 7 as in the route stage, leaves 60
+markers (8,011, 1,568, 1,234, 152, 88, 68, 64, 60): 47 at the slices' pins as
+before, and 13 spacing and short markers between signal wires and the grid.
+The final stage on this layout, at SS alone, reads -32.2 ps of setup and
+-30.1 ps of hold: the repairs were judged on the extraction of the route
+stage's wires, and the fresh route moved them.
+
+Final top
+~~~~~~~~~
+
+``make measure-flat`` on the final top and slice netlists with their
+extractions:
+
+============================== ====================== ======================
+figure                         SS                     FF
+============================== ====================== ======================
+setup clk_core / clk_div2      -90.2 / +6.3 ps        +182.0 / +443.0 ps
+hold clk_core / clk_div2       +26.2 / -79.2 ps       -5.2 / -63.7 ps
+shift setup / hold (scan_clk)  -67.3 / -159.6 ps      +468.9 / -107.6 ps
+insertion clk_core (max)       752.2 ps               514.7 ps
+skew clk_core / clk_div2       717.4 / 271.0 ps       493.8 / 194.8 ps
+clk_core to clk_div2, slices   68.2 to 90.5 ps        37.3 to 58.9 ps
+clk_core to clk_div4, top      143.3 ps               92.1 ps
+============================== ====================== ======================
+
+The clk_core skew counts the three generator registers (34.9 ps at SS), which
+are clocked ahead of the gates. The clock tree's slew stays under its limit
+(258.7 ps worst at SS against 320 ps). The scan flush of the final top
+netlist passes on all 40 chains (``make scan-sim-top`` with the final
+database).
+
+Sign-off run 3
+~~~~~~~~~~~~~~
+
+``signoff run signoff/thurso_crx.toml --record -j 12`` was started on this
+layout (flow of bd26c93, against the slice's run 7) with the pending rows of
+run 2. When this was written it had reported::
+
+    PASS  lock, size, design, equiv, structure, crossings, bench, placement,
+          gatesim, coverage, mutants
+    FAIL  rtl          7 of 8 items passed
+          fail pending/registers: nothing fails under the pending row thurso_crx:rtl:registers: remove the row
+    FAIL  lvs          5 of 7 items passed
+          fail shorts: 2 shorts: VDD to _14175_ to net22288, VSS to _09681_
+
+Every register of the netlist now matches the RTL (305 of 14,775 points rest
+on random simulation), so the rtl row is removed. The two lvs shorts are
+signal wires that the ECO's route left on the grid (three of its markers),
+and the wells item is the known limit of the check at the top.

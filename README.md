@@ -15,9 +15,9 @@ OpenROAD flow, as the slice `crx_slice` (placed eight times) and the top
 ![placed top](runs/thurso_crx_place.png)
 
 The placed top, an L of 349.1 by 609.1 um with the eight slices in three columns
-and the four history SRAMs at the elbow, as placed on the RTL of f2f787b (`runs/top_place.rst`, `runs/top_route.rst`). The routed
-top before its ECO is `runs/thurso_crx_route.png`, and the routed slice,
-149.9 by 79.9 um, of sign-off runs 5 and 6 is `runs/crx_slice_route.png`.
+and the four history SRAMs at the elbow, as placed on the RTL of f2f787b (`runs/top_place.rst`, `runs/top_route.rst`). The final
+top after its ECO (flow of bd26c93) is `runs/thurso_crx_route.png`, and the routed slice,
+149.9 by 79.9 um, of sign-off runs 5 to 7 is `runs/crx_slice_route.png`.
 
 ## Documents
 
@@ -57,21 +57,21 @@ figure names its run and the commit whose files made it.
 | slice routing, DRC, LVS | clean | 0 router violations, routing, DRC and LVS pass | slice sign-off run 7, 3169d91 |
 | slice slew and port buffers | no miss | none | slice sign-off run 7, 3169d91 |
 | slice power (TT, workload) | none | 23.3 mW | slice sign-off run 7, 3169d91 |
-| top cells | estimate 15,000, ceiling 45,000 logic | 23,835 synthesized, 32,882 placed | top placement, f2f787b |
-| top setup at placement, SS | within 47 ps (clk_core), 94 ps (clk_div2) | -19.6 ps, -0.1 ps | top placement, f2f787b |
-| generator outputs aligned | 15 ps at SS and FF | routed top: 166.8 ps (clk_div4 mux output late); rebuilt top's tree stage: 2.3 ps at SS, FF not measured | top clock tree, 21bf8d6; tree stage of 38644c1 |
-| top insertion at the top's flops (SS) | 595 ps (clk_core), 714 ps (divided) | 501.3 ps, 490.3 ps (clk_div2), 613.2 ps (clk_div4) mean | top clock tree, 21bf8d6 |
-| top global route | no overflow | 0, M7 11.7%, M3 25.9% | top global route, 21bf8d6 |
-| top detailed route | no violation | 29 markers, shorts at the slices' edges | top route, a4d561b |
-| flat timing, func (SS / FF) | 0 ps | setup -172.9 / +120.9 ps, hold -111.9 / -80.7 ps, before the ECO | `make measure-flat` on `top-unrepaired`, 4dbc18a |
-| skew across the hierarchy, clk_core / clk_div2 (SS) | 100 ps | 599.9 / 256.0 ps, before the ECO | `make measure-flat` on `top-unrepaired`, 4dbc18a |
-| clk_core against clk_div2 in each slice instance (SS) | 60 ps | 67.1 to 112.6 ps | `make measure-flat` on `top-unrepaired`, 4dbc18a |
-| top sign-off | SIGNOFF PASS | run 2, before the ECO: 20 checks pass; routing, ir, drc, slack, clocks, electrical and levels fail, rtl and lvs open (`runs/top_route.rst`) | `signoff run -D top=build/thurso_crx/unrepaired`, flow of 2ebe874 |
-| top IR drop | 2.5% | run 2: 4.70% VDD, 4.48% VSS; 1.84%, 1.95% in a trial with the new M8 and M9 straps, not yet built | top sign-off run 2, 2ebe874; `--only ir` trial, 86cf57f |
-| top equivalence to the RTL (rtl) | every register | run 2: 862 of 3,675 differ; the new synthesis passes on an unplaced database | top sign-off run 2; `--only rtl`, 2ebe874 |
-| scan shift on the final netlists | every chain flushes | 4 slice chains, 40 top chains pass | `make scan-sim-slice`, `scan-sim-top` on run 5 and `top-unrepaired` |
+| top cells | estimate 15,000, ceiling 45,000 logic | 23,362 synthesized, 29,802 placed | top placement, e7ee78d |
+| top setup at placement, SS | within 47 ps (clk_core), 94 ps (clk_div2) | +3.7 ps, +35.6 ps | top placement, e7ee78d |
+| generator outputs aligned | 15 ps at SS and FF | 97.3, 96.6, 94.9 ps at SS (2.4 ps apart), 50.2, 50.1, 49.5 ps at FF (0.7 ps) | top tree stage, e7ee78d |
+| top insertion at the top's flops (SS) | 595 ps (clk_core), 714 ps (divided) | 752.2 ps at the latest clk_core register (SS), 514.7 ps (FF) | `make measure-flat` on the final top, bd26c93 |
+| top global route | no overflow | 0, 17.1% of tracks, M3 26.7% | top global route, e7ee78d |
+| top detailed route | no violation | route stage 29 markers, shorts at the slices' pins; ECO route 60 markers (47 at the slices' pins, 13 to the grid) | top route, e7ee78d; ECO, bd26c93 |
+| flat timing, func (SS / FF) | 0 ps | setup -90.2 / +182.0 ps, hold -79.2 / -63.7 ps (clk_div2); shift setup -67.3 ps, hold -159.6 / -107.6 ps | `make measure-flat` on the final top, bd26c93 |
+| skew across the hierarchy, clk_core / clk_div2 (SS) | 100 ps | 717.4 / 271.0 ps (clk_core with the generator registers) | `make measure-flat` on the final top, bd26c93 |
+| clk_core against clk_div2 in each slice instance (SS) | 60 ps | 68.2 to 90.5 ps | `make measure-flat` on the final top, bd26c93 |
+| top sign-off | SIGNOFF PASS | run 3 on the final top: running at this commit; lock, size, design, equiv, structure, crossings, bench, placement, gatesim, coverage and mutants pass, rtl fails only on its stale pending row, lvs fails on 2 shorts to the grid and the wells limit (`runs/top_route.rst`); run 2 (before the ECO, old flow): 20 pass, 7 fail | `signoff run signoff/thurso_crx.toml`, bd26c93 |
+| top IR drop | 2.5% | run 2: 4.70% VDD, 4.48% VSS; the final top has the denser M8 and M9 straps (1.84%, 1.95% in a trial) | top sign-off run 2, 2ebe874; `--only ir` trial, 86cf57f |
+| top equivalence to the RTL (rtl) | every register | every register (305 of 14,775 points by random simulation) | top sign-off run 3, bd26c93 |
+| scan shift on the final netlists | every chain flushes | 4 slice chains, 40 top chains pass | `make scan-sim-slice` on run 7's netlist, 3169d91; `scan-sim-top` on the final top, bd26c93 |
 | routing demand | under 60% of tracks | 57% at most (southeast strip) | `runs/routing_demand.rst`, pin counts |
-| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | passes, 31 min 11 s (6 passed, 0 failed) on a loaded machine | clean clone of afaf9a6 |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | passes, about 37 min (6 passed, 0 failed; its bench check 1,981 s) beside a top route | clean clone of bd26c93 |
 
 ## Status
 
@@ -79,28 +79,39 @@ Closed: the specification, the reference model and its generated cases, the
 full RTL of both levels at NUM_TAPS = 2, both levels placed at full size on
 the designed floorplan, every bench run passing with mutants and coverage in
 CI, the scan stitch and shift simulation at both levels (on the final
-netlists too), the four-state reset simulation, the slice routed to GDS with
-SIGNOFF PASS (run 6), and a whole sign-off run of the
-routed top before its ECO (run 2), whose misses are listed below.
+netlists too), the four-state reset simulation, and the slice routed to GDS
+with SIGNOFF PASS (run 7, on a slice built again from synthesis, with a bench
+of its own that leaves one mutant alive).
+
+The top was built again from synthesis with the flow changes of the last
+runs: register names kept by synthesis, scan pins of the northern slices on
+the west edge, root buffers back at the generator, hold repaired a corner at
+a time, the clk_core port buffer, denser M8 and M9 straps and via stacks with
+a cut pitch. It is routed, repaired by an ECO a corner at a time, and routed
+afresh after the ECO (sign-off run 3 was running on it when this was written).
 
 Open, each listed in `signoff/pending` where sign-off sees it:
-- The routed top is the one built before the flow changes below, and it has
-  no ECO. Its sign-off run 2 fails routing (29 markers at the slices' edges),
-  IR drop (4.70% against 2.5%), drc (V6 spacing in the grid's via stacks),
-  slack (setup -65.1 ps func and -288.9 ps shift at SS, hold -56.8 ps at FF),
-  clocks, electrical and levels, and has rtl and lvs open
-  (`runs/top_route.rst`).
-- The flow has since changed for rtl, ir, drc, the clk_core buffer and the
-  hold repair, not for routing, slew or levels: synthesis keeps
-  the RTL's register names, the tree stage puts its root buffers back at the
-  generator (2.3 ps apart in the rebuilt top's tree stage), hold is repaired
-  a corner at a time, clk_core has a port buffer, the M8 and M9 straps are denser
-  (1.84% IR drop in a trial), and the M2 to M7 via stacks take a cut pitch.
-  The top rebuilt with them has a global route with no overflow (-214.9 ps
-  setup on the scan_out ports in the functional mode, -126.5 ps hold on two
-  paths into slice 0) and was in detailed routing when this was written; no
-  routed top has them yet. The ECO still repairs hold with SS and FF loaded
-  together.
+- The final top misses timing, its clock tree and its routing. Flat, it
+  reads -90.2 ps of setup (clk_core, SS) and -79.2 ps of hold (clk_div2, SS),
+  and in shift -67.3 ps and -159.6 ps. The ECO judged its repairs on the
+  route stage's wires and then routed the whole top afresh, since its
+  incremental route stopped on DRT-1231; a second ECO round on the fresh
+  route has not been made.
+- The clock tree leaves the registers in the strips between the slices and
+  the die's edges 100 to 240 ps late (skew 717.4 ps with the generator
+  registers, latest clk_core register 752.2 ps against 595 ps), which fails
+  the port skew at the decision registers. Trials of the tree stage show that
+  roots of their own for the strips bring the decision registers within 27 ps
+  of each other, but none of them meets every limit yet (`runs/top_route.rst`).
+- 60 router markers after the ECO's route: 47 where top wires reach into a
+  slice's outline at its pins, because the abstract's obstruction covers each
+  pin on its own layer, and 13 to the grid, 2 of which lvs finds as shorts.
+  A ring of keepouts round the slices made it worse (146), and an abstract
+  with each pin's layer opened round the pin needs a new floorplan of the
+  top, since the database keeps the slice's master as first read.
+- IR drop, drc, electrical and levels have changes in the flow aimed at
+  them (denser straps, via cut pitch, port buffer and slew repair, slice run
+  7), which a finished run had not yet judged at this commit.
 - lvs at the top lists the n-wells inside the slices as untapped. The slice
   is checked there only to its pins, and the slice's own lvs finds every
   n-well tapped; this is listed as a limit of the check.
@@ -109,12 +120,11 @@ Open, each listed in `signoff/pending` where sign-off sees it:
 - Three registers of the clock generator are clocked by clk_core directly and
   are not on a scan chain, because only scan_clk runs in shift.
 - Mutant survivors: one of the top's draw (slice 3 reloading its selected
-  phasor every cycle) is equivalent in the functional mode. The slice's own
-  draw leaves 6, 104, 105, 108 and 109; 104 is the same equivalent change, and
-  the other four change slice outputs only while their valid is low or while
-  a reset holds the top's consumers, which the top's bench cannot see. A
-  bench of the slice alone could catch 108 and 109, which break the slice's
-  port rules in reset; there is none yet.
+  phasor every cycle) is equivalent in the functional mode. The slice's draw
+  leaves only 104, the same change in the slice. A copy of it passes the
+  slice's own bench, and by reasoning no input order that the specification
+  allows reveals it; an in_index out of order or a gradient rule changed
+  within an interval could, and neither is specified.
 
 ## Building and testing
 
