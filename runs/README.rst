@@ -47,6 +47,7 @@ top route, keepout ring      route        working tree                          
 top route                    route        e7ee78d                                            0        29             top_route.rst
 top ECO, route in session    ECO          e2f9ee8                                                     2k             top_route.rst
 top ECO, fresh route, final  GDS          bd26c93        -90.2 flat        +6.3       -79.2  0        60             top_route.rst
+top sign-off run 3           GDS          bd26c93        met                          -100.9 0        60  4,818      top_route.rst
 ============================ ============ ============== ================= ========== ====== ======== === ========== ============
 
 Area is cell area, without taps and fill, except for the die area of the floorplan row.

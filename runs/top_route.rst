@@ -512,18 +512,39 @@ database).
 Sign-off run 3
 ~~~~~~~~~~~~~~
 
-``signoff run signoff/thurso_crx.toml --record -j 12`` was started on this
-layout (flow of bd26c93, against the slice's run 7) with the pending rows of
-run 2. When this was written it had reported::
+``signoff run signoff/thurso_crx.toml --record -j 12`` on this layout (flow of
+bd26c93, against the slice's run 7, with the pending rows of run 2, 69 min)::
 
-    PASS  lock, size, design, equiv, structure, crossings, bench, placement,
-          gatesim, coverage, mutants
-    FAIL  rtl          7 of 8 items passed
-          fail pending/registers: nothing fails under the pending row thurso_crx:rtl:registers: remove the row
-    FAIL  lvs          5 of 7 items passed
-          fail shorts: 2 shorts: VDD to _14175_ to net22288, VSS to _09681_
+    SIGNOFF FAIL thurso_crx (not signed off): 20 passed; failed: rtl, ir, drc,
+    lvs, levels; open: routing, slack, clocks, electrical
 
-Every register of the netlist now matches the RTL (305 of 14,775 points rest
-on random simulation), so the rtl row is removed. The two lvs shorts are
-signal wires that the ECO's route left on the grid (three of its markers),
-and the wells item is the known limit of the check at the top.
+rtl, ir, drc and levels failed only on their pending rows, under which
+nothing failed any more, and those rows are removed. Every register now
+matches the RTL (305 of 14,775 points rest on random simulation). The IR drop
+is 1.85% on VDD and 1.95% on VSS against 2.5%, worst at slices 7 and 0, and
+the grid's via stacks no longer break V6 spacing. The misses:
+
+============ ==================================================================
+check        what failed
+============ ==================================================================
+lvs          2 shorts, VDD to _14175_ and net22288, VSS to _09681_, signal
+             wires on M3 on the grid; the wells item as in run 2
+routing      the ECO route's 60 markers (shorts to the slices at their pins,
+             3 shorts and 10 spacing markers to the grid on M3)
+slack        func hold -11.7 ps at FF (err_thresh into slice 4, 17
+             endpoints); shift setup -67.3 ps at SS (div2_enable to
+             input_index_q), hold -58.8 ps at SS and -43.0 ps at FF (scan_in
+             to the first flops, 180 endpoints at FF), output hold from
+             scan_clk to cfg_clk -100.9 ps; functional setup is met
+clocks       port skew of clk_core 245.4 ps at SS against 47.1 ps, at
+             u_decision_out.collect_bits_q[39] (702.9 ps against a mean of
+             457.5 ps), 130 of 455 port registers over
+electrical   128 pins over the 320 ps slew limit at SS (worst 623.4 ps at
+             place15927/A), 13 at TT and 8 at FF
+============ ==================================================================
+
+Functional setup is met here while the flat run reads -90.2 ps. Sign-off
+times the top against the slice's Liberty, which leaves out the paths inside
+the slice, and the flat run times those too; which paths make the difference
+was not read.
+Power at TT is 219.06 mW for the top with its eight slices.

@@ -66,8 +66,8 @@ figure names its run and the commit whose files made it.
 | flat timing, func (SS / FF) | 0 ps | setup -90.2 / +182.0 ps, hold -79.2 / -63.7 ps (clk_div2); shift setup -67.3 ps, hold -159.6 / -107.6 ps | `make measure-flat` on the final top, bd26c93 |
 | skew across the hierarchy, clk_core / clk_div2 (SS) | 100 ps | 717.4 / 271.0 ps (clk_core with the generator registers) | `make measure-flat` on the final top, bd26c93 |
 | clk_core against clk_div2 in each slice instance (SS) | 60 ps | 68.2 to 90.5 ps | `make measure-flat` on the final top, bd26c93 |
-| top sign-off | SIGNOFF PASS | run 3 on the final top: running at this commit; lock, size, design, equiv, structure, crossings, bench, placement, gatesim, coverage and mutants pass, rtl fails only on its stale pending row, lvs fails on 2 shorts to the grid and the wells limit (`runs/top_route.rst`); run 2 (before the ECO, old flow): 20 pass, 7 fail | `signoff run signoff/thurso_crx.toml`, bd26c93 |
-| top IR drop | 2.5% | run 2: 4.70% VDD, 4.48% VSS; the final top has the denser M8 and M9 straps (1.84%, 1.95% in a trial) | top sign-off run 2, 2ebe874; `--only ir` trial, 86cf57f |
+| top sign-off | SIGNOFF PASS | run 3 on the final top: FAIL, 20 checks pass; rtl, ir, drc and levels fail only on stale pending rows (now removed), lvs on 2 shorts to the grid and the wells limit; routing, slack, clocks and electrical open (`runs/top_route.rst`) | `signoff run signoff/thurso_crx.toml`, bd26c93 |
+| top IR drop | 2.5% | 1.85% VDD, 1.95% VSS (run 2: 4.70%, 4.48%) | top sign-off run 3, bd26c93 |
 | top equivalence to the RTL (rtl) | every register | every register (305 of 14,775 points by random simulation) | top sign-off run 3, bd26c93 |
 | scan shift on the final netlists | every chain flushes | 4 slice chains, 40 top chains pass | `make scan-sim-slice` on run 7's netlist, 3169d91; `scan-sim-top` on the final top, bd26c93 |
 | routing demand | under 60% of tracks | 57% at most (southeast strip) | `runs/routing_demand.rst`, pin counts |
@@ -88,19 +88,21 @@ runs: register names kept by synthesis, scan pins of the northern slices on
 the west edge, root buffers back at the generator, hold repaired a corner at
 a time, the clk_core port buffer, denser M8 and M9 straps and via stacks with
 a cut pitch. It is routed, repaired by an ECO a corner at a time, and routed
-afresh after the ECO (sign-off run 3 was running on it when this was written).
+afresh after the ECO. Its sign-off run 3 passes rtl, IR drop (1.95%), drc
+and levels, which failed in run 2.
 
 Open, each listed in `signoff/pending` where sign-off sees it:
-- The final top misses timing, its clock tree and its routing. Flat, it
-  reads -90.2 ps of setup (clk_core, SS) and -79.2 ps of hold (clk_div2, SS),
-  and in shift -67.3 ps and -159.6 ps. The ECO judged its repairs on the
-  route stage's wires and then routed the whole top afresh, since its
-  incremental route stopped on DRT-1231; a second ECO round on the fresh
-  route has not been made.
+- The final top misses timing, its clock tree and its routing. Sign-off run
+  3 reads -11.7 ps of functional hold (FF), -67.3 ps of shift setup and
+  -100.9 ps of shift output hold, and 128 pins over the slew limit at SS.
+  Flat, it reads -90.2 ps of setup (clk_core, SS) and -79.2 ps of hold
+  (clk_div2, SS). The ECO judged its repairs on the route stage's wires and
+  then routed the whole top afresh, since its incremental route stopped on
+  DRT-1231; a second ECO round on the fresh route has not been made.
 - The clock tree leaves the registers in the strips between the slices and
   the die's edges 100 to 240 ps late (skew 717.4 ps with the generator
   registers, latest clk_core register 752.2 ps against 595 ps), which fails
-  the port skew at the decision registers. Trials of the tree stage show that
+  the port skew (245.4 ps against 47.1 ps at SS in run 3). Trials of the tree stage show that
   roots of their own for the strips bring the decision registers within 27 ps
   of each other, but none of them meets every limit yet (`runs/top_route.rst`).
 - 60 router markers after the ECO's route: 47 where top wires reach into a
@@ -109,9 +111,6 @@ Open, each listed in `signoff/pending` where sign-off sees it:
   A ring of keepouts round the slices made it worse (146), and an abstract
   with each pin's layer opened round the pin needs a new floorplan of the
   top, since the database keeps the slice's master as first read.
-- IR drop, drc, electrical and levels have changes in the flow aimed at
-  them (denser straps, via cut pitch, port buffer and slew repair, slice run
-  7), which a finished run had not yet judged at this commit.
 - lvs at the top lists the n-wells inside the slices as untapped. The slice
   is checked there only to its pins, and the slice's own lvs finds every
   n-well tapped; this is listed as a limit of the check.
