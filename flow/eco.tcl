@@ -37,18 +37,16 @@ report_worst_slack -min
 # lose their wires before the incremental route. The incremental global
 # route starts ahead of the repairs, so that every net they make or change
 # gets a guide: started after them, it left the new nets without guides, and
-# the detailed route left 167 of them open on M1.
-# At the top, rebuffering read a net's global route from the guides of the
-# routed database, which miss some slice pins (GRT-0703). There the
-# incremental route starts after the repairs instead, and each changed cell
-# is moved by one site, so that its nets are routed again.
+# the detailed route left 167 of them open on M1. A session that only
+# repairs starts no route: at the top, rebuffering then read a net's global
+# route from the guides of the routed database, which miss some slice pins
+# (GRT-0703).
 set block [ord::get_db_block]
-set route_first [expr {![info exists ::env(ECO_ROUTE_AFTER_REPAIR)]}]
 remove_fillers
 if {[info procs global_routing_layers] ne ""} {
   global_routing_layers
 }
-if {$route_first} {
+if {![info exists ::env(ECO_REPAIR_ONLY)]} {
   global_route -start_incremental
 }
 if {[info exists ::env(ECO_BEFORE_IN)]} {
@@ -121,14 +119,6 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $changed] cells added or resized"
 
 if {[llength $changed]} {
-  if {!$route_first} {
-    global_route -start_incremental
-    set site [[lindex [$block getRows] 0] getSite]
-    foreach inst $changed {
-      set location [$inst getLocation]
-      $inst setLocation [expr {[lindex $location 0] + [$site getWidth]}] [lindex $location 1]
-    }
-  }
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
       $inst setPlacementStatus LOCKED

@@ -114,14 +114,14 @@ top-route: $(TOP_DIR)/5_2_route.odb
 # the slow latency at FF as well. The repaired placement is then routed
 # afresh, see flow/top/eco_route.tcl.
 $(TOP_DIR)/5_3_eco.stamp: $(TOP_DIR)/5_2_route.odb $(SLICE_FINAL_VIEWS) FORCE
-	$(call write_stamp,$< $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl flow/top/eco_route.tcl flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) STA_CORNERS=SS,FF DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) ECO_ROUTE_AFTER_REPAIR=1 $(TOOL_VERSIONS))
+	$(call write_stamp,$< $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl flow/top/eco_route.tcl flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) STA_CORNERS=SS,FF DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(TOOL_VERSIONS))
 
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_3_eco.stamp
 	$(TOP_LEVEL) SLICE_VIEWS=$(SLICE_DIR) EXTRACT_DB=$(TOP_DIR)/5_2_route.odb EXTRACT_SPEF=$(TOP_DIR)/5_3_eco_in.spef \
 	$(OPENROAD_RUN) -log $(TOP_DIR)/5_3_extract.log flow/extract.tcl
-	STA_CORNERS=SS $(TOP_LEVEL) SLICE_VIEWS=$(SLICE_DIR) ECO_ROUTE_AFTER_REPAIR=1 ECO_REPAIR_ONLY=1 ECO_DB_OUT=$(TOP_DIR)/5_3_eco_ss.odb \
+	STA_CORNERS=SS $(TOP_LEVEL) SLICE_VIEWS=$(SLICE_DIR) ECO_REPAIR_ONLY=1 ECO_DB_OUT=$(TOP_DIR)/5_3_eco_ss.odb \
 	ECO_BEFORE_OUT=$(TOP_DIR)/5_3_eco_before.tcl $(OPENROAD_RUN) -log $(TOP_DIR)/5_3_eco_ss.log flow/eco.tcl
-	STA_CORNERS=FF $(TOP_LEVEL) SLICE_VIEWS=$(SLICE_DIR) ECO_ROUTE_AFTER_REPAIR=1 ECO_REPAIR_ONLY=1 ECO_DB_IN=$(TOP_DIR)/5_3_eco_ss.odb \
+	STA_CORNERS=FF $(TOP_LEVEL) SLICE_VIEWS=$(SLICE_DIR) ECO_REPAIR_ONLY=1 ECO_DB_IN=$(TOP_DIR)/5_3_eco_ss.odb \
 	ECO_BEFORE_IN=$(TOP_DIR)/5_3_eco_before.tcl ECO_DB_OUT=$(TOP_DIR)/5_3_eco_ff.odb ECO_BEFORE_OUT=$(TOP_DIR)/5_3_eco_before.tcl \
 	$(OPENROAD_RUN) -log $(TOP_DIR)/5_3_eco_ff.log flow/eco.tcl
 	$(TOP_LEVEL) SLICE_VIEWS=$(SLICE_DIR) ECO_DB_IN=$(TOP_DIR)/5_3_eco_ff.odb ECO_BEFORE_IN=$(TOP_DIR)/5_3_eco_before.tcl \
