@@ -71,7 +71,7 @@ figure names its run and the commit whose files made it.
 | top equivalence to the RTL (rtl) | every register | every register (305 of 14,775 points by random simulation) | top sign-off run 3, bd26c93 |
 | scan shift on the final netlists | every chain flushes | 4 slice chains, 40 top chains pass | `make scan-sim-slice` on run 7's netlist, 3169d91; `scan-sim-top` on the final top, bd26c93 |
 | routing demand | under 60% of tracks | 57% at most (southeast strip) | `runs/routing_demand.rst`, pin counts |
-| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | passes, about 37 min (6 passed, 0 failed; its bench check 1,981 s) beside a top route | clean clone of bd26c93 |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | passes, about 15 min (6 passed, 0 failed) | clean clone of 4020c1b |
 
 ## Status
 
