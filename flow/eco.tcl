@@ -61,6 +61,12 @@ if {[info exists ::env(ECO_BEFORE_IN)]} {
   }
 }
 
+# a level's own changes ahead of the repairs (ECO_PRE_REPAIR), counted as
+# changed cells like the repairs' own
+if {[info exists ::env(ECO_PRE_REPAIR)]} {
+  source $::env(ECO_PRE_REPAIR)
+}
+
 # input ports that meet logic get a buffer of their own beside the pin
 foreach port [all_inputs -no_clocks] {
   set bterm [$block findBTerm [get_full_name $port]]
@@ -81,19 +87,32 @@ foreach port [all_inputs -no_clocks] {
 }
 
 # The incremental route after the first ECO took up to 12 ps of hold
-# margin, so hold is repaired to 15 ps.
-repair_design
-repair_timing -setup -repair_tns 100 -setup_margin 2
-repair_timing -hold -hold_margin 15
+# margin, so hold is repaired to 15 ps. A level whose ECO is routed afresh
+# sets larger margins (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN in ps, and
+# ECO_SLEW_MARGIN in percent of the limits), since the new route moves the
+# parasitics that the repairs were judged on.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 2}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 15}]
+set design_args {}
+if {[info exists ::env(ECO_SLEW_MARGIN)]} {
+  lappend design_args -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+}
+repair_design {*}$design_args
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 
 # Scan enable is held by case analysis in the functional mode, so its hold
 # paths and the chains' are repaired with the case lifted and the shift
 # mode's input budget on the port. Reading the shift constraints over the
-# functional ones here crashed the timer (ORD-2018).
-unset_case_analysis [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports scan_en]
-repair_timing -hold -hold_margin 15
-set_case_analysis 0 [get_ports scan_en]
+# functional ones here crashed the timer (ORD-2018). A level whose shift mode
+# has constraints of its own repairs it in sessions of its own (ECO_MODE
+# shift, LEVEL_SDC its shift constraints), where this step does not apply.
+if {![info exists ::env(ECO_MODE)] || $::env(ECO_MODE) ne "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 puts "eco: after the repairs, estimated on the changed nets"
 report_worst_slack -max

@@ -47,6 +47,61 @@ foreach inst [$block getInsts] {
   }
 }
 
+# port registers of clk_core
+# The sign-off holds the registers at the ADC and decision ports within 5% of
+# the period of their mean arrival. In one tree with the rest they sat in the
+# narrow strips along the die's edges, where the tree's last wires made them
+# up to 245 ps apart, and on one net of their own, whose tree spans the die,
+# 122 ps. Each group of port registers (the ADC inputs of the northern slices
+# along the notch, those of the other slices along its horizontal edge, and
+# the decisions) gets a net of its own, driven by a buffer in the middle of
+# the group, and the groups are balanced against each other after the tree.
+set port_groups {}
+set port_seen {}
+set adc_north {}
+set adc_east {}
+for {set bit 0} {$bit < 384} {incr bit} {
+  if {$bit < 144} {
+    lappend adc_north "adc_data\[$bit\]"
+  } else {
+    lappend adc_east "adc_data\[$bit\]"
+  }
+}
+lappend adc_east adc_valid
+foreach {side ports} [list north $adc_north east $adc_east decision {dec_data[*] dec_valid}] {
+  if {$side eq "decision"} {
+    set ends [get_fanin -to [get_ports $ports] -startpoints_only -flat]
+  } else {
+    set ends [get_fanout -from [get_ports $ports] -endpoints_only -flat]
+  }
+  set pins {}
+  set xs {}
+  set ys {}
+  foreach end $ends {
+    set cell [get_cells -quiet -of_objects $end]
+    if {$cell eq ""} continue
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$clock_pin eq "" || [dict exists $port_seen [get_full_name $clock_pin]]} continue
+    set clocks [get_property $clock_pin clocks]
+    if {[llength $clocks] != 1 || [get_name $clocks] ne "clk_core"} continue
+    dict set port_seen [get_full_name $clock_pin] 1
+    lappend pins $clock_pin
+    lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $pins] == 0} {
+    error "no clk_core register at the $side ports"
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+    -buffer_name clk_core_ports_$side -net_name clk_core_ports_$side]
+  lappend tree_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]]
+  lappend port_groups $side [get_full_name $buffer] $pins
+  puts "port registers: [llength $pins] at the $side ports on [lindex $tree_nets end]"
+}
+
 # clock trees
 # Each tree starts at its clock mux in the generator at the notch, and the net
 # from the clk_core pin to the three gates is left as placed, beside the pin.
@@ -97,11 +152,85 @@ set file [open $reports/4_cts_generator_pins.txt w]
 puts $file $generator_outputs
 close $file
 
+# port register groups against each other
+# The earlier groups get buffers ahead of their own buffer until every group's
+# mean arrival is within 12 ps of the latest.
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+for {set round 0} {$round <= 8} {incr round} {
+  estimate_parasitics -placement
+  set means {}
+  foreach {side buffer pins} $port_groups {
+    dict set means $side [mean_arrival $pins]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  puts "port groups: [join [lmap {side mean} $means {format "%s %.1f ps" $side $mean}] {, }]"
+  set early {}
+  foreach {side buffer pins} $port_groups {
+    if {$latest - [dict get $means $side] > 12.0} {
+      lappend early $side $buffer
+    }
+  }
+  if {[llength $early] == 0 || $round == 8} {
+    break
+  }
+  foreach {side buffer} $early {
+    lassign [[$block findInst $buffer] getLocation] x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $buffer/A] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clk_core_ports_${side}_delay_$round -net_name clk_core_ports_${side}_delay_$round
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
 # clk_div2 against clk_core at the top's registers
 # clk_div4 comes out latest of the three, and delaying the other two to meet
 # it took clk_core past its insertion limit, so only clk_div2 is raised.
 source [file dirname [info script]]/../clock_balance.tcl
 balance_clock_roots [dict filter $roots key clk_core clk_div2] BUFx4_ASAP7_75t_L 20.0 5
+
+# cfg_clk against the registers
+# In shift the configuration master takes cfg_clk as a data output against
+# the mean arrival of scan_clk at the registers, and a cfg_clk that left from
+# the first level of its tree missed hold by 101 ps. The three generator
+# outputs pass scan_clk alike, so each register's arrival is counted from its
+# own generator output, and cfg_clk gets buffers ahead of its port buffer
+# until it leaves at least 10 ps after the registers' mean. In the functional mode
+# cfg_clk is a clock of its own, whose ports have budgets of 1.7 ns.
+set generator_arrival {}
+foreach clock {clk_core clk_div2 clk_div4} pin $generator_outputs {
+  dict set generator_arrival $clock [get_property [get_pins $pin] arrival_max_rise]
+}
+set cfg_buffer [[[$block findBTerm cfg_clk] getNet] getFirstOutput]
+set cfg_buffer [[$cfg_buffer getInst] getName]
+for {set round 0} {$round <= 10} {incr round} {
+  estimate_parasitics -placement
+  set total 0.0
+  set count 0
+  foreach clock {clk_core clk_div2 clk_div4} {
+    foreach pin [clock_sink_pins $clock] {
+      set total [expr {$total + [get_property $pin arrival_max_rise] - [dict get $generator_arrival $clock]}]
+      incr count
+    }
+  }
+  set registers [expr {$total / $count}]
+  set cfg [expr {[get_property [get_pins $cfg_buffer/Y] arrival_max_rise] - [dict get $generator_arrival clk_div4]}]
+  puts [format "cfg_clk: leaves %.1f ps after its generator output, the registers' mean is %.1f ps" $cfg $registers]
+  if {$cfg >= $registers + 10.0 || $round == 10} {
+    break
+  }
+  lassign [[$block findInst $cfg_buffer] getLocation] x y
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $cfg_buffer/A] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name cfg_clk_delay_$round -net_name cfg_clk_delay_$round
+}
+detailed_placement
 
 # timing repair with the tree in place
 # the constraints are read again, so that the port budgets follow the tree

@@ -1,0 +1,92 @@
+# Port register groups of clk_core, balanced again on the routed wires.
+# The tree stage balanced the three groups (see flow/top/cts.tcl) on
+# placement estimates. On the routed wires their trunks differ, so the ECO's
+# first session puts buffers ahead of the earlier groups' buffers until every
+# group's mean arrival is within 15 ps of the latest; the ECO's route then
+# routes them with the repairs. A buffer adds about 25 ps, so a group less
+# than 15 ps behind gets none: with 12 ps, the groups overtook each other in
+# turn.
+set block [ord::get_db_block]
+
+# insert_buffer legalises the cell that it adds, which needs the legaliser's
+# grid: without it the session stopped on SIGFPE in pointOffMacro. A
+# legalisation with every cell locked makes the grid and moves nothing.
+set unlocked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend unlocked $inst
+  }
+}
+detailed_placement
+foreach inst $unlocked {
+  $inst setPlacementStatus PLACED
+}
+
+# the registers below a group buffer, through the tree's buffers
+proc group_clock_pins {name} {
+  set pins {}
+  set queue [list [get_pins $name/Y]]
+  while {[llength $queue]} {
+    set queue [lassign $queue driver]
+    foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"] {
+      set cell [get_cells -of_objects $load]
+      if {[string match BUF* [get_property $cell ref_name]]} {
+        lappend queue [get_pins -of_objects $cell -filter "direction==output"]
+      } elseif {[get_property $load lib_pin_name] eq "CLK"} {
+        lappend pins $load
+      }
+    }
+  }
+  return $pins
+}
+
+set groups {}
+foreach side {north east decision} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[string match clk_core_ports_${side}* [$inst getName]] && ![string match *_delay_* [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one buffer of the $side port group, found [llength $found]"
+  }
+  set inst [lindex $found 0]
+  set pins [group_clock_pins [$inst getName]]
+  if {[llength $pins] == 0} {
+    error "no register below [$inst getName]"
+  }
+  lappend groups $side [$inst getName] $pins
+}
+
+proc group_mean {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+for {set round 0} {$round <= 10} {incr round} {
+  set means {}
+  foreach {side name pins} $groups {
+    dict set means $side [group_mean $pins]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  puts "eco port groups: [join [lmap {side mean} $means {format "%s %.1f ps" $side $mean}] {, }]"
+  set early {}
+  foreach {side name pins} $groups {
+    if {$latest - [dict get $means $side] > 15.0} {
+      lappend early $side $name
+    }
+  }
+  if {[llength $early] == 0 || $round == 10} {
+    break
+  }
+  foreach {side name} $early {
+    lassign [[$block findInst $name] getLocation] x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/A] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clk_core_ports_${side}_eco_delay_$round -net_name clk_core_ports_${side}_eco_delay_$round
+  }
+}
