@@ -14,6 +14,25 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set reports $::env(LEVEL_DIR)/reports
 
+# insert_buffer gives a buffer and its net one name, and the SPEF reader takes
+# such a net's nodes (NAME:12) for pins of the instance, so those nets kept
+# no extracted parasitics (STA-1652): at the top, the clock roots, the port
+# register groups' trunks and cfg_clk's delay. With ECO_RENAME_CLASHES such
+# instances get a suffix before the extraction is read.
+if {[info exists ::env(ECO_RENAME_CLASHES)]} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$block findNet $name] ne "NULL"} {
+      if {[$block findInst ${name}_cell] ne "NULL"} {
+        error "instance ${name}_cell exists already"
+      }
+      $inst rename ${name}_cell
+      puts "eco: renamed instance $name to ${name}_cell"
+    }
+  }
+}
+
 # Parasitics: placement estimates first, so that the nets which the repairs
 # create or change are estimated again as they change, then the routed
 # wires' extraction over every net that the route made. With the extraction

@@ -63,6 +63,11 @@ TOP_LEVEL = LEVEL_KIT=flow/top/kit.tcl LEVEL_DIR=$(TOP_DIR) LEVEL_SDC=constraint
 
 # The top's ECO is routed afresh, so it repairs with margins, see flow/eco.tcl.
 TOP_ECO_MARGINS := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=25 ECO_SLEW_MARGIN=30
+
+# a repair session of the top's ECO, and the shift mode's constraints
+TOP_ECO_SESSION = $(TOP_LEVEL) $(TOP_ECO_MARGINS) ECO_RENAME_CLASHES=1 ECO_PRE_REPAIR=flow/top/eco_clock.tcl \
+	SLICE_VIEWS=$(SLICE_DIR) ECO_REPAIR_ONLY=1 ECO_BEFORE_OUT=$(TOP_DIR)/5_3_eco_before.tcl
+TOP_ECO_SHIFT = LEVEL_SDC=constraints/thurso_crx_shift.sdc ECO_MODE=shift
 SLICE_FINAL_VIEWS := $(SLICE_DIR)/crx_slice.lef $(SLICE_DIR)/crx_slice_SS.lib $(SLICE_DIR)/crx_slice_FF.lib
 
 .PHONY: top-scan top-cts top-grt top-route top-eco top-final top-gds
@@ -114,29 +119,31 @@ top-route: $(TOP_DIR)/5_2_route.odb
 
 # The ECO repairs setup, slew and hold at SS in one session and hold at FF in
 # a second, since with both corners in one session the divided clocks take
-# the slow latency at FF as well. The first session balances the port
-# register groups of clk_core again on the routed wires (flow/top/eco_clock.tcl).
-# Two more sessions, at SS and at FF, repair
+# the slow latency at FF as well. Two more sessions, at SS and at FF, repair
 # the shift mode under its own constraints, where every register takes
-# scan_clk and the scan ports have their budgets. The repaired placement is
-# then routed afresh, see flow/top/eco_route.tcl.
+# scan_clk and the scan ports have their budgets. The functional FF session
+# comes last, so that its hold repair sees cfg_clk's final delay. Ahead of its
+# repairs, a functional session balances the port register groups of clk_core
+# again on the routed wires, and a shift session sets cfg_clk's delay (see
+# flow/top/eco_clock.tcl). The repaired placement is then routed afresh, see
+# flow/top/eco_route.tcl.
 $(TOP_DIR)/5_3_eco.stamp: $(TOP_DIR)/5_2_route.odb $(SLICE_FINAL_VIEWS) FORCE
-	$(call write_stamp,$< $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl flow/top/eco_clock.tcl flow/top/eco_route.tcl flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) STA_CORNERS=SS,FF SHIFT_CORNERS=SS,FF $(TOP_ECO_MARGINS) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(TOOL_VERSIONS))
+	$(call write_stamp,$< $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl flow/top/eco_clock.tcl flow/top/eco_route.tcl flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) ECO_SESSIONS=SS,shift_SS,shift_FF,FF ECO_RENAME_CLASHES=1 $(TOP_ECO_MARGINS) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(TOOL_VERSIONS))
 
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_3_eco.stamp
 	$(TOP_LEVEL) SLICE_VIEWS=$(SLICE_DIR) EXTRACT_DB=$(TOP_DIR)/5_2_route.odb EXTRACT_SPEF=$(TOP_DIR)/5_3_eco_in.spef \
 	$(OPENROAD_RUN) -log $(TOP_DIR)/5_3_extract.log flow/extract.tcl
-	STA_CORNERS=SS $(TOP_LEVEL) $(TOP_ECO_MARGINS) ECO_PRE_REPAIR=flow/top/eco_clock.tcl SLICE_VIEWS=$(SLICE_DIR) ECO_REPAIR_ONLY=1 ECO_DB_OUT=$(TOP_DIR)/5_3_eco_ss.odb \
-	ECO_BEFORE_OUT=$(TOP_DIR)/5_3_eco_before.tcl $(OPENROAD_RUN) -log $(TOP_DIR)/5_3_eco_ss.log flow/eco.tcl
-	STA_CORNERS=FF $(TOP_LEVEL) $(TOP_ECO_MARGINS) SLICE_VIEWS=$(SLICE_DIR) ECO_REPAIR_ONLY=1 ECO_DB_IN=$(TOP_DIR)/5_3_eco_ss.odb \
-	ECO_BEFORE_IN=$(TOP_DIR)/5_3_eco_before.tcl ECO_DB_OUT=$(TOP_DIR)/5_3_eco_ff.odb ECO_BEFORE_OUT=$(TOP_DIR)/5_3_eco_before.tcl \
+	STA_CORNERS=SS $(TOP_ECO_SESSION) ECO_DB_IN=$(TOP_DIR)/5_2_route.odb ECO_DB_OUT=$(TOP_DIR)/5_3_eco_ss.odb \
+	$(OPENROAD_RUN) -log $(TOP_DIR)/5_3_eco_ss.log flow/eco.tcl
+	STA_CORNERS=SS $(TOP_ECO_SESSION) $(TOP_ECO_SHIFT) ECO_BEFORE_IN=$(TOP_DIR)/5_3_eco_before.tcl \
+	ECO_DB_IN=$(TOP_DIR)/5_3_eco_ss.odb ECO_DB_OUT=$(TOP_DIR)/5_3_eco_shift_ss.odb \
+	$(OPENROAD_RUN) -log $(TOP_DIR)/5_3_eco_shift_SS.log flow/eco.tcl
+	STA_CORNERS=FF $(TOP_ECO_SESSION) $(TOP_ECO_SHIFT) ECO_BEFORE_IN=$(TOP_DIR)/5_3_eco_before.tcl \
+	ECO_DB_IN=$(TOP_DIR)/5_3_eco_shift_ss.odb ECO_DB_OUT=$(TOP_DIR)/5_3_eco_shift_ff.odb \
+	$(OPENROAD_RUN) -log $(TOP_DIR)/5_3_eco_shift_FF.log flow/eco.tcl
+	STA_CORNERS=FF $(TOP_ECO_SESSION) ECO_BEFORE_IN=$(TOP_DIR)/5_3_eco_before.tcl \
+	ECO_DB_IN=$(TOP_DIR)/5_3_eco_shift_ff.odb ECO_DB_OUT=$(TOP_DIR)/5_3_eco_ff.odb \
 	$(OPENROAD_RUN) -log $(TOP_DIR)/5_3_eco_ff.log flow/eco.tcl
-	for corner in SS FF; do \
-	  STA_CORNERS=$$corner $(TOP_LEVEL) $(TOP_ECO_MARGINS) LEVEL_SDC=constraints/thurso_crx_shift.sdc ECO_MODE=shift SLICE_VIEWS=$(SLICE_DIR) ECO_REPAIR_ONLY=1 \
-	  ECO_DB_IN=$(TOP_DIR)/5_3_eco_ff.odb ECO_BEFORE_IN=$(TOP_DIR)/5_3_eco_before.tcl \
-	  ECO_DB_OUT=$(TOP_DIR)/5_3_eco_ff.odb ECO_BEFORE_OUT=$(TOP_DIR)/5_3_eco_before.tcl \
-	  $(OPENROAD_RUN) -log $(TOP_DIR)/5_3_eco_shift_$$corner.log flow/eco.tcl || exit 1; \
-	done
 	$(TOP_LEVEL) SLICE_VIEWS=$(SLICE_DIR) ECO_DB_IN=$(TOP_DIR)/5_3_eco_ff.odb ECO_BEFORE_IN=$(TOP_DIR)/5_3_eco_before.tcl \
 	DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(OPENROAD_RUN) -log $(TOP_DIR)/5_3_eco.log flow/top/eco_route.tcl
 

@@ -1,4 +1,7 @@
-# Port register groups of clk_core, balanced again on the routed wires.
+# Clock changes of the top's ECO, ahead of its repairs, on the routed wires.
+#
+# Functional sessions at SS: the port register groups of clk_core, balanced
+# again.
 # The tree stage balanced the three groups (see flow/top/cts.tcl) on
 # placement estimates. On the routed wires their trunks differ, so the ECO's
 # first session puts buffers ahead of the earlier groups' buffers until every
@@ -6,6 +9,12 @@
 # routes them with the repairs. A buffer adds about 25 ps, so a group less
 # than 15 ps behind gets none: with 12 ps, the groups overtook each other in
 # turn.
+#
+# Shift sessions (ECO_MODE shift): cfg_clk, which shift mode times as a data
+# output against scan_clk's mean arrival at the registers, gets buffers ahead
+# of its port buffer until its hold slack there is 10 ps. The tree stage set
+# it on placement estimates, and routed it missed by 99 ps at SS; hold repair
+# leaves a clock path alone.
 set block [ord::get_db_block]
 
 # insert_buffer legalises the cell that it adds, which needs the legaliser's
@@ -41,52 +50,72 @@ proc group_clock_pins {name} {
   return $pins
 }
 
-set groups {}
-foreach side {north east decision} {
-  set found {}
-  foreach inst [$block getInsts] {
-    if {[string match clk_core_ports_${side}* [$inst getName]] && ![string match *_delay_* [$inst getName]]} {
-      lappend found $inst
+if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"} {
+  # cfg_clk in shift
+  set port_buffer [[[[[$block findBTerm cfg_clk] getNet] getFirstOutput] getInst] getName]
+  for {set round 0} {$round <= 10} {incr round} {
+    set path [find_timing_paths -to [get_ports cfg_clk] -path_delay min]
+    if {[llength $path] == 0} {
+      error "no hold path to cfg_clk"
     }
-  }
-  if {[llength $found] != 1} {
-    error "expected one buffer of the $side port group, found [llength $found]"
-  }
-  set inst [lindex $found 0]
-  set pins [group_clock_pins [$inst getName]]
-  if {[llength $pins] == 0} {
-    error "no register below [$inst getName]"
-  }
-  lappend groups $side [$inst getName] $pins
-}
-
-proc group_mean {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-for {set round 0} {$round <= 10} {incr round} {
-  set means {}
-  foreach {side name pins} $groups {
-    dict set means $side [group_mean $pins]
-  }
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
-  puts "eco port groups: [join [lmap {side mean} $means {format "%s %.1f ps" $side $mean}] {, }]"
-  set early {}
-  foreach {side name pins} $groups {
-    if {$latest - [dict get $means $side] > 15.0} {
-      lappend early $side $name
+    set slack [expr {[get_property [lindex $path 0] slack]}]
+    puts [format "eco cfg_clk: hold slack %.1f ps" $slack]
+    if {$slack >= 10.0 || $round == 10} {
+      break
     }
-  }
-  if {[llength $early] == 0 || $round == 10} {
-    break
-  }
-  foreach {side name} $early {
-    lassign [[$block findInst $name] getLocation] x y
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/A] \
+    lassign [[$block findInst $port_buffer] getLocation] x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $port_buffer/A] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name clk_core_ports_${side}_eco_delay_$round -net_name clk_core_ports_${side}_eco_delay_$round
+      -buffer_name cfg_clk_eco_delay_$round -net_name cfg_clk_eco_delay_$round
+  }
+} elseif {$corners eq "SS"} {
+  set groups {}
+  foreach side {north east decision} {
+    set found {}
+    foreach inst [$block getInsts] {
+      if {[string match clk_core_ports_${side}* [$inst getName]] && ![string match *_delay_* [$inst getName]]} {
+        lappend found $inst
+      }
+    }
+    if {[llength $found] != 1} {
+      error "expected one buffer of the $side port group, found [llength $found]"
+    }
+    set inst [lindex $found 0]
+    set pins [group_clock_pins [$inst getName]]
+    if {[llength $pins] == 0} {
+      error "no register below [$inst getName]"
+    }
+    lappend groups $side [$inst getName] $pins
+  }
+
+  proc group_mean {pins} {
+    set total 0.0
+    foreach pin $pins {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+  }
+  for {set round 0} {$round <= 10} {incr round} {
+    set means {}
+    foreach {side name pins} $groups {
+      dict set means $side [group_mean $pins]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    puts "eco port groups: [join [lmap {side mean} $means {format "%s %.1f ps" $side $mean}] {, }]"
+    set early {}
+    foreach {side name pins} $groups {
+      if {$latest - [dict get $means $side] > 15.0} {
+        lappend early $side $name
+      }
+    }
+    if {[llength $early] == 0 || $round == 10} {
+      break
+    }
+    foreach {side name} $early {
+      lassign [[$block findInst $name] getLocation] x y
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/A] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clk_core_ports_${side}_eco_delay_$round -net_name clk_core_ports_${side}_eco_delay_$round
+    }
   }
 }
