@@ -48,6 +48,10 @@ top route                    route        e7ee78d                               
 top ECO, route in session    ECO          e2f9ee8                                                     2k             top_route.rst
 top ECO, fresh route, final  GDS          bd26c93        -90.2 flat        +6.3       -79.2  0        60             top_route.rst
 top sign-off run 3           GDS          bd26c93        met                          -100.9 0        60  4,818      top_route.rst
+top tree, port groups        tree         519c818        +14.5                        -9.6                           top_route.rst
+top global route, same       global route 519c818        -0.2 / 0                     +3.4   0                       top_route.rst
+top route, pin openings      route        519c818                                            0        67             top_route.rst
+top sign-off run 4, route    GDS          519c818        +26.2                        -106.3 0        67  5,082      top_route.rst
 ============================ ============ ============== ================= ========== ====== ======== === ========== ============
 
 Area is cell area, without taps and fill, except for the die area of the floorplan row.

@@ -548,3 +548,138 @@ times the top against the slice's Liberty, which leaves out the paths inside
 the slice, and the flat run times those too; which paths make the difference
 was not read.
 Power at TT is 219.06 mW for the top with its eight slices.
+
+Rebuild with port register groups and opened pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top was built again from the floorplan (flow of 519c818 for the
+placement, the tree and the route, and of c10fa9f for the ECO) with three
+changes.
+
+Slice abstract. The obstruction on each signal pin's own layer now leaves an
+opening round the pin, from the edge to a track past the pin's inner end and
+two tracks to either side (``flow/slice/abstract.tcl``; 507 openings, 132 on
+M4 and 375 on M5). With one track to either side the router found no access
+point for ``adapt_en`` and ``dec_bits[0]`` of slices 0 to 4 (DRT-0073) and
+stopped; a pin-access session on a DEF of the global route, with variants of
+the LEF, showed that two tracks on both layers pass and that two on M5 alone
+do not. Placement is the same as before (29,802 cells, +3.7 ps).
+
+Port register groups. In sign-off run 3 the registers of clk_core at the
+ports stood 245.4 ps off their mean in one tree with the rest. They now hang
+from three
+buffers of their own, each in the middle of its group: 144 at the ADC ports of
+slices 0 to 2 along the notch, 241 at the other ADC ports along the notch's
+horizontal edge, and 66 at the decision ports (``flow/top/cts.tcl``). Scratch
+runs of the tree stage (SS, placement parasitics) gave:
+
+================================== ============================= ==========
+tree (clk_core port registers)     arrival, off their mean        clk_core
+                                                                   max
+================================== ============================= ==========
+one net for all 451                629.8 to 751.4 ps, 70.0 ps     751 ps
+three groups, balanced             510.1 to 593.5 ps, 42.8 ps     607 ps
+three groups and the edge strips   649.1 to 729.4 ps, 41.0 ps     729 ps
+three groups, the rest delayed     508.5 to 591.9 ps, 42.8 ps     687 ps
+================================== ============================= ==========
+
+The flow balances the three groups against each other only: 557.9, 548.2 and
+559.5 ps at SS after three buffers ahead of the decision group's. clk_div2 is
+then raised to clk_core's mean (499.5 ps) as before.
+
+cfg_clk. In shift mode cfg_clk is a data output timed against scan_clk's mean
+arrival at the registers, and in run 3 it left 100.9 ps too early. The tree
+stage puts buffers ahead of its port buffer until it leaves after the
+registers' mean, counting each register from its own generator output: 286.4
+to 386.9 ps with four buffers, against a mean of 372.6 ps.
+
+The tree stage added 3,191 hold buffers at SS and the hold stage 1,136 at FF
+(1,347 and 791 before), and left +14.5 ps of setup (SS) and -9.6 ps of hold
+(FF). Global route has no overflow (17.3% of the tracks, 1,035,280 um) and,
+after 1,186 buffers for 705 slew misses and 601 hold buffers, reads -0.2 ps
+of setup (dec_valid) and +3.4 ps of hold at SS.
+
+On the global route's parasitics the groups read 761.1, 741.8 and 592.4 ps:
+the estimate of the clock wires moves the long group trees far more than the
+decision group's. The detailed route ends after iteration 7 with 67 markers
+(8,746, 1,543, 1,225, 173, 86, 69, 68, 67): 54 at 16 of the slices' pins
+and 13 between signal wires and the grid on M3. The openings did not remove
+the markers at the pins: 30 of them are via stacks at the pin's inner end
+(x = 160.43 to 160.52 um, at the east edge of the western slices), through
+the obstructions of the layers above and below, which the openings leave
+closed, and 19 lie at the edge itself.
+
+ECO on this route
+~~~~~~~~~~~~~~~~~
+
+A first ECO on this route read the clock nets that share a name with their
+buffer (the roots, the groups' trunks, cfg_clk's delay) without their
+extraction: the SPEF reader took ``NAME:12`` for a pin of the instance NAME
+(STA-1652), so those nets kept placement estimates. It balanced the groups
+on those numbers (662.5, 622.4, 555.0 ps), and repair then read -145.2 ps of
+setup at dec_valid; it was stopped during its route. The ECO now renames
+such instances before it reads the extraction (``ECO_RENAME_CLASHES``), which
+gives 511.0, 409.0 and 540.5 ps, and one buffer ahead of the east group brings
+them to 536.6, 531.4 and 540.5 ps.
+
+The sessions then run at SS, in shift at SS, in shift at FF and at FF, the
+last so that its hold repair sees cfg_clk's final delay (flow of c10fa9f):
+
+=============== ===============================================================
+session         what it did
+=============== ===============================================================
+SS              one buffer ahead of the east group; 1,160 slew misses (30%
+                margin) took 661 buffers and 479 resized cells; setup -58.8 to
+                -10.5 ps (dec_valid, not repaired further); hold 352 endpoints,
+                711 buffers, +25.0 ps
+shift, SS       cfg_clk -124.1 to +12.7 ps with six buffers ahead of its port
+                buffer; setup -5.4 to +16.2 ps (input_index_q); hold 225
+                endpoints, 238 buffers
+shift, FF       cfg_clk -34.9 to +18.2 ps with four more; hold 3,721
+                endpoints, 427 buffers, +18.2 ps
+FF              hold -42.1 to +25.0 ps (125 endpoints, 14 buffers)
+=============== ===============================================================
+
+The first attempt at the ECO's fresh route was killed by the kernel for lack
+of memory (23.3 GB resident) while sign-off run 4 ran beside it, and the
+route was started again alone.
+
+Sign-off run 4, route stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/thurso_crx.toml -D top=build/thurso_crx/unrepaired
+--out build/so_top4u -j 8 --record`` on the routed top before the ECO
+(``make top-unrepaired``, layout of 519c818, 70 min)::
+
+    SIGNOFF OPEN thurso_crx (not signed off): 24 passed; open: routing, lvs,
+    slack, clocks, electrical
+
+Every miss is under a pending row. drc passes on the new pin openings (427 of
+2,135 windows), IR drop is 1.85% on VDD and 1.96% on VSS, power 220.7 mW.
+
+============ ==================================================================
+check        what failed
+============ ==================================================================
+routing      the route's 67 markers: 54 at 16 slice pins, 13 to the grid on
+             M3 (7 shorts)
+lvs          2 shorts to the grid on M3; the wells item as before
+slack        func setup met (+26.2 ps SS); func hold -106.3 ps at FF (309
+             endpoints) and -49.5 ps at TT, before the ECO's hold repair;
+             shift setup -6.4 ps; output hold scan_clk to cfg_clk -19.3 ps at
+             SS (run 3: -100.9 ps)
+clocks       port skew of clk_core 134.5 ps at SS (run 3: 245.4 ps), 389 of
+             455 port registers over, the latest u_input_dist.extended_word
+             [167] at 628.7 ps against a mean of 494.2 ps; clock slew at TT
+             136.7 ps at u_core_reset.sync_q against 60 ps, 23 of 4,033 pins
+             over (run 3: 56.0 ps, passed)
+electrical   244 pins over the 320 ps slew limit at SS, 21 at TT and 12 at
+             FF; at TT the worst is the east group's buffer input (474.0 ps)
+============ ==================================================================
+
+The port groups' buffers stand in the middle of their groups, so each is fed
+by a long wire from the tree above it, which the tree builder left without a
+repeater: 474 ps of slew at TT at the east group's buffer. That wire makes the
+east group late at sign-off, where the ECO's extraction, read on the
+placement estimate of that wire after a buffer was put ahead of it, saw it
+early. The groups' buffers belong beside the root, with the groups' own trees
+reaching out from there, or their trunks buffered; neither is built yet.

@@ -32,7 +32,7 @@ top after its ECO (flow of bd26c93) is `runs/thurso_crx_route.png`, and the rout
 
 ## Targets and results
 
-The slice is signed off (SIGNOFF PASS in its run 6); the top is not. Each
+The slice is signed off (SIGNOFF PASS in its run 7); the top is not. Each
 figure names its run and the commit whose files made it.
 
 | target | limit | measured | run, commit |
@@ -59,15 +59,17 @@ figure names its run and the commit whose files made it.
 | slice power (TT, workload) | none | 23.3 mW | slice sign-off run 7, 3169d91 |
 | top cells | estimate 15,000, ceiling 45,000 logic | 23,362 synthesized, 29,802 placed | top placement, e7ee78d |
 | top setup at placement, SS | within 47 ps (clk_core), 94 ps (clk_div2) | +3.7 ps, +35.6 ps | top placement, e7ee78d |
-| generator outputs aligned | 15 ps at SS and FF | 97.3, 96.6, 94.9 ps at SS (2.4 ps apart), 50.2, 50.1, 49.5 ps at FF (0.7 ps) | top tree stage, e7ee78d |
-| top insertion at the top's flops (SS) | 595 ps (clk_core), 714 ps (divided) | 752.2 ps at the latest clk_core register (SS), 514.7 ps (FF) | `make measure-flat` on the final top, bd26c93 |
-| top global route | no overflow | 0, 17.1% of tracks, M3 26.7% | top global route, e7ee78d |
-| top detailed route | no violation | route stage 29 markers, shorts at the slices' pins; ECO route 60 markers (47 at the slices' pins, 13 to the grid) | top route, e7ee78d; ECO, bd26c93 |
-| flat timing, func (SS / FF) | 0 ps | setup -90.2 / +182.0 ps, hold -79.2 / -63.7 ps (clk_div2); shift setup -67.3 ps, hold -159.6 / -107.6 ps | `make measure-flat` on the final top, bd26c93 |
-| skew across the hierarchy, clk_core / clk_div2 (SS) | 100 ps | 717.4 / 271.0 ps (clk_core with the generator registers) | `make measure-flat` on the final top, bd26c93 |
-| clk_core against clk_div2 in each slice instance (SS) | 60 ps | 68.2 to 90.5 ps | `make measure-flat` on the final top, bd26c93 |
-| top sign-off | SIGNOFF PASS | run 3 on the final top: FAIL, 20 checks pass; rtl, ir, drc and levels fail only on stale pending rows (now removed), lvs on 2 shorts to the grid and the wells limit; routing, slack, clocks and electrical open (`runs/top_route.rst`) | `signoff run signoff/thurso_crx.toml`, bd26c93 |
-| top IR drop | 2.5% | 1.85% VDD, 1.95% VSS (run 2: 4.70%, 4.48%) | top sign-off run 3, bd26c93 |
+| generator outputs aligned | 15 ps at SS and FF | 97.3, 96.6, 94.9 ps at SS (2.4 ps apart), 50.2, 50.1, 49.5 ps at FF (0.7 ps); not measured on a routed top | top tree stage, e7ee78d, the same at 519c818 |
+| top insertion at the top's flops (SS) | 595 ps (clk_core), 714 ps (divided) | 752.2 ps at the latest clk_core register (SS), 514.7 ps (FF), on the previous layout | `make measure-flat` on the final top of bd26c93 |
+| top global route | no overflow | 0, 17.3% of tracks | top global route, 519c818 |
+| top detailed route | no violation | route stage 67 markers (54 at 16 slice pins, 13 to the grid); the ECO's fresh route of c10fa9f is not finished | top route, 519c818 |
+| flat timing, func (SS / FF) | 0 ps | setup -90.2 / +182.0 ps, hold -79.2 / -63.7 ps (clk_div2); shift setup -67.3 ps, hold -159.6 / -107.6 ps, on the previous layout | `make measure-flat` on the final top of bd26c93 |
+| skew across the hierarchy, clk_core / clk_div2 (SS) | 100 ps | 717.4 / 271.0 ps (clk_core with the generator registers), on the previous layout | `make measure-flat` on the final top of bd26c93 |
+| clk_core against clk_div2 in each slice instance (SS) | 60 ps | 68.2 to 90.5 ps, on the previous layout | `make measure-flat` on the final top of bd26c93 |
+| top sign-off | SIGNOFF PASS | run 4 on the routed top before its ECO: OPEN, 24 checks pass, every miss under a pending row: routing (67 markers), lvs (2 shorts to the grid, the wells limit), slack (hold before the ECO, shift setup -6.4 ps, cfg_clk output hold -19.3 ps), clocks, electrical (`runs/top_route.rst`); run 3 on the previous final top: FAIL, 20 pass | `signoff run signoff/thurso_crx.toml -D top=build/thurso_crx/unrepaired`, 519c818; run 3, bd26c93 |
+| port skew, clk_core (SS) | 47.1 ps (5% of the period) | 134.5 ps, 389 of 455 port registers over (run 3: 245.4 ps) | top sign-off run 4, 519c818 |
+| clock slew at register pins, top (TT) | 60 ps | 136.7 ps, 23 of 4,033 pins over (run 3: 56.0 ps) | top sign-off run 4, 519c818 |
+| top IR drop | 2.5% | 1.85% VDD, 1.96% VSS (run 2: 4.70%, 4.48%) | top sign-off run 4, 519c818 |
 | top equivalence to the RTL (rtl) | every register | every register (305 of 14,775 points by random simulation) | top sign-off run 3, bd26c93 |
 | scan shift on the final netlists | every chain flushes | 4 slice chains, 40 top chains pass | `make scan-sim-slice` on run 7's netlist, 3169d91; `scan-sim-top` on the final top, bd26c93 |
 | routing demand | under 60% of tracks | 57% at most (southeast strip) | `runs/routing_demand.rst`, pin counts |
@@ -83,34 +85,39 @@ netlists too), the four-state reset simulation, and the slice routed to GDS
 with SIGNOFF PASS (run 7, on a slice built again from synthesis, with a bench
 of its own that leaves one mutant alive).
 
-The top was built again from synthesis with the flow changes of the last
-runs: register names kept by synthesis, scan pins of the northern slices on
-the west edge, root buffers back at the generator, hold repaired a corner at
-a time, the clk_core port buffer, denser M8 and M9 straps and via stacks with
-a cut pitch. It is routed, repaired by an ECO a corner at a time, and routed
-afresh after the ECO. Its sign-off run 3 passes rtl, IR drop (1.95%), drc
-and levels, which failed in run 2.
+The top was built again from the floorplan with three changes: the clk_core
+registers at the ADC and decision ports hang from three buffers of their own,
+balanced against each other; cfg_clk leaves after the registers' mean
+arrival; and the slice's abstract opens each pin's own layer round the pin.
+Sign-off run 4 on the routed top before its ECO is OPEN: 24 checks pass and
+every miss stands under a pending row. Port skew fell from 245.4 to 134.5 ps
+and the shift-mode output hold at cfg_clk from -100.9 to -19.3 ps. The ECO
+now repairs the shift mode in sessions of its own and reads the extraction
+of the clock nets that share a name with their buffer, which it had left on
+placement estimates; its fresh route is being made again, since the first
+was stopped by the kernel for lack of memory while sign-off ran beside it.
 
 Open, each listed in `signoff/pending` where sign-off sees it:
-- The final top misses timing, its clock tree and its routing. Sign-off run
-  3 reads -11.7 ps of functional hold (FF), -67.3 ps of shift setup and
-  -100.9 ps of shift output hold, and 128 pins over the slew limit at SS.
-  Flat, it reads -90.2 ps of setup (clk_core, SS) and -79.2 ps of hold
-  (clk_div2, SS). The ECO judged its repairs on the route stage's wires and
-  then routed the whole top afresh, since its incremental route stopped on
-  DRT-1231; a second ECO round on the fresh route has not been made.
-- The clock tree leaves the registers in the strips between the slices and
-  the die's edges 100 to 240 ps late (skew 717.4 ps with the generator
-  registers, latest clk_core register 752.2 ps against 595 ps), which fails
-  the port skew (245.4 ps against 47.1 ps at SS in run 3). Trials of the tree stage show that
-  roots of their own for the strips bring the decision registers within 27 ps
-  of each other, but none of them meets every limit yet (`runs/top_route.rst`).
-- 60 router markers after the ECO's route: 47 where top wires reach into a
-  slice's outline at its pins, because the abstract's obstruction covers each
-  pin on its own layer, and 13 to the grid, 2 of which lvs finds as shorts.
-  A ring of keepouts round the slices made it worse (146), and an abstract
-  with each pin's layer opened round the pin needs a new floorplan of the
-  top, since the database keeps the slice's master as first read.
+- Port skew of clk_core: 134.5 ps against 47.1 ps (run 4). The port groups'
+  buffers stand in the middle of their groups and are fed by long wires with
+  no repeater (474 ps of slew at TT at the east group's buffer), which makes
+  the east group late; the ECO's balancing read those wires on placement
+  estimates. The groups' buffers belong beside the root, or their trunks
+  buffered (`runs/top_route.rst`).
+- Clock slew at the top's registers: 136.7 ps at TT against 60 ps, 23 pins
+  (run 4; run 3 passed at 56.0 ps).
+- Timing: run 4 was taken before the ECO (func hold -106.3 ps at FF, shift
+  setup -6.4 ps, cfg_clk output hold -19.3 ps). The ECO's repair sessions,
+  on their own extraction, end with -10.5 ps of setup at dec_valid (SS),
+  hold at +25.0 ps (FF) and cfg_clk's hold at +18.2 ps; they have no
+  sign-off run yet. Flat timing figures are from the previous layout.
+- 67 router markers at the route stage: 54 at 16 of the slices' pins, where
+  the router still reaches the pin by a via stack through the obstructions
+  of the layers above and below (the opening covers only the pin's own
+  layer), and 13 to the grid on M3, two of which lvs finds as shorts. A ring
+  of keepouts (146 markers) and the one-layer opening did not cure them.
+- 244 pins over the slew limit at SS before the ECO, whose repair now works
+  with a 30% margin.
 - lvs at the top lists the n-wells inside the slices as untapped. The slice
   is checked there only to its pins, and the slice's own lvs finds every
   n-well tapped; this is listed as a limit of the check.
