@@ -52,6 +52,7 @@ top tree, port groups        tree         519c818        +14.5                  
 top global route, same       global route 519c818        -0.2 / 0                     +3.4   0                       top_route.rst
 top route, pin openings      route        519c818                                            0        67             top_route.rst
 top sign-off run 4, route    GDS          519c818        +26.2                        -106.3 0        67  5,082      top_route.rst
+top ECO, fresh route, final  GDS          c10fa9f        -211.3 own                   -150.2 0        47             top_route.rst
 ============================ ============ ============== ================= ========== ====== ======== === ========== ============
 
 Area is cell area, without taps and fill, except for the die area of the floorplan row.

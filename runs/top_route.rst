@@ -642,7 +642,18 @@ FF              hold -42.1 to +25.0 ps (125 endpoints, 14 buffers)
 
 The first attempt at the ECO's fresh route was killed by the kernel for lack
 of memory (23.3 GB resident) while sign-off run 4 ran beside it, and the
-route was started again alone.
+route was started again alone, with the command of the make recipe. It ends
+after iteration 7 with 47 markers (10,031, 1,888, 1,589, 171, 64, 48, 47,
+47): 25 at 9 of the slices' pins and 22 between signal wires and the grid on
+M3, 10 of them shorts. The final stage on this layout, at SS alone on the
+flow's own extraction, reads -211.3 ps of setup (TNS -1,362.7 ps) and
+-150.2 ps of hold. The worst setup paths start at the core reset's
+synchronizer (u_core_reset.sync_q, clocked ahead of the generator's gates,
+whose clock slew run 4 finds at 136.7 ps) and end at slice_in_valid and the
+slices' core_rst_n; the worst hold paths end at the east group's registers
+(slice_in_samples into u_input_dist.extended_word), which the fresh route
+made later than the ECO had read them. The ECO'd top has no sign-off run and
+no flat-timing run.
 
 Sign-off run 4, route stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -16,7 +16,7 @@ OpenROAD flow, as the slice `crx_slice` (placed eight times) and the top
 
 The placed top, an L of 349.1 by 609.1 um with the eight slices in three columns
 and the four history SRAMs at the elbow, as placed on the RTL of f2f787b (`runs/top_place.rst`, `runs/top_route.rst`). The final
-top after its ECO (flow of bd26c93) is `runs/thurso_crx_route.png`, and the routed slice,
+top after its ECO (flow of c10fa9f) is `runs/thurso_crx_route.png`, and the routed slice,
 149.9 by 79.9 um, of sign-off runs 5 to 7 is `runs/crx_slice_route.png`.
 
 ## Documents
@@ -62,7 +62,8 @@ figure names its run and the commit whose files made it.
 | generator outputs aligned | 15 ps at SS and FF | 97.3, 96.6, 94.9 ps at SS (2.4 ps apart), 50.2, 50.1, 49.5 ps at FF (0.7 ps); not measured on a routed top | top tree stage, e7ee78d, the same at 519c818 |
 | top insertion at the top's flops (SS) | 595 ps (clk_core), 714 ps (divided) | 752.2 ps at the latest clk_core register (SS), 514.7 ps (FF), on the previous layout | `make measure-flat` on the final top of bd26c93 |
 | top global route | no overflow | 0, 17.3% of tracks | top global route, 519c818 |
-| top detailed route | no violation | route stage 67 markers (54 at 16 slice pins, 13 to the grid); the ECO's fresh route of c10fa9f is not finished | top route, 519c818 |
+| top detailed route | no violation | route stage 67 markers (54 at 16 slice pins, 13 to the grid); the ECO's fresh route 47 (25 at 9 slice pins, 22 to the grid) | top route, 519c818; ECO, c10fa9f |
+| top timing after the ECO, own extraction (SS) | 0 ps | setup -211.3 ps (core reset synchronizer to slice_in_valid), hold -150.2 ps (into the east port group) | final stage of the ECO'd top, c10fa9f |
 | flat timing, func (SS / FF) | 0 ps | setup -90.2 / +182.0 ps, hold -79.2 / -63.7 ps (clk_div2); shift setup -67.3 ps, hold -159.6 / -107.6 ps, on the previous layout | `make measure-flat` on the final top of bd26c93 |
 | skew across the hierarchy, clk_core / clk_div2 (SS) | 100 ps | 717.4 / 271.0 ps (clk_core with the generator registers), on the previous layout | `make measure-flat` on the final top of bd26c93 |
 | clk_core against clk_div2 in each slice instance (SS) | 60 ps | 68.2 to 90.5 ps, on the previous layout | `make measure-flat` on the final top of bd26c93 |
@@ -73,7 +74,7 @@ figure names its run and the commit whose files made it.
 | top equivalence to the RTL (rtl) | every register | every register (305 of 14,775 points by random simulation) | top sign-off run 3, bd26c93 |
 | scan shift on the final netlists | every chain flushes | 4 slice chains, 40 top chains pass | `make scan-sim-slice` on run 7's netlist, 3169d91; `scan-sim-top` on the final top, bd26c93 |
 | routing demand | under 60% of tracks | 57% at most (southeast strip) | `runs/routing_demand.rst`, pin counts |
-| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | passes, about 15 min (6 passed, 0 failed) | clean clone of 4020c1b |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | passes, about 13 min (6 passed, 0 failed) | clean clone of cd6d151 |
 
 ## Status
 
@@ -94,8 +95,9 @@ every miss stands under a pending row. Port skew fell from 245.4 to 134.5 ps
 and the shift-mode output hold at cfg_clk from -100.9 to -19.3 ps. The ECO
 now repairs the shift mode in sessions of its own and reads the extraction
 of the clock nets that share a name with their buffer, which it had left on
-placement estimates; its fresh route is being made again, since the first
-was stopped by the kernel for lack of memory while sign-off ran beside it.
+placement estimates. Its fresh route ends with 47 markers, and the final
+stage reads -211.3 ps of setup and -150.2 ps of hold at SS on the flow's own
+extraction; the ECO'd top has no sign-off run yet.
 
 Open, each listed in `signoff/pending` where sign-off sees it:
 - Port skew of clk_core: 134.5 ps against 47.1 ps (run 4). The port groups'
@@ -109,9 +111,12 @@ Open, each listed in `signoff/pending` where sign-off sees it:
 - Timing: run 4 was taken before the ECO (func hold -106.3 ps at FF, shift
   setup -6.4 ps, cfg_clk output hold -19.3 ps). The ECO's repair sessions,
   on their own extraction, end with -10.5 ps of setup at dec_valid (SS),
-  hold at +25.0 ps (FF) and cfg_clk's hold at +18.2 ps; they have no
-  sign-off run yet. Flat timing figures are from the previous layout.
-- 67 router markers at the route stage: 54 at 16 of the slices' pins, where
+  hold at +25.0 ps (FF) and cfg_clk's hold at +18.2 ps, but after the fresh
+  route the final stage reads -211.3 ps of setup from the core reset's
+  synchronizer and -150.2 ps of hold into the east port group (SS). Flat
+  timing figures are from the previous layout.
+- 67 router markers at the route stage, 47 after the ECO's route (25 at the
+  slices' pins, 22 to the grid). At the route stage, 54 are at 16 of the slices' pins, where
   the router still reaches the pin by a via stack through the obstructions
   of the layers above and below (the opening covers only the pin's own
   layer), and 13 to the grid on M3, two of which lvs finds as shorts. A ring
