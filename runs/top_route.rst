@@ -694,3 +694,9 @@ east group late at sign-off, where the ECO's extraction, read on the
 placement estimate of that wire after a buffer was put ahead of it, saw it
 early. The groups' buffers belong beside the root, with the groups' own trees
 reaching out from there, or their trunks buffered; neither is built yet.
+
+Run 4's timing report at TT also gives the slew at the slices' clock pins,
+which sign-off does not judge at a macro's pin: up to 743.7 ps
+(u_slice_0/clk_div2), 670.4 ps (u_slice_1/clk_div2) and 458.4 ps
+(u_slice_5/clk_core), against 190.5 ps at most in run 3. The cause has not
+been read.

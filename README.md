@@ -107,7 +107,10 @@ Open, each listed in `signoff/pending` where sign-off sees it:
   estimates. The groups' buffers belong beside the root, or their trunks
   buffered (`runs/top_route.rst`).
 - Clock slew at the top's registers: 136.7 ps at TT against 60 ps, 23 pins
-  (run 4; run 3 passed at 56.0 ps).
+  (run 4; run 3 passed at 56.0 ps). Run 4's timing report also shows slews
+  up to 743 ps at the slices' clock pins at TT (u_slice_0/clk_div2; 190 ps
+  at most in run 3), which sign-off does not judge at a macro's pin; the
+  cause has not been read.
 - Timing: run 4 was taken before the ECO (func hold -106.3 ps at FF, shift
   setup -6.4 ps, cfg_clk output hold -19.3 ps). The ECO's repair sessions,
   on their own extraction, end with -10.5 ps of setup at dec_valid (SS),
