@@ -125,10 +125,10 @@ top-route: $(TOP_DIR)/5_2_route.odb
 # comes last, so that its hold repair sees cfg_clk's final delay. Ahead of its
 # repairs, a functional session balances the port register groups of clk_core
 # again on the routed wires, and a shift session sets cfg_clk's delay (see
-# flow/top/eco_clock.tcl). The repaired placement is then routed afresh, see
-# flow/top/eco_route.tcl.
+# flow/top/eco_clock.tcl). The changes are then routed into the routed
+# database, see flow/top/eco_route.tcl; ECO_ROUTE_FRESH=1 routes it afresh.
 $(TOP_DIR)/5_3_eco.stamp: $(TOP_DIR)/5_2_route.odb $(SLICE_FINAL_VIEWS) FORCE
-	$(call write_stamp,$< $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl flow/top/eco_clock.tcl flow/top/eco_route.tcl flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) ECO_SESSIONS=SS,shift_SS,shift_FF,FF ECO_RENAME_CLASHES=1 $(TOP_ECO_MARGINS) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(TOOL_VERSIONS))
+	$(call write_stamp,$< $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl flow/top/eco_clock.tcl flow/top/eco_route.tcl flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) ECO_SESSIONS=SS,shift_SS,shift_FF,FF ECO_RENAME_CLASHES=1 $(TOP_ECO_MARGINS) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) ECO_ROUTE_FRESH=$(ECO_ROUTE_FRESH) $(TOOL_VERSIONS))
 
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_3_eco.stamp
 	$(TOP_LEVEL) SLICE_VIEWS=$(SLICE_DIR) EXTRACT_DB=$(TOP_DIR)/5_2_route.odb EXTRACT_SPEF=$(TOP_DIR)/5_3_eco_in.spef \
@@ -145,7 +145,7 @@ $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_3_eco.stamp
 	ECO_DB_IN=$(TOP_DIR)/5_3_eco_shift_ff.odb ECO_DB_OUT=$(TOP_DIR)/5_3_eco_ff.odb \
 	$(OPENROAD_RUN) -log $(TOP_DIR)/5_3_eco_ff.log flow/eco.tcl
 	$(TOP_LEVEL) SLICE_VIEWS=$(SLICE_DIR) ECO_DB_IN=$(TOP_DIR)/5_3_eco_ff.odb ECO_BEFORE_IN=$(TOP_DIR)/5_3_eco_before.tcl \
-	DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(OPENROAD_RUN) -log $(TOP_DIR)/5_3_eco.log flow/top/eco_route.tcl
+	DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) ECO_ROUTE_FRESH=$(ECO_ROUTE_FRESH) $(OPENROAD_RUN) -log $(TOP_DIR)/5_3_eco.log flow/top/eco_route.tcl
 
 top-eco: $(TOP_DIR)/5_3_eco.odb
 

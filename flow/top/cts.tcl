@@ -102,12 +102,55 @@ foreach {side ports} [list north $adc_north east $adc_east decision {dec_data[*]
   puts "port registers: [llength $pins] at the $side ports on [lindex $tree_nets end]"
 }
 
+
+# slice clock pins
+# Most of the slices' clock pins face the channels between stacked slices,
+# which the tree builder does not see: it joined pins 88 um apart on one net
+# whose wire went round the slices, with slews up to 743 ps at a pin. Each
+# clock pin gets two buffers of its own: one just outside the pin, and one
+# ahead of it at the mouth of the channel on the central channel's side, so
+# that every slice pin is reached the same way, over the same length of wire
+# along the slice's edge, and the tree's sinks all lie in the central channel.
+set dbu [$block getDbUnitsPerMicron]
+set die_centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2.0}]
+set slice_pin_buffers {}
+foreach inst [lsort -dictionary [lmap i [$block getInsts] {expr {[[$i getMaster] getName] eq "crx_slice" ? [$i getName] : [continue]}}]] {
+  set slice [$block findInst $inst]
+  set sbox [$slice getBBox]
+  foreach clock {clk_core clk_div2} {
+    set pbox [[$slice findITerm $clock] getBBox]
+    set px [expr {([$pbox xMin] + [$pbox xMax]) / 2.0 / $dbu}]
+    if {abs([$pbox yMin] - [$sbox yMin]) < abs([$pbox yMax] - [$sbox yMax])} {
+      set y [expr {[$sbox yMin] / double($dbu) - 1.6}]
+    } else {
+      set y [expr {[$sbox yMax] / double($dbu) + 1.6}]
+    }
+    if {([$sbox xMin] + [$sbox xMax]) / 2.0 < $die_centre} {
+      set mouth [expr {[$sbox xMax] / double($dbu) + 1.6}]
+    } else {
+      set mouth [expr {[$sbox xMin] / double($dbu) - 1.6}]
+    }
+    set name ${clock}_[string map {u_ {}} $inst]
+    set pin_buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $inst/$clock] \
+      -location [list $px $y] -buffer_name ${name}_pin -net_name ${name}_pin_net]
+    set mouth_buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [get_full_name $pin_buffer]/A] \
+      -location [list $mouth $y] -buffer_name ${name}_mouth -net_name ${name}_mouth_net]
+    lappend slice_pin_buffers [get_full_name $pin_buffer] [get_full_name $mouth_buffer]
+  }
+}
+puts "slice clock pins: [expr {[llength $slice_pin_buffers] / 2}] pins with two buffers each"
+detailed_placement
+
 # clock trees
 # Each tree starts at its clock mux in the generator at the notch, and the net
 # from the clk_core pin to the three gates is left as placed, beside the pin.
 # Built together, the tree builder would delay the gates' inputs to balance the
 # trees below them, which parts the generator's outputs by hundreds of ps. The
 # slices are sinks whose own trees the views give as insertion delay.
+# The buffers at the slices' clock pins and those of the port groups are the
+# tree's macro sinks. Clustered by the tool's default, up to four within
+# 300 um, one leaf drove the east group's buffer and three slices over
+# 220 um of wire (474 ps of slew at TT); they are clustered by two within 20 um.
 clock_tree_synthesis \
   -clk_nets $tree_nets \
   -root_buf BUFx16f_ASAP7_75t_L \
@@ -115,7 +158,65 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size 24 \
   -sink_clustering_max_diameter 40 \
+  -macro_clustering_size 2 \
+  -macro_clustering_max_diameter 20 \
   -repair_clock_nets
+
+# history macros
+# Their clock pins take 25 fF each, and the tree gave one buffer to two of
+# them (92 ps of slew at TT against 60). Each gets a buffer beside its pin.
+foreach ram [get_cells -quiet -hierarchical -filter "ref_name == [file rootname [file tail $::env(RAM_LIB)]]"] {
+  set name [string map {. _ \[ _ \] _} [get_full_name $ram]]_clock
+  set box [[sta::sta_to_db_inst $ram] getBBox]
+  lassign [[[sta::sta_to_db_inst $ram] findITerm clk] getAvgXY] ok x y
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [get_full_name $ram]/clk] \
+    -location [list [expr {[$box xMin] / double($dbu) - 2.0}] [expr {$y / double($dbu)}]] \
+    -buffer_name $name -net_name ${name}_net
+}
+
+# slow clock pins
+# Where the tree builder hangs registers far from their leaf buffer, their
+# clock pins see slow edges: the decision registers in the strip along the
+# die's west edge were driven from the channel between two slices, 50 um away
+# (72 ps of slew at TT against 60), and the core reset's synchronizer from a
+# leaf among them 164 um away (137 ps). Registers whose slew exceeds 60 ps
+# here (SS, placement wires) get a buffer, one for each group of them within
+# 30 um that share a leaf, at the group's centre.
+detailed_placement
+estimate_parasitics -placement
+set slow {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew <= 60.0 || [get_property [get_cells -of_objects $pin] is_macro]} continue
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+  dict lappend slow [get_full_name $driver] [list $pin [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+set far 0
+dict for {driver sinks} $slow {
+  while {[llength $sinks] > 0} {
+    lassign [lindex $sinks 0] pin x0 y0
+    set group {}
+    set rest {}
+    foreach sink $sinks {
+      lassign $sink pin x y
+      if {abs($x - $x0) <= 30.0 && abs($y - $y0) <= 30.0} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set sinks $rest
+    set xs [lmap sink $group {lindex $sink 1}]
+    set ys [lmap sink $group {lindex $sink 2}]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [lmap sink $group {lindex $sink 0}] \
+      -location [list $x $y] -buffer_name slow_clock_$far -net_name slow_clock_${far}_net
+    puts [format "slow clock pins: %d from %s get a buffer at (%.1f, %.1f)" [llength $group] $driver $x $y]
+    incr far
+  }
+}
 
 # The tree builder moves each root buffer to the middle of the tree below it,
 # which put the clk_div4 buffer 130 um from its mux and gave that mux's output

@@ -4,11 +4,14 @@
 # again.
 # The tree stage balanced the three groups (see flow/top/cts.tcl) on
 # placement estimates. On the routed wires their trunks differ, so the ECO's
-# first session puts buffers ahead of the earlier groups' buffers until every
+# first session puts buffers after the earlier groups' buffers until every
 # group's mean arrival is within 15 ps of the latest; the ECO's route then
 # routes them with the repairs. A buffer adds about 25 ps, so a group less
 # than 15 ps behind gets none: with 12 ps, the groups overtook each other in
-# turn.
+# turn. Each goes on the short net from the group's buffer to its tree, which
+# then loses its extracted parasitics: put ahead of the group's buffer, the
+# buffer took the trunk's, and the session timed the trunk on placement
+# estimates (the route then made that group later than the session read).
 #
 # Shift sessions (ECO_MODE shift): cfg_clk, which shift mode times as a data
 # output against scan_clk's mean arrival at the registers, gets buffers ahead
@@ -113,7 +116,7 @@ if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"} {
     }
     foreach {side name} $early {
       lassign [[$block findInst $name] getLocation] x y
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/A] \
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_full_name [get_nets -of_objects [get_pins $name/Y]]] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name clk_core_ports_${side}_eco_delay_$round -net_name clk_core_ports_${side}_eco_delay_$round
     }

@@ -1,28 +1,58 @@
 # route of the ECO
-# The ECO's incremental route on the routed top stopped on DRT-1231 (a scan
-# enable pin left with no access point beside the moved cells), and a route
-# made again in that session from the saved guides ended with 1,801 markers.
-# The repaired placement is therefore routed afresh here, as the route stage
-# does: new cells are legalized with the others locked, every signal wire
-# goes, and global and detailed routing start over.
+# The repair sessions write unrouted databases (one a corner and mode, see
+# flow/top.mk). Here their cells are legalized with the rest locked and the
+# whole top is routed again in detail, from the route stage's guides.
+#
+# Routed afresh, with a new global route as well, the top came out 211 ps of
+# setup and 150 ps of hold off what the repairs had read on the route stage's
+# extraction: the new global route gave the clock trunks and the slice nets
+# other paths. Now the nets that the repairs left alone keep their guides
+# (which the route stage saved as it routed), and only the nets of changed
+# cells get new ones, from an incremental global route.
+#
+# An incremental route in a session of its own knows only the nets that have
+# guides, and marks a net for routing when one of its cells moves. Each
+# changed cell is therefore moved by one site before legalization, and each
+# net that the repair sessions made, which has no guide, is made again here
+# under its own name, so that the global route takes it up.
+#
+# Every signal wire goes before the detailed route. An incremental detailed
+# route, which kept the other nets' wires, stopped on DRT-1231 (a pin with no
+# access point) beside moved cells. With ECO_ROUTE_FRESH set, the global route
+# starts over as well, as the route stage's does.
 source $::env(LEVEL_KIT)
 read_db $::env(ECO_DB_IN)
 apply_kit_settings
 source [file dirname $::env(LEVEL_KIT)]/layers.tcl
 source $::env(ECO_BEFORE_IN)
 
-# new and resized cells move, the rest stay
 set block [ord::get_db_block]
-set changed 0
+set reports $::env(LEVEL_DIR)/reports
+set fresh [expr {[info exists ::env(ECO_ROUTE_FRESH)] && $::env(ECO_ROUTE_FRESH) ne ""}]
+set site [[lindex [$block getRows] 0] getSite]
+
+global_routing_layers
+if {!$fresh} {
+  global_route -start_incremental
+}
+
+# new and resized cells move, the rest stay
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    incr changed
+    lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
-puts "eco route: $changed cells added or resized"
+puts "eco route: [llength $changed] cells added or resized"
+if {!$fresh} {
+  foreach inst $changed {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + [$site getWidth]}] $y
+  }
+}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
@@ -36,11 +66,47 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_connect
 
-set reports $::env(LEVEL_DIR)/reports
-global_routing_layers
-global_route -congestion_iterations 100 -congestion_report_file $reports/5_3_eco_congestion.rpt -verbose
+if {$fresh} {
+  global_connect
+  global_route -congestion_iterations 100 -congestion_report_file $reports/5_3_eco_congestion.rpt -verbose
+} else {
+  # nets with no guide, made again under their own names
+  set made 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getGuides]] > 0} continue
+    set iterms [$net getITerms]
+    set bterms [$net getBTerms]
+    if {[llength $iterms] + [llength $bterms] < 2} continue
+    set name [$net getName]
+    set type [$net getSigType]
+    $net rename ${name}_unguided
+    set again [odb::dbNet_create $block $name]
+    $again setSigType $type
+    foreach term [concat $iterms $bterms] {
+      $term disconnect
+      $term connect $again
+    }
+    odb::dbNet_destroy $net
+    incr made
+  }
+  puts "eco route: $made nets with no guide made again"
+  global_connect
+  global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+
+  # every net with two pins or more now has a guide
+  set missing {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getGuides]] > 0} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend missing [$net getName]
+    }
+  }
+  if {[llength $missing]} {
+    error "eco route: [llength $missing] nets have no guide after the incremental route: [lrange $missing 0 9]"
+  }
+}
+
 source [file dirname $::env(LEVEL_KIT)]/layers.tcl
 detailed_route \
   -output_drc $reports/5_3_eco_drc.rpt \
