@@ -121,4 +121,130 @@ if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"} {
         -buffer_name clk_core_ports_${side}_eco_delay_$round -net_name clk_core_ports_${side}_eco_delay_$round
     }
   }
+
+
+  # port registers one by one
+  # The groups' means agree on the routed wires, but single registers stand
+  # apart from them: the core reset's synchronizer, far from its group, 94 ps
+  # after the port registers' mean at SS; the decision registers in the west
+  # strip, behind the tree stage's buffers for slow clock pins, 50 to 59 ps
+  # after; one input register 55 ps before. Sign-off holds each within 47 ps
+  # of the mean at every corner. A register more than 30 ps off the mean is
+  # moved to the clock leaf net within 40 um whose registers are clocked
+  # closest to the mean, where that is 10 ps nearer. A register still late
+  # whose clock comes from a buffer for slow clock pins has that buffer fed
+  # from the net ahead of its leaf buffer instead, which drops one buffer of
+  # delay; one still early gets a buffer ahead of its clock pin.
+  proc port_clock_pins {} {
+    set ends [get_fanout -from [get_ports {adc_data[*] adc_valid}] -endpoints_only -flat]
+    set starts [get_fanin -to [get_ports {dec_data[*] dec_valid}] -startpoints_only -flat]
+    set pins {}
+    foreach point [concat $ends $starts] {
+      set cell [get_cells -quiet -of_objects $point]
+      if {$cell eq ""} continue
+      set pin [get_pins -quiet [get_full_name $cell]/CLK]
+      if {$pin eq ""} continue
+      set clocks [get_property $pin clocks]
+      if {[llength $clocks] != 1 || [get_name $clocks] ne "clk_core"} continue
+      dict set pins [get_full_name $pin] $pin
+    }
+    return [dict values $pins]
+  }
+  proc pin_location {pin} {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  proc pin_arrival {pin} {
+    return [get_property $pin arrival_max_rise]
+  }
+  set ports [port_clock_pins]
+  set port_names [lmap pin $ports {get_full_name $pin}]
+  for {set round 0} {$round < 3} {incr round} {
+    set total 0.0
+    foreach pin $ports {
+      set total [expr {$total + [pin_arrival $pin]}]
+    }
+    set mean [expr {$total / [llength $ports]}]
+    set off {}
+    foreach pin $ports {
+      set arrival [pin_arrival $pin]
+      if {abs($arrival - $mean) > 30.0} {
+        lappend off [list $pin $arrival]
+      }
+    }
+    puts [format "eco port registers: %d, mean %.1f ps, %d more than 30 ps off%s" [llength $ports] $mean [llength $off] \
+      [join [lmap item $off {format ", %s %.1f ps" [get_full_name [lindex $item 0]] [lindex $item 1]}] {}]]
+    if {[llength $off] == 0} break
+
+    # leaf nets of clk_core with the registers that they clock
+    set leaves {}
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+      set clocks [get_property $pin clocks]
+      if {[llength $clocks] != 1 || [get_name $clocks] ne "clk_core"} continue
+      if {[get_full_name $pin] in $port_names} continue
+      set net [get_full_name [get_nets -of_objects $pin]]
+      dict lappend leaves $net [concat [pin_arrival $pin] [pin_location $pin]]
+    }
+
+    set moved 0
+    set fed {}
+    foreach item $off {
+      lassign $item pin arrival
+      lassign [pin_location $pin] x y
+      set own [get_full_name [get_nets -of_objects $pin]]
+      set best ""
+      set best_arrival $arrival
+      dict for {net sinks} $leaves {
+        if {$net eq $own} continue
+        set near 0
+        set sum 0.0
+        foreach sink $sinks {
+          lassign $sink a sx sy
+          set sum [expr {$sum + $a}]
+          if {abs($sx - $x) + abs($sy - $y) <= 40.0} {
+            set near 1
+          }
+        }
+        if {!$near} continue
+        set leaf_arrival [expr {$sum / [llength $sinks]}]
+        if {abs($leaf_arrival - $mean) < abs($best_arrival - $mean) - 10.0} {
+          set best $net
+          set best_arrival $leaf_arrival
+        }
+      }
+      if {$best ne ""} {
+        disconnect_pin $own $pin
+        connect_pin $best $pin
+        puts [format "eco port register: %s from %s (%.1f ps) to %s (%.1f ps)" \
+          [get_full_name $pin] $own $arrival $best $best_arrival]
+        incr moved
+        continue
+      }
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      set buffer [get_full_name [get_cells -of_objects $driver]]
+      if {$arrival > $mean && [string match slow_clock_* $buffer] && ![dict exists $fed $buffer]} {
+        set leaf_net [get_nets -of_objects [get_pins $buffer/A]]
+        set leaf [get_cells -of_objects [get_pins -of_objects $leaf_net -filter "direction==output"]]
+        set upper [get_nets -of_objects [get_pins [get_full_name $leaf]/A]]
+        disconnect_pin [get_full_name $leaf_net] [get_pins $buffer/A]
+        connect_pin [get_full_name $upper] [get_pins $buffer/A]
+        dict set fed $buffer 1
+        puts [format "eco port register: %s late (%.1f ps), %s fed from %s" \
+          [get_full_name $pin] $arrival $buffer [get_full_name $upper]]
+        incr moved
+      } elseif {$arrival < $mean} {
+        lassign [pin_location $pin] x y
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location [list $x $y] \
+          -buffer_name port_clock_delay_$round -net_name port_clock_delay_${round}_net
+        puts [format "eco port register: %s early (%.1f ps), a buffer ahead of it" [get_full_name $pin] $arrival]
+        incr moved
+      }
+    }
+    if {$moved == 0} break
+    # Pins moved between nets outside the resizer leave its parasitics
+    # inconsistent (EST-0104 at the next buffer): they are set up again as
+    # at the start of the session, and the moved nets keep their estimates.
+    estimate_parasitics -placement
+    read_spef $::env(LEVEL_DIR)/5_3_eco_in.spef
+  }
 }
