@@ -53,6 +53,11 @@ top global route, same       global route 519c818        -0.2 / 0               
 top route, pin openings      route        519c818                                            0        67             top_route.rst
 top sign-off run 4, route    GDS          519c818        +26.2                        -106.3 0        67  5,082      top_route.rst
 top ECO, fresh route, final  GDS          c10fa9f        -211.3 own                   -150.2 0        47             top_route.rst
+top tree, slice pin buffers  tree         f3e0bdc        +19.6                        -4.4                           top_route.rst
+top global route, same       global route f3e0bdc        +5.3 / 0                     +19.3  0                       top_route.rst
+top route                    route        f3e0bdc                                            0        64             top_route.rst
+top ECO, guides kept, final  GDS          e6c9e83        +34.0 own         -34.1      +2.5   0        49             top_route.rst
+top sign-off run 5           GDS          e6c9e83        -30.6             -34.1      -52.2  0        49  5,353      top_route.rst
 ============================ ============ ============== ================= ========== ====== ======== === ========== ============
 
 Area is cell area, without taps and fill, except for the die area of the floorplan row.

@@ -700,3 +700,172 @@ which sign-off does not judge at a macro's pin: up to 743.7 ps
 (u_slice_0/clk_div2), 670.4 ps (u_slice_1/clk_div2) and 458.4 ps
 (u_slice_5/clk_core), against 190.5 ps at most in run 3. The cause has not
 been read.
+
+Tree with buffers at the slices' clock pins, run 5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top was built again from its scan database (placement unchanged) with the
+flow of f3e0bdc for the tree, the global route and the route, and of e6c9e83
+for the ECO: ``make build/thurso_crx/5_2_route.odb`` (the tree and the global
+route at the default THREADS=4; the detailed route was stopped after 20
+minutes and run again with ``make THREADS=12``), then ``make THREADS=12
+build/thurso_crx/6_final.gds``. The causes of run 4's clock misses were read
+first, on its routed layout with the flow's extraction:
+
+- The slices' clock pins at up to 743.7 ps of slew at TT: the tree builder
+  clustered its macro sinks by four within 300 um, and the long-wire repair
+  then drove the clk_div2 pins of slices 0 to 2 (88 um apart, each facing a
+  channel between stacked slices) from one BUFx24 below slice 2, whose wire
+  went round the slices.
+- The clock slew at u_core_reset.sync_q (136.7 ps at TT): the synchronizer is
+  a port register (dec_valid is gated by the core reset) and hung from a leaf
+  of the decision group 164 um away; the decision registers in the strip
+  along the die's west edge were driven from the channel between slices 3
+  and 4, 50 um away (about 72 ps); the history macros' clock pins (25 fF)
+  shared one buffer by two (92 ps).
+- The east group's buffer input at 474 ps: the same macro clustering put it
+  on one leaf with the clock pins of slices 5 to 7.
+
+Changes (``flow/top/cts.tcl``): each slice clock pin gets a buffer just
+outside the pin and one ahead of it at the channel's mouth on the central
+channel's side, so that every slice pin is reached the same way and the
+tree's macro sinks all lie in the central channel; macro sinks are clustered
+by two within 20 um (one within 5 um crashed the tree builder, SIGSEGV in
+writeClockNetsToDb); each history macro's clock pin gets a buffer; and
+register clock pins over 60 ps at SS get a buffer for each group of them
+within 30 um that share a leaf. In the ECO (``flow/top/eco_clock.tcl``) a
+group's delay buffer now goes after the group's buffer, so that the trunk
+keeps its extraction, and port registers more than 30 ps off the port
+registers' mean are moved to a nearby leaf, fed from ahead of their leaf, or
+delayed. The ECO's route now keeps the route stage's guides for the nets
+that the repairs left alone (``flow/top/eco_route.tcl``): an incremental
+global route gives guides to the nets of changed cells, and to the nets that
+the repair sessions made, which are made again under their own names so that
+the incremental route takes them up; every signal wire is then routed again
+in detail from those guides.
+
+=============================== ==================== ========================
+figure                          run 4 layout         this layout
+=============================== ==================== ========================
+tree stage setup (SS)           +14.5 ps             +19.6 ps
+hold buffers, tree and hold     3,191 SS, 1,136 FF   1,670 SS, 268 FF
+tree stage hold (FF)            -9.6 ps              -4.4 ps
+port groups at the tree (SS)    557.9/548.2/559.5    473.5/470.8/478.4 ps
+global route                    17.3%, -0.2/+3.4 ps  16.98%, +5.3/+19.3 ps
+route markers (iteration 7)     67                   64 (54 slices, 10 grid)
+port groups, ECO's SS session   511.0/409.0/540.5    400.9/405.3/394.7 ps
+ECO route markers               47 (fresh route)     49 (guides kept)
+final stage (SS, own extr.)     -211.3 / -150.2 ps   -34.1 (clk_div2) / +2.5 ps
+slice clock pin slew (TT)       up to 743.7 ps       8.8 to 14.7 ps
+=============================== ==================== ========================
+
+The slice clock pin slews are the flow's own extraction at TT (sign-off does
+not judge a macro's pin). The route's markers fell per iteration 8,424,
+1,461, 1,141, 115, 76, 65, 64, 64, and the ECO route's 9,330, 1,696, 1,438,
+163, 79, 62, 49, 49 (38 minutes at 12 threads, 24.2 GB at its peak).
+
+ECO sessions on this route:
+
+=============== ===============================================================
+session         what it did
+=============== ===============================================================
+SS              groups within 10.6 ps, no buffer; input_valid_q moved from a
+                branch of the east group (367.6 ps) to a leaf at 406.5 ps; the
+                synchronizer's buffer fed from ahead of its leaf (456.6 to
+                369.9 ps), then a buffer ahead of its pin; 1,150 slew misses
+                (30% margin) took 701 buffers and 459 resized cells; hold
+                -87.3 to +25.1 ps (509 endpoints); setup +21.1 ps
+shift, SS       cfg_clk -147.9 to +11.8 ps with seven buffers ahead of its
+                port buffer; hold 154 endpoints
+shift, FF       cfg_clk -36.8 to +16.3 ps with four more; hold 3,708 endpoints
+                (412 repairs, 5,835 cells), +16.3 ps
+FF              hold -23.7 to +25.0 ps (338 endpoints, 121 repairs)
+=============== ===============================================================
+
+The repairs of the shift mode's hold at FF took 5,835 hold cells for 412
+repaired endpoints: the resizer puts a chain of BUFx2 on each. The top has
+56,357 instances after the ECO (48,302 at the route stage).
+
+Sign-off run 5, final top
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``signoff run signoff/thurso_crx.toml --out build/so_top5 -j 8 --record`` on
+the final top (flow of e6c9e83, 71 min)::
+
+    SIGNOFF OPEN thurso_crx (not signed off): 24 passed; open: routing, lvs,
+    slack, clocks, electrical
+
+drc passes, IR drop is 1.85% on VDD and 1.96% on VSS, power 220.6 mW at TT on
+the workload. The clock slew at the registers now passes (45.0 ps at TT,
+slice_in_samples[79]; run 4: 136.7 ps). Every miss is under a pending row:
+
+============ ==================================================================
+check        what failed
+============ ==================================================================
+routing      49 markers: 34 at the slices' edges along the central channel
+             (x = 160.48 to 160.70 um and 185.36 to 185.79 um), 15 between
+             signal wires and the grid on M3 (7 shorts)
+lvs          2 shorts to the grid on M3; the wells item as before
+slack        func setup -34.1 ps (SS, 6 endpoints, clk_div2 inside the top)
+             and -30.6 ps at dec_valid from the core reset synchronizer; func
+             hold -25.8 ps (TT) and -42.1 ps (FF, 91 endpoints), the worst
+             into the synchronizer's second stage; output hold at cfg_out_data
+             -18.1 ps (TT) and -29.2 ps (FF); shift hold -45.9, -50.4 and
+             -52.2 ps (SS, TT, FF) from the adc ports into extended_word
+clocks       port skew of clk_core 121.9 ps (SS), 112.2 ps (TT), 105.0 ps
+             (FF) against 47.1 ps: u_core_reset.sync_q at 553.8 ps against a
+             mean of 431.9 ps, and the 25 decision registers behind the tree
+             stage's buffers for slow clock pins 47 to 61 ps after the mean
+electrical   12 pins over the 320 ps slew limit at SS (worst 360.6 ps at
+             u_tap_update.gather_grad_q[6][141] D), 6 at TT, 2 at FF
+============ ==================================================================
+
+The ECO's view and sign-off's differ on the clock of the synchronizer and of
+the decision registers. The ECO's SS session read the decision registers
+within 30 ps of the mean and put the synchronizer within 30 ps by feeding its
+buffer from ahead of its leaf and adding one buffer; sign-off reads them 47 to
+121 ps late. The flow's own extraction of the route stage, timed alone with
+this repository's constraints, agrees with sign-off (decision registers 50 to
+59 ps after the mean, the synchronizer 94 ps), so the difference lies in the
+ECO session's parasitics of those nets, which was not read further. The
+synchronizer's buffer sits beside it and is fed over some 160 um from the
+decision group's tree; the decision registers' buffers add one stage to
+their leaf. Both belong on the general clk_core tree nearby, at the tree
+stage, where the group trees are made.
+
+The slack misses after the ECO come out 55 ps (setup) and 23 to 77 ps (hold)
+off what the ECO's sessions read on the route stage's extraction, against
+201 ps and 175 ps with the fresh route of run 4's ECO (the same comparison,
+final stage against the sessions). The func hold misses at FF are into the
+core reset synchronizer's second stage, whose clock the ECO moved later than
+its first stage's; the shift hold misses are from the adc ports, whose hold
+budget counts from scan_clk's mean arrival.
+
+The slice markers are the ones of run 4 in kind: the router ends an M7 wire
+on a track up to 0.24 um inside a slice's east or west edge (M7 is the only
+layer that the slices leave open) and drops a via stack through the slice's
+obstructions on M2 to M6 to reach a wire in the channel. An obstruction on
+M7 along those edges, 0.6 um deep inside the outline, is tried below.
+
+Own measurements on this layout: ``make measure-flat`` (flat timing in sta,
+each level's final netlist and SPEF) and ``make scan-sim-top
+SCAN_TOP_DB=build/thurso_crx/6_final.odb`` (40 chains flushed, 40 pass):
+
+================================== =========================== ===============
+figure (flat, SS / FF)             run 5 layout                bd26c93 layout
+================================== =========================== ===============
+func setup, clk_core / clk_div2    -60.0 / -34.1 ps (SS)       -90.2 ps
+func hold, clk_core / clk_div2     -19.1 / -49.0 ps (SS),      -79.2 ps (SS),
+                                   -42.1 / -40.9 ps (FF)       -63.7 ps (FF)
+shift setup / hold                 +14.9 / -44.9 ps (SS),      -67.3 / -159.6,
+                                   -48.3 ps hold (FF)          -107.6 ps
+skew across the hierarchy (SS)     606.3 ps (clk_core, with    717.4 /
+                                   the generator registers),   271.0 ps
+                                   256.1 ps (clk_div2)
+clk_core against clk_div2 in the   -8.1 to 60.6 ps             68.2 to 90.5 ps
+slices (SS)
+latest clk_core register (SS)      641.1 ps                    752.2 ps
+clk_core against clk_div4, top     102.3 ps (SS), 62.1 ps (FF) 143.3 / 92.1 ps
+clock-tree pins over their slew    0 of 43,883                 not recorded
+limit (flat)
+================================== =========================== ===============

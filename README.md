@@ -16,7 +16,7 @@ OpenROAD flow, as the slice `crx_slice` (placed eight times) and the top
 
 The placed top, an L of 349.1 by 609.1 um with the eight slices in three columns
 and the four history SRAMs at the elbow, as placed on the RTL of f2f787b (`runs/top_place.rst`, `runs/top_route.rst`). The final
-top after its ECO (flow of c10fa9f) is `runs/thurso_crx_route.png`, and the routed slice,
+top after its ECO (flow of e6c9e83, sign-off run 5) is `runs/thurso_crx_route.png`, and the routed slice,
 149.9 by 79.9 um, of sign-off runs 5 to 7 is `runs/crx_slice_route.png`.
 
 ## Documents
@@ -59,20 +59,21 @@ figure names its run and the commit whose files made it.
 | slice power (TT, workload) | none | 23.3 mW | slice sign-off run 7, 3169d91 |
 | top cells | estimate 15,000, ceiling 45,000 logic | 23,362 synthesized, 29,802 placed | top placement, e7ee78d |
 | top setup at placement, SS | within 47 ps (clk_core), 94 ps (clk_div2) | +3.7 ps, +35.6 ps | top placement, e7ee78d |
-| generator outputs aligned | 15 ps at SS and FF | 97.3, 96.6, 94.9 ps at SS (2.4 ps apart), 50.2, 50.1, 49.5 ps at FF (0.7 ps); not measured on a routed top | top tree stage, e7ee78d, the same at 519c818 |
-| top insertion at the top's flops (SS) | 595 ps (clk_core), 714 ps (divided) | 752.2 ps at the latest clk_core register (SS), 514.7 ps (FF), on the previous layout | `make measure-flat` on the final top of bd26c93 |
-| top global route | no overflow | 0, 17.3% of tracks | top global route, 519c818 |
-| top detailed route | no violation | route stage 67 markers (54 at 16 slice pins, 13 to the grid); the ECO's fresh route 47 (25 at 9 slice pins, 22 to the grid) | top route, 519c818; ECO, c10fa9f |
-| top timing after the ECO, own extraction (SS) | 0 ps | setup -211.3 ps (core reset synchronizer to slice_in_valid), hold -150.2 ps (into the east port group) | final stage of the ECO'd top, c10fa9f |
-| flat timing, func (SS / FF) | 0 ps | setup -90.2 / +182.0 ps, hold -79.2 / -63.7 ps (clk_div2); shift setup -67.3 ps, hold -159.6 / -107.6 ps, on the previous layout | `make measure-flat` on the final top of bd26c93 |
-| skew across the hierarchy, clk_core / clk_div2 (SS) | 100 ps | 717.4 / 271.0 ps (clk_core with the generator registers), on the previous layout | `make measure-flat` on the final top of bd26c93 |
-| clk_core against clk_div2 in each slice instance (SS) | 60 ps | 68.2 to 90.5 ps, on the previous layout | `make measure-flat` on the final top of bd26c93 |
-| top sign-off | SIGNOFF PASS | run 4 on the routed top before its ECO: OPEN, 24 checks pass, every miss under a pending row: routing (67 markers), lvs (2 shorts to the grid, the wells limit), slack (hold before the ECO, shift setup -6.4 ps, cfg_clk output hold -19.3 ps), clocks, electrical (`runs/top_route.rst`); run 3 on the previous final top: FAIL, 20 pass | `signoff run signoff/thurso_crx.toml -D top=build/thurso_crx/unrepaired`, 519c818; run 3, bd26c93 |
-| port skew, clk_core (SS) | 47.1 ps (5% of the period) | 134.5 ps, 389 of 455 port registers over (run 3: 245.4 ps) | top sign-off run 4, 519c818 |
-| clock slew at register pins, top (TT) | 60 ps | 136.7 ps, 23 of 4,033 pins over (run 3: 56.0 ps) | top sign-off run 4, 519c818 |
-| top IR drop | 2.5% | 1.85% VDD, 1.96% VSS (run 2: 4.70%, 4.48%) | top sign-off run 4, 519c818 |
-| top equivalence to the RTL (rtl) | every register | every register (305 of 14,775 points by random simulation) | top sign-off run 3, bd26c93 |
-| scan shift on the final netlists | every chain flushes | 4 slice chains, 40 top chains pass | `make scan-sim-slice` on run 7's netlist, 3169d91; `scan-sim-top` on the final top, bd26c93 |
+| generator outputs aligned | 15 ps at SS and FF | 97.3, 96.6, 94.9 ps at SS (2.4 ps apart), 50.2, 50.1, 49.5 ps at FF (0.7 ps, e7ee78d); not measured on a routed top | top tree stage, e7ee78d, the same at SS at 519c818 and e6c9e83 |
+| top insertion at the top's flops (SS) | 595 ps (clk_core), 714 ps (divided) | 641.1 ps at the latest clk_core register (SS) (bd26c93: 752.2 ps) | `make measure-flat` on the final top, e6c9e83 |
+| top global route | no overflow | 0, 16.98% of tracks | top global route, f3e0bdc |
+| top detailed route | no violation | route stage 64 markers (54 at the slices' edges along the central channel, 10 to the grid); the ECO's route 49 (34 at the slices' edges, 15 to the grid) | top route, f3e0bdc; ECO, e6c9e83 |
+| top timing after the ECO, own extraction (SS) | 0 ps | setup -34.1 ps (clk_div2, inside the top), +34.0 ps (clk_core); hold +2.5 ps (c10fa9f: -211.3, -150.2 ps) | final stage of the ECO'd top, e6c9e83 |
+| flat timing, func (SS / FF) | 0 ps | setup -60.0 ps (clk_core, SS), -34.1 ps (clk_div2); hold -49.0 ps (SS), -42.1 ps (FF); shift setup +14.9 ps, hold -44.9 / -48.3 ps | `make measure-flat` on the final top, e6c9e83 |
+| skew across the hierarchy, clk_core / clk_div2 (SS) | 100 ps | 606.3 / 256.1 ps (clk_core with the generator registers; bd26c93: 717.4 / 271.0 ps) | `make measure-flat` on the final top, e6c9e83 |
+| clk_core against clk_div2 in each slice instance (SS) | 60 ps | -8.1 to 60.6 ps, slice 2 over by 0.6 ps (bd26c93: 68.2 to 90.5 ps) | `make measure-flat` on the final top, e6c9e83 |
+| top sign-off | SIGNOFF PASS | run 5 on the final top: OPEN, 24 checks pass, every miss under a pending row: routing (49 markers), lvs (2 shorts to the grid, the wells limit), slack (setup -34.1 ps, hold -42.1 ps func FF, -52.2 ps shift FF), clocks (port skew), electrical (12 slew pins at SS) (`runs/top_route.rst`); run 4 on the route stage of 519c818: OPEN, 24 pass | `signoff run signoff/thurso_crx.toml --out build/so_top5`, e6c9e83 |
+| port skew, clk_core (SS) | 47.1 ps (5% of the period) | 121.9 ps, 26 of 455 port registers over, the worst the core reset synchronizer (run 4: 134.5 ps, 389 over) | top sign-off run 5, e6c9e83 |
+| clock slew at register pins, top (TT) | 60 ps | 45.0 ps, none over (run 4: 136.7 ps) | top sign-off run 5, e6c9e83 |
+| slew at the slices' clock pins (TT, own extraction) | none set | 8.8 to 14.7 ps (run 4's layout: up to 743.7 ps) | final top, e6c9e83 |
+| top IR drop | 2.5% | 1.85% VDD, 1.96% VSS (run 2: 4.70%, 4.48%) | top sign-off run 5, e6c9e83 |
+| top equivalence to the RTL (rtl) | every register | every register (305 of 14,775 points by random simulation, not a full proof) | top sign-off run 5, e6c9e83 |
+| scan shift on the final netlists | every chain flushes | 4 slice chains, 40 top chains pass | `make scan-sim-slice` on run 7's netlist, 3169d91; `scan-sim-top SCAN_TOP_DB=build/thurso_crx/6_final.odb` on the final top, e6c9e83 |
 | routing demand | under 60% of tracks | 57% at most (southeast strip) | `runs/routing_demand.rst`, pin counts |
 | CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | passes, about 13 min (6 passed, 0 failed) | clean clone of cd6d151 |
 
@@ -86,46 +87,38 @@ netlists too), the four-state reset simulation, and the slice routed to GDS
 with SIGNOFF PASS (run 7, on a slice built again from synthesis, with a bench
 of its own that leaves one mutant alive).
 
-The top was built again from the floorplan with three changes: the clk_core
-registers at the ADC and decision ports hang from three buffers of their own,
-balanced against each other; cfg_clk leaves after the registers' mean
-arrival; and the slice's abstract opens each pin's own layer round the pin.
-Sign-off run 4 on the routed top before its ECO is OPEN: 24 checks pass and
-every miss stands under a pending row. Port skew fell from 245.4 to 134.5 ps
-and the shift-mode output hold at cfg_clk from -100.9 to -19.3 ps. The ECO
-now repairs the shift mode in sessions of its own and reads the extraction
-of the clock nets that share a name with their buffer, which it had left on
-placement estimates. Its fresh route ends with 47 markers, and the final
-stage reads -211.3 ps of setup and -150.2 ps of hold at SS on the flow's own
-extraction; the ECO'd top has no sign-off run yet.
+The top's tree, route and ECO were built again (flow of e6c9e83,
+`runs/top_route.rst`). Each slice clock pin now has a buffer beside it and
+one at the channel's mouth, the tree's macro sinks are clustered by two
+within 20 um, and the history macros and the register clock pins that the
+tree left slow get buffers of their own; the ECO's route keeps the route
+stage's guides for the nets that the repairs left alone. Sign-off run 5 on
+the final top is OPEN: 24 checks pass and every miss stands under a pending
+row. The clock slew at the registers passes (45.0 ps at TT, from 136.7 ps),
+the slices' clock pins see 8.8 to 14.7 ps (from up to 743.7 ps), and the
+final stage reads -34.1 ps of setup and +2.5 ps of hold at SS on the flow's
+own extraction (from -211.3 and -150.2 ps).
 
 Open, each listed in `signoff/pending` where sign-off sees it:
-- Port skew of clk_core: 134.5 ps against 47.1 ps (run 4). The port groups'
-  buffers stand in the middle of their groups and are fed by long wires with
-  no repeater (474 ps of slew at TT at the east group's buffer), which makes
-  the east group late; the ECO's balancing read those wires on placement
-  estimates. The groups' buffers belong beside the root, or their trunks
-  buffered (`runs/top_route.rst`).
-- Clock slew at the top's registers: 136.7 ps at TT against 60 ps, 23 pins
-  (run 4; run 3 passed at 56.0 ps). Run 4's timing report also shows slews
-  up to 743 ps at the slices' clock pins at TT (u_slice_0/clk_div2; 190 ps
-  at most in run 3), which sign-off does not judge at a macro's pin; the
-  cause has not been read.
-- Timing: run 4 was taken before the ECO (func hold -106.3 ps at FF, shift
-  setup -6.4 ps, cfg_clk output hold -19.3 ps). The ECO's repair sessions,
-  on their own extraction, end with -10.5 ps of setup at dec_valid (SS),
-  hold at +25.0 ps (FF) and cfg_clk's hold at +18.2 ps, but after the fresh
-  route the final stage reads -211.3 ps of setup from the core reset's
-  synchronizer and -150.2 ps of hold into the east port group (SS). Flat
-  timing figures are from the previous layout.
-- 67 router markers at the route stage, 47 after the ECO's route (25 at the
-  slices' pins, 22 to the grid). At the route stage, 54 are at 16 of the slices' pins, where
-  the router still reaches the pin by a via stack through the obstructions
-  of the layers above and below (the opening covers only the pin's own
-  layer), and 13 to the grid on M3, two of which lvs finds as shorts. A ring
-  of keepouts (146 markers) and the one-layer opening did not cure them.
-- 244 pins over the slew limit at SS before the ECO, whose repair now works
-  with a 30% margin.
+- Port skew of clk_core: 121.9 ps against 47.1 ps (run 5; run 4: 134.5 ps).
+  26 registers are over: the core reset synchronizer (553.8 ps against a
+  mean of 431.9 ps), hung from the decision group's tree 160 um away, and 25
+  decision registers behind the tree stage's buffers for slow clock pins (47
+  to 61 ps late). The ECO's session read them within 30 ps, the flow's own
+  extraction timed alone agrees with sign-off; they belong on the general
+  clk_core tree nearby, at the tree stage.
+- Timing (run 5): func setup -34.1 ps (clk_div2, inside the top) and -30.6 ps
+  at dec_valid; func hold -42.1 ps at FF into the synchronizer's second
+  stage; output hold at cfg_out_data -29.2 ps (FF); shift hold -52.2 ps (FF)
+  from the adc ports. The misses lie 55 ps (setup) and up to 77 ps (hold)
+  off what the ECO's sessions read, against 201 and 175 ps with the fresh
+  route before. Flat timing (`make measure-flat` on the final top) reads
+  -60.0 ps of setup and -49.0 ps of hold at SS.
+- 49 router markers after the ECO's route (64 at the route stage): 34 at the
+  slices' edges along the central channel, where the router ends an M7 wire
+  just inside a slice's outline and drops a via stack through the slice's
+  obstructions, and 15 to the grid on M3, 7 of them shorts (2 found by lvs).
+- 12 pins over the slew limit at SS (run 4: 244).
 - lvs at the top lists the n-wells inside the slices as untapped. The slice
   is checked there only to its pins, and the slice's own lvs finds every
   n-well tapped; this is listed as a limit of the check.
@@ -168,3 +161,7 @@ check of the placed slice.
 
 Stages rebuild when the hash of their inputs changes, so a fresh checkout
 with a kept `build/` reruns nothing that is unchanged.
+
+The thread count is make's `THREADS` (4 unless given). Results repeat at a
+given count; the top of sign-off run 5 had its tree and global route at 4
+and its detailed route, ECO and final stage at `THREADS=12`.
