@@ -58,6 +58,7 @@ top global route, same       global route f3e0bdc        +5.3 / 0               
 top route                    route        f3e0bdc                                            0        64             top_route.rst
 top ECO, guides kept, final  GDS          e6c9e83        +34.0 own         -34.1      +2.5   0        49             top_route.rst
 top sign-off run 5           GDS          e6c9e83        -30.6             -34.1      -52.2  0        49  5,353      top_route.rst
+top route, M7 obstructions   route        e6f883c        +6.2 / 0 (GRT)               +18.6  0        25             top_route.rst
 ============================ ============ ============== ================= ========== ====== ======== === ========== ============
 
 Area is cell area, without taps and fill, except for the die area of the floorplan row.

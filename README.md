@@ -62,7 +62,7 @@ figure names its run and the commit whose files made it.
 | generator outputs aligned | 15 ps at SS and FF | 97.3, 96.6, 94.9 ps at SS (2.4 ps apart), 50.2, 50.1, 49.5 ps at FF (0.7 ps, e7ee78d); not measured on a routed top | top tree stage, e7ee78d, the same at SS at 519c818 and e6c9e83 |
 | top insertion at the top's flops (SS) | 595 ps (clk_core), 714 ps (divided) | 641.1 ps at the latest clk_core register (SS) (bd26c93: 752.2 ps) | `make measure-flat` on the final top, e6c9e83 |
 | top global route | no overflow | 0, 16.98% of tracks | top global route, f3e0bdc |
-| top detailed route | no violation | route stage 64 markers (54 at the slices' edges along the central channel, 10 to the grid); the ECO's route 49 (34 at the slices' edges, 15 to the grid) | top route, f3e0bdc; ECO, e6c9e83 |
+| top detailed route | no violation | route stage 64 markers (54 at the slices' edges along the central channel, 10 to the grid); the ECO's route 49 (34 at the slices' edges, 15 to the grid); with M7 obstructions at the slices' edges, route stage only: 25, none at the slices, 25 to the grid | top route, f3e0bdc; ECO, e6c9e83; route stage, e6f883c |
 | top timing after the ECO, own extraction (SS) | 0 ps | setup -34.1 ps (clk_div2, inside the top), +34.0 ps (clk_core); hold +2.5 ps (c10fa9f: -211.3, -150.2 ps) | final stage of the ECO'd top, e6c9e83 |
 | flat timing, func (SS / FF) | 0 ps | setup -60.0 ps (clk_core, SS), -34.1 ps (clk_div2); hold -49.0 ps (SS), -42.1 ps (FF); shift setup +14.9 ps, hold -44.9 / -48.3 ps | `make measure-flat` on the final top, e6c9e83 |
 | skew across the hierarchy, clk_core / clk_div2 (SS) | 100 ps | 606.3 / 256.1 ps (clk_core with the generator registers; bd26c93: 717.4 / 271.0 ps) | `make measure-flat` on the final top, e6c9e83 |
@@ -88,7 +88,8 @@ with SIGNOFF PASS (run 7, on a slice built again from synthesis, with a bench
 of its own that leaves one mutant alive).
 
 The top's tree, route and ECO were built again (flow of e6c9e83,
-`runs/top_route.rst`). Each slice clock pin now has a buffer beside it and
+`runs/top_route.rst`; e6f883c then adds M7 obstructions at the slices'
+edges, run to the route stage only). Each slice clock pin now has a buffer beside it and
 one at the channel's mouth, the tree's macro sinks are clustered by two
 within 20 um, and the history macros and the register clock pins that the
 tree left slow get buffers of their own; the ECO's route keeps the route
@@ -104,9 +105,10 @@ Open, each listed in `signoff/pending` where sign-off sees it:
   26 registers are over: the core reset synchronizer (553.8 ps against a
   mean of 431.9 ps), hung from the decision group's tree 160 um away, and 25
   decision registers behind the tree stage's buffers for slow clock pins (47
-  to 61 ps late). The ECO's session read them within 30 ps, the flow's own
-  extraction timed alone agrees with sign-off; they belong on the general
-  clk_core tree nearby, at the tree stage.
+  to 61 ps late). The ECO's session read them within 30 ps; its renaming of
+  the instances that share a name with their net moves the clock arrivals it
+  reads by 79 ps on average (`runs/top_route.rst`). They belong on the
+  general clk_core tree nearby, at the tree stage.
 - Timing (run 5): func setup -34.1 ps (clk_div2, inside the top) and -30.6 ps
   at dec_valid; func hold -42.1 ps at FF into the synchronizer's second
   stage; output hold at cfg_out_data -29.2 ps (FF); shift hold -52.2 ps (FF)
@@ -118,6 +120,9 @@ Open, each listed in `signoff/pending` where sign-off sees it:
   slices' edges along the central channel, where the router ends an M7 wire
   just inside a slice's outline and drops a via stack through the slice's
   obstructions, and 15 to the grid on M3, 7 of them shorts (2 found by lvs).
+  e6f883c lays obstructions on M7 along those edges; run to the route stage
+  only, it leaves no marker at the slices but 25 to the grid on M3 (21
+  shorts), and the top at that commit has no ECO or sign-off run.
 - 12 pins over the slew limit at SS (run 4: 244).
 - lvs at the top lists the n-wells inside the slices as untapped. The slice
   is checked there only to its pins, and the slice's own lvs finds every
