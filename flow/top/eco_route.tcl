@@ -3,10 +3,12 @@
 # flow/top.mk). Here their cells are legalized with the rest locked and the
 # whole top is routed again in detail, from the route stage's guides.
 #
-# Routed afresh, with a new global route as well, the top came out 211 ps of
-# setup and 150 ps of hold off what the repairs had read on the route stage's
-# extraction: the new global route gave the clock trunks and the slice nets
-# other paths. Now the nets that the repairs left alone keep their guides
+# Routed afresh, with a new global route as well, the top's final stage read
+# -211.3 ps of setup and -150.2 ps of hold where the repairs had read -10.5
+# and +25.0 ps on the route stage's extraction: the new global route gave the
+# clock trunks and the slice nets other paths. With the guides kept, the
+# next ECO's final stage read -34.1 and +2.5 ps against +21.1 and +25.0 ps.
+# Now the nets that the repairs left alone keep their guides
 # (which the route stage saved as it routed), and only the nets of changed
 # cells get new ones, from an incremental global route.
 #
