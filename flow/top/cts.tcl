@@ -68,25 +68,16 @@ for {set bit 0} {$bit < 384} {incr bit} {
   }
 }
 lappend adc_east adc_valid
-foreach {side ports} [list north $adc_north east $adc_east decision {dec_data[*] dec_valid}] {
-  if {$side eq "decision"} {
-    set ends [get_fanin -to [get_ports $ports] -startpoints_only -flat]
-  } else {
-    set ends [get_fanout -from [get_ports $ports] -endpoints_only -flat]
-  }
+source [file dirname [info script]]/ports.tcl
+foreach {side inputs outputs} [list north $adc_north {} east $adc_east {} decision {} {dec_data[*] dec_valid}] {
   set pins {}
   set xs {}
   set ys {}
-  foreach end $ends {
-    set cell [get_cells -quiet -of_objects $end]
-    if {$cell eq ""} continue
-    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
-    if {$clock_pin eq "" || [dict exists $port_seen [get_full_name $clock_pin]]} continue
-    set clocks [get_property $clock_pin clocks]
-    if {[llength $clocks] != 1 || [get_name $clocks] ne "clk_core"} continue
+  foreach clock_pin [clk_core_port_clock_pins $inputs $outputs] {
+    if {[dict exists $port_seen [get_full_name $clock_pin]]} continue
     dict set port_seen [get_full_name $clock_pin] 1
     lappend pins $clock_pin
-    lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $clock_pin]] getLocation] x y
     lappend xs $x
     lappend ys $y
   }

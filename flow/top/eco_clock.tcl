@@ -135,21 +135,6 @@ if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"} {
   # whose clock comes from a buffer for slow clock pins has that buffer fed
   # from the net ahead of its leaf buffer instead, which drops one buffer of
   # delay; one still early gets a buffer ahead of its clock pin.
-  proc port_clock_pins {} {
-    set ends [get_fanout -from [get_ports {adc_data[*] adc_valid}] -endpoints_only -flat]
-    set starts [get_fanin -to [get_ports {dec_data[*] dec_valid}] -startpoints_only -flat]
-    set pins {}
-    foreach point [concat $ends $starts] {
-      set cell [get_cells -quiet -of_objects $point]
-      if {$cell eq ""} continue
-      set pin [get_pins -quiet [get_full_name $cell]/CLK]
-      if {$pin eq ""} continue
-      set clocks [get_property $pin clocks]
-      if {[llength $clocks] != 1 || [get_name $clocks] ne "clk_core"} continue
-      dict set pins [get_full_name $pin] $pin
-    }
-    return [dict values $pins]
-  }
   proc pin_location {pin} {
     lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
     return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
@@ -157,7 +142,8 @@ if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"} {
   proc pin_arrival {pin} {
     return [get_property $pin arrival_max_rise]
   }
-  set ports [port_clock_pins]
+  source [file dirname [info script]]/ports.tcl
+  set ports [clk_core_port_clock_pins {adc_data[*] adc_valid} {dec_data[*] dec_valid}]
   set port_names [lmap pin $ports {get_full_name $pin}]
   for {set round 0} {$round < 3} {incr round} {
     set total 0.0
@@ -176,14 +162,22 @@ if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"} {
       [join [lmap item $off {format ", %s %.1f ps" [get_full_name [lindex $item 0]] [lindex $item 1]}] {}]]
     if {[llength $off] == 0} break
 
-    # leaf nets of clk_core with the registers that they clock
-    set leaves {}
+    # leaf nets of clk_core: their registers' mean arrival and locations
+    set sinks {}
     foreach pin [all_registers -clock_pins -edge_triggered] {
       set clocks [get_property $pin clocks]
       if {[llength $clocks] != 1 || [get_name $clocks] ne "clk_core"} continue
       if {[get_full_name $pin] in $port_names} continue
       set net [get_full_name [get_nets -of_objects $pin]]
-      dict lappend leaves $net [concat [pin_arrival $pin] [pin_location $pin]]
+      dict lappend sinks $net [concat [pin_arrival $pin] [pin_location $pin]]
+    }
+    set leaves {}
+    dict for {net list} $sinks {
+      set sum 0.0
+      foreach sink $list {
+        set sum [expr {$sum + [lindex $sink 0]}]
+      }
+      dict set leaves $net [list [expr {$sum / [llength $list]}] [lmap sink $list {lrange $sink 1 2}]]
     }
 
     set moved 0
@@ -194,19 +188,18 @@ if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"} {
       set own [get_full_name [get_nets -of_objects $pin]]
       set best ""
       set best_arrival $arrival
-      dict for {net sinks} $leaves {
+      dict for {net leaf} $leaves {
         if {$net eq $own} continue
+        lassign $leaf leaf_arrival locations
         set near 0
-        set sum 0.0
-        foreach sink $sinks {
-          lassign $sink a sx sy
-          set sum [expr {$sum + $a}]
+        foreach location $locations {
+          lassign $location sx sy
           if {abs($sx - $x) + abs($sy - $y) <= 40.0} {
             set near 1
+            break
           }
         }
         if {!$near} continue
-        set leaf_arrival [expr {$sum / [llength $sinks]}]
         if {abs($leaf_arrival - $mean) < abs($best_arrival - $mean) - 10.0} {
           set best $net
           set best_arrival $leaf_arrival
@@ -233,7 +226,6 @@ if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"} {
           [get_full_name $pin] $arrival $buffer [get_full_name $upper]]
         incr moved
       } elseif {$arrival < $mean} {
-        lassign [pin_location $pin] x y
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location [list $x $y] \
           -buffer_name port_clock_delay_$round -net_name port_clock_delay_${round}_net
         puts [format "eco port register: %s early (%.1f ps), a buffer ahead of it" [get_full_name $pin] $arrival]

@@ -73,13 +73,23 @@ if {$fresh} {
   global_connect
   global_route -congestion_iterations 100 -congestion_report_file $reports/5_3_eco_congestion.rpt -verbose
 } else {
+  # signal nets with two pins or more and no guide
+  proc unguided_nets {block} {
+    set nets {}
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [llength [$net getGuides]] > 0} continue
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+        lappend nets $net
+      }
+    }
+    return $nets
+  }
+
   # nets with no guide, made again under their own names
   set made 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [llength [$net getGuides]] > 0} continue
+  foreach net [unguided_nets $block] {
     set iterms [$net getITerms]
     set bterms [$net getBTerms]
-    if {[llength $iterms] + [llength $bterms] < 2} continue
     set name [$net getName]
     set type [$net getSigType]
     $net rename ${name}_unguided
@@ -97,13 +107,7 @@ if {$fresh} {
   global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 
   # every net with two pins or more now has a guide
-  set missing {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [llength [$net getGuides]] > 0} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-      lappend missing [$net getName]
-    }
-  }
+  set missing [lmap net [unguided_nets $block] {$net getName}]
   if {[llength $missing]} {
     error "eco route: [llength $missing] nets have no guide after the incremental route: [lrange $missing 0 9]"
   }

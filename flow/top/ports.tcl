@@ -1,0 +1,27 @@
+# clk_core registers at the ADC and decision ports
+# Sign-off holds the registers on port paths within 5% of the period of
+# their mean arrival: the registers that the given input ports reach and
+# those that reach the given output ports, here only those clocked by
+# clk_core alone. The tree stage groups them (flow/top/cts.tcl) and the ECO
+# moves single ones back to the mean (flow/top/eco_clock.tcl). Returns their
+# clock pins, each once, in the order found.
+proc clk_core_port_clock_pins {inputs outputs} {
+  set points {}
+  if {[llength $inputs]} {
+    set points [get_fanout -from [get_ports $inputs] -endpoints_only -flat]
+  }
+  if {[llength $outputs]} {
+    set points [concat $points [get_fanin -to [get_ports $outputs] -startpoints_only -flat]]
+  }
+  set pins {}
+  foreach point $points {
+    set cell [get_cells -quiet -of_objects $point]
+    if {$cell eq ""} continue
+    set pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$pin eq "" || [dict exists $pins [get_full_name $pin]]} continue
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name $clocks] ne "clk_core"} continue
+    dict set pins [get_full_name $pin] $pin
+  }
+  return [dict values $pins]
+}
