@@ -10,8 +10,6 @@ if {[info exists ::env(ECO_DB_IN)]} {
 read_db $db_in
 apply_kit_settings
 source [file dirname $::env(LEVEL_KIT)]/layers.tcl
-set ::clock_tree_built 1
-read_sdc $::env(LEVEL_SDC)
 set reports $::env(LEVEL_DIR)/reports
 
 # insert_buffer gives a buffer and its net one name, and the SPEF reader takes
@@ -46,6 +44,14 @@ if {[llength $corners] > 1} {
 } else {
   read_spef $::env(LEVEL_DIR)/5_3_eco_in.spef
 }
+
+# The constraints come after the parasitics, because their port budgets take
+# the register whose clock arrives nearest the mean as a reference pin. Read
+# first, the choice was made on unloaded wires and fell on a register 62 ps
+# from the mean, so every shift input at the top looked 60 ps later for hold
+# than at sign-off.
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
 
 report_worst_slack -max
 report_worst_slack -min

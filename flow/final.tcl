@@ -2,8 +2,6 @@ source $::env(LEVEL_KIT)
 read_db $::env(LEVEL_DIR)/5_3_eco.odb
 apply_kit_settings
 source [file dirname $::env(LEVEL_KIT)]/layers.tcl
-set ::clock_tree_built 1
-read_sdc $::env(LEVEL_SDC)
 
 # fill
 # every threshold flavour in use needs fillers of its own implant
@@ -39,6 +37,11 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(LEVEL_DIR)/6_final.spef
 read_spef $::env(LEVEL_DIR)/6_final.spef
+
+# after the parasitics, since the port budgets pick their reference register
+# by its clock arrival
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
 
 set reports $::env(LEVEL_DIR)/reports
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/6_final_paths.rpt

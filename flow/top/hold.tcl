@@ -9,8 +9,8 @@ read_db $::env(HOLD_DB_IN)
 apply_kit_settings
 source [file dirname [info script]]/layers.tcl
 set ::clock_tree_built 1
-read_sdc [lindex $::env(TOP_SDC) 0]
 estimate_parasitics -placement
+read_sdc [lindex $::env(TOP_SDC) 0]
 
 repair_timing -hold -hold_margin 15
 global_connect

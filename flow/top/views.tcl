@@ -18,13 +18,15 @@ set file [open $sdc w]
 puts -nonewline $file $text
 close $file
 
-set ::clock_tree_built 1
-read_sdc $sdc
+# parasitics first, since the port budgets pick their reference register by
+# its clock arrival
 if {[info exists ::env(VIEW_SPEF)]} {
   read_spef $::env(VIEW_SPEF)
 } else {
   estimate_parasitics -placement
 }
+set ::clock_tree_built 1
+read_sdc $sdc
 
 # abstract, once
 if {$corner eq "SS"} {
