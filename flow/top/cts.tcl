@@ -75,7 +75,7 @@ source [file dirname [info script]]/ports.tcl
 # register too, but it sits among the logic that its output resets, 160 um
 # from the decision registers in the west strip. In their group it hung from
 # a leaf of theirs and came 122 ps after the port registers' mean (sign-off
-# run 5). It is left out of the groups and matched to them after the tree.
+# run 5). It is left out of the groups and matched after the tree.
 set reset_pins {}
 foreach inst [$block getInsts] {
   if {[string match u_core_reset.* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
@@ -109,6 +109,34 @@ foreach {side inputs outputs} [list north $adc_north {} east $adc_east {} decisi
   lappend tree_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]]
   lappend port_groups $side [get_full_name $buffer] $pins
   puts "port registers: [llength $pins] at the $side ports on [lindex $tree_nets end]"
+}
+
+# The scan chains' end registers of clk_core, at scan_in and scan_out, are
+# port registers too. Those outside the groups stay on the general tree and
+# are matched after it, in sets within 30 um of each other.
+set chain_ends {}
+foreach clock_pin [clk_core_port_clock_pins {scan_in[*]} {scan_out[*]}] {
+  if {[dict exists $port_seen [get_full_name $clock_pin]]} continue
+  dict set port_seen [get_full_name $clock_pin] 1
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $clock_pin]] getLocation] x y
+  lappend chain_ends [list $clock_pin [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+}
+set chain_end_sets {}
+while {[llength $chain_ends]} {
+  lassign [lindex $chain_ends 0] pin x0 y0
+  set near {}
+  set rest {}
+  foreach end $chain_ends {
+    lassign $end pin x y
+    if {abs($x - $x0) <= 30.0 && abs($y - $y0) <= 30.0} {
+      lappend near $pin
+    } else {
+      lappend rest $end
+    }
+  }
+  set chain_ends $rest
+  lappend chain_end_sets $near
+  puts "scan chain ends: [join [lmap pin $near {get_full_name $pin}] {, }]"
 }
 
 
@@ -268,8 +296,8 @@ foreach {name mux} $root_buffers {
 detailed_placement
 
 set ::clock_tree_built 1
-read_sdc [lindex $::env(TOP_SDC) 0]
 estimate_parasitics -placement
+read_sdc [lindex $::env(TOP_SDC) 0]
 if {[info exists ::env(CTS_TREE_DB)]} {
   write_db $::env(CTS_TREE_DB)
 }
@@ -333,71 +361,105 @@ for {set round 0} {$round <= 8} {incr round} {
 detailed_placement
 estimate_parasitics -placement
 
-# core reset synchronizer against the port groups
-# Its two registers get one buffer beside them, fed from the clk_core tree
-# net within 50 um whose driver leaves closest to the port registers' mean,
-# less the buffer's own stage, and not after it, and then delay buffers ahead
-# of it while they are more than 12 ps early. Nets that reach a macro's clock
-# pin are left alone.
-set port_pins [concat {*}[lmap {side buffer pins} $port_groups {set pins}]]
-set port_mean [mean_arrival $port_pins]
-set xs {}
-set ys {}
-foreach pin $reset_pins {
-  lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-  lappend xs [expr {$x / double($dbu)}]
-  lappend ys [expr {$y / double($dbu)}]
-}
-set reset_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
-set reset_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
-set reset_buffer [get_full_name [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $reset_pins \
-  -location [list $reset_x $reset_y] -buffer_name core_reset_clock -net_name core_reset_clock_net]]
-estimate_parasitics -placement
-set stage [expr {[mean_arrival $reset_pins] - [get_property [get_pins $reset_buffer/A] arrival_max_rise]}]
-set own_net [get_full_name [get_nets -of_objects [get_pins $reset_buffer/A]]]
-set best ""
-foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]] || [$inst getName] eq $reset_buffer} continue
-  lassign [$inst getLocation] x y
-  if {abs($x / double($dbu) - $reset_x) + abs($y / double($dbu) - $reset_y) > 50.0} continue
-  set output [get_pins -quiet [$inst getName]/Y]
-  if {$output eq "" || [[$inst findITerm Y] getNet] eq "NULL"} continue
-  set clocks [get_property $output clocks]
-  if {[llength $clocks] != 1 || [get_name $clocks] ne "clk_core"} continue
-  set macro 0
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set macro 1
+# single registers against the register mean
+# Sign-off holds the port registers within 47 ps of the mean arrival over
+# every clk_core register of the top, which lay 36 ps before the port groups'
+# mean (sign-off run 6). The core reset's synchronizer and the scan chains'
+# end registers stand apart from the groups. Each set gets one buffer beside
+# it, fed from the clk_core tree net nearby whose driver leaves closest to
+# the register mean, less the buffer's own stage, and not after it, and then
+# delay buffers ahead of it while it is more than 12 ps early. Nets that reach
+# a macro's clock pin are left alone.
+proc match_to_mean {block name pins target} {
+  set dbu [$block getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    lappend xs [expr {$x / double($dbu)}]
+    lappend ys [expr {$y / double($dbu)}]
+  }
+  set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+  set buffer [get_full_name [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins \
+    -location [list $cx $cy] -buffer_name $name -net_name ${name}_net]]
+  estimate_parasitics -placement
+  set stage [expr {[mean_arrival $pins] - [get_property [get_pins $buffer/A] arrival_max_rise]}]
+  set own_net [get_full_name [get_nets -of_objects [get_pins $buffer/A]]]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst getName] eq $buffer} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x / double($dbu) - $cx) + abs($y / double($dbu) - $cy)}]
+    if {$distance > 100.0} continue
+    set output [get_pins -quiet [$inst getName]/Y]
+    if {$output eq "" || [[$inst findITerm Y] getNet] eq "NULL"} continue
+    set clocks [get_property $output clocks]
+    if {[llength $clocks] != 1 || [get_name $clocks] ne "clk_core"} continue
+    set macro 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set macro 1
+      }
+    }
+    if {$macro} continue
+    lappend candidates [list $distance [get_full_name [get_nets -of_objects $output]] \
+      [expr {[get_property $output arrival_max_rise] + $stage}]]
+  }
+
+  # the latest net that is not late, first within 50 um, then within 100 um;
+  # where every net near the registers is late, the earliest of them
+  set best ""
+  foreach radius {50.0 100.0} {
+    foreach candidate $candidates {
+      lassign $candidate distance net predicted
+      if {$distance > $radius || $predicted > $target + 5.0} continue
+      if {$best eq "" || $predicted > $best_predicted} {
+        set best $net
+        set best_predicted $predicted
+      }
+    }
+    if {$best ne ""} break
+  }
+  if {$best eq ""} {
+    foreach candidate $candidates {
+      lassign $candidate distance net predicted
+      if {$best eq "" || $predicted < $best_predicted} {
+        set best $net
+        set best_predicted $predicted
+      }
     }
   }
-  if {$macro} continue
-  set predicted [expr {[get_property $output arrival_max_rise] + $stage}]
-  if {$predicted > $port_mean + 5.0} continue
-  if {$best eq "" || $predicted > $best_predicted} {
-    set best [get_full_name [get_nets -of_objects $output]]
-    set best_predicted $predicted
+  if {$best eq ""} {
+    error "no clk_core tree net within 100 um of $name"
+  }
+  if {$best ne $own_net} {
+    disconnect_pin $own_net [get_pins $buffer/A]
+    connect_pin $best [get_pins $buffer/A]
+  }
+  puts [format "%s: register mean %.1f ps, fed from %s (%.1f ps expected)" $name $target $best $best_predicted]
+  for {set round 0} {$round <= 8} {incr round} {
+    estimate_parasitics -placement
+    set arrival [mean_arrival $pins]
+    puts [format "%s: %.1f ps" $name $arrival]
+    if {$target - $arrival <= 12.0 || $round == 8} {
+      break
+    }
+    lassign [[$block findInst $buffer] getLocation] x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $buffer/A] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${name}_delay_$round -net_name ${name}_delay_${round}_net
   }
 }
-if {$best eq ""} {
-  error "no clk_core tree net within 50 um of the core reset synchronizer leaves before the port registers' mean"
-}
-if {$best ne $own_net} {
-  disconnect_pin $own_net [get_pins $reset_buffer/A]
-  connect_pin $best [get_pins $reset_buffer/A]
-}
-puts [format "core reset synchronizer: port registers' mean %.1f ps, its buffer fed from %s (%.1f ps expected)" \
-  $port_mean $best $best_predicted]
-for {set round 0} {$round <= 8} {incr round} {
-  estimate_parasitics -placement
-  set arrival [mean_arrival $reset_pins]
-  puts [format "core reset synchronizer: %.1f ps" $arrival]
-  if {$port_mean - $arrival <= 12.0 || $round == 8} {
-    break
-  }
-  lassign [[$block findInst $reset_buffer] getLocation] x y
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $reset_buffer/A] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name core_reset_clock_delay_$round -net_name core_reset_clock_delay_${round}_net
+
+set register_mean [clk_core_register_mean]
+puts [format "clk_core registers: mean %.1f ps, port groups %.1f ps" $register_mean \
+  [mean_arrival [concat {*}[lmap {side buffer pins} $port_groups {set pins}]]]]
+match_to_mean $block core_reset_clock $reset_pins $register_mean
+set index 0
+foreach pins $chain_end_sets {
+  match_to_mean $block chain_end_clock_$index $pins $register_mean
+  incr index
 }
 detailed_placement
 estimate_parasitics -placement
@@ -407,6 +469,39 @@ estimate_parasitics -placement
 # it took clk_core past its insertion limit, so only clk_div2 is raised.
 source [file dirname [info script]]/../clock_balance.tcl
 balance_clock_roots [dict filter $roots key clk_core clk_div2] BUFx4_ASAP7_75t_L 20.0 5
+
+# slice clock pins against each other
+# Each slice was closed with its clk_core and clk_div2 pins fed alike, and
+# the tree reached them up to 83 ps apart (slice 5, sign-off run 6), which
+# flat timing showed inside the slices. The earlier pin of each slice gets
+# buffers ahead of its pin buffer until the two are within 15 ps. A bound
+# under about half a buffer's delay made a slice go back and forth.
+set slice_names [lsort -dictionary [lmap i [$block getInsts] {expr {[[$i getMaster] getName] eq "crx_slice" ? [$i getName] : [continue]}}]]
+for {set round 0} {$round <= 6} {incr round} {
+  estimate_parasitics -placement
+  set early {}
+  foreach inst $slice_names {
+    set core [get_property [get_pins $inst/clk_core] arrival_max_rise]
+    set div2 [get_property [get_pins $inst/clk_div2] arrival_max_rise]
+    puts [format "slice pins: %s clk_core %.1f ps, clk_div2 %.1f ps" $inst $core $div2]
+    if {abs($div2 - $core) > 15.0} {
+      lappend early $inst [expr {$div2 > $core ? "clk_core" : "clk_div2"}]
+    }
+  }
+  if {[llength $early] == 0 || $round == 6} {
+    break
+  }
+  foreach {inst clock} $early {
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $inst/$clock]] -filter "direction==output"]
+    set pin_buffer [get_full_name [get_cells -of_objects $driver]]
+    lassign [[$block findInst $pin_buffer] getLocation] x y
+    set name ${clock}_[string map {u_ {}} $inst]_match_$round
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pin_buffer/A] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name $name -net_name ${name}_net
+  }
+}
+detailed_placement
 
 # cfg_clk against the registers
 # In shift the configuration master takes cfg_clk as a data output against
@@ -446,9 +541,11 @@ for {set round 0} {$round <= 10} {incr round} {
 detailed_placement
 
 # timing repair with the tree in place
-# the constraints are read again, so that the port budgets follow the tree
-read_sdc [lindex $::env(TOP_SDC) 0]
+# The constraints are read again, so that the port budgets follow the tree,
+# after the parasitics, since the budgets pick their reference register by
+# its clock arrival.
 estimate_parasitics -placement
+read_sdc [lindex $::env(TOP_SDC) 0]
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
 set_case_analysis 0 [get_ports {test_mode scan_en}]

@@ -137,12 +137,14 @@ if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"} {
   # after the port registers' mean at SS; the decision registers in the west
   # strip, behind the tree stage's buffers for slow clock pins, 50 to 59 ps
   # after; one input register 55 ps before. Sign-off holds each within 47 ps
-  # of the mean at every corner. A register more than 30 ps off the mean is
-  # moved to the clock leaf net within 40 um whose registers are clocked
-  # closest to the mean, where that is 10 ps nearer. A register still late
-  # whose clock comes from a buffer for slow clock pins has that buffer fed
-  # from the net ahead of its leaf buffer instead, which drops one buffer of
-  # delay; one still early gets a buffer ahead of its clock pin.
+  # of the mean over every clk_core register, at every corner, and counts the
+  # scan chains' end registers at scan_in and scan_out as port registers. A
+  # register more than 40 ps off that mean is moved to the clock leaf net
+  # within 40 um whose registers are clocked closest to the mean, where that
+  # is 10 ps nearer. A register still late whose clock comes from a buffer for
+  # slow clock pins has that buffer fed from the net ahead of its leaf buffer
+  # instead, which drops one buffer of delay; one still early gets a buffer
+  # ahead of its clock pin.
   proc pin_location {pin} {
     lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
     return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
@@ -151,22 +153,18 @@ if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"} {
     return [get_property $pin arrival_max_rise]
   }
   source [file dirname [info script]]/ports.tcl
-  set ports [clk_core_port_clock_pins {adc_data[*] adc_valid} {dec_data[*] dec_valid}]
+  set ports [clk_core_port_clock_pins {adc_data[*] adc_valid scan_in[*]} {dec_data[*] dec_valid scan_out[*]}]
   set port_names [lmap pin $ports {get_full_name $pin}]
   for {set round 0} {$round < 3} {incr round} {
-    set total 0.0
-    foreach pin $ports {
-      set total [expr {$total + [pin_arrival $pin]}]
-    }
-    set mean [expr {$total / [llength $ports]}]
+    set mean [clk_core_register_mean]
     set off {}
     foreach pin $ports {
       set arrival [pin_arrival $pin]
-      if {abs($arrival - $mean) > 30.0} {
+      if {abs($arrival - $mean) > 40.0} {
         lappend off [list $pin $arrival]
       }
     }
-    puts [format "eco port registers: %d, mean %.1f ps, %d more than 30 ps off%s" [llength $ports] $mean [llength $off] \
+    puts [format "eco port registers: %d, register mean %.1f ps, %d more than 40 ps off%s" [llength $ports] $mean [llength $off] \
       [join [lmap item $off {format ", %s %.1f ps" [get_full_name [lindex $item 0]] [lindex $item 1]}] {}]]
     if {[llength $off] == 0} break
 

@@ -25,3 +25,13 @@ proc clk_core_port_clock_pins {inputs outputs} {
   }
   return [dict values $pins]
 }
+
+# mean arrival over every clk_core register of the top, midway between early
+# and late, as the constraints' helper counts it for the port budgets
+proc clk_core_register_mean {} {
+  lassign [::clock_arrival::measure clk_core] name pins means
+  if {[dict size $means] != 1} {
+    error "expected clk_core's mean at one corner, found [dict size $means]"
+  }
+  return [sta::time_sta_ui [lindex [dict values $means] 0]]
+}
