@@ -57,7 +57,10 @@ set_false_path -hold -from $resets
 # The divider count stays on clk_core while every other register shifts on
 # scan_clk, and the two clocks have no common period. Its only crossing, the
 # word index into crx_input_dist, is never captured because every scan flop
-# takes SI in this mode. It is bounded to one clk_core period instead of being
-# timed between unrelated edges.
-set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks scan_clk] 941.2
+# takes SI in this mode. It is bounded instead of being timed between
+# unrelated edges. The bound is one and a half clk_core periods, because in
+# the functional mode the divider register is clocked at the port, ahead of
+# the clk_div2 tree, so hold repair delays the index by about the tree's
+# latency and setup allows one period plus that latency.
+set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks scan_clk] 1411.8
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks scan_clk]
