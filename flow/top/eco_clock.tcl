@@ -1,7 +1,7 @@
 # Clock changes of the top's ECO, ahead of its repairs, on the routed wires.
 #
-# Functional sessions at SS: the port register groups of clk_core, balanced
-# again.
+# Functional sessions at SS: the port register groups of clk_core balanced
+# again, then each slice's two clock pins and the single port registers.
 # The tree stage balanced the three groups (see flow/top/cts.tcl) on
 # placement estimates. On the routed wires their trunks differ, so the ECO's
 # first session puts buffers after the earlier groups' buffers until every
@@ -97,29 +97,143 @@ if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"} {
     lappend groups $side [$inst getName] $pins
   }
 
-  proc group_mean {pins} {
+  # port register groups against the register mean
+  # Sign-off takes each register's clock arrival midway between early and
+  # late, and holds the port registers within 47 ps of the mean over every
+  # clk_core register. On the routed wires the groups came about 40 ps after
+  # that mean (midway 478 to 512 ps against 463 ps, the north group latest),
+  # and the groups are two fifths of the registers. Each group's buffer is
+  # fed again from the clk_core tree net within 150 um whose driver leaves
+  # closest to the other registers' mean, less the group's own stage, and not
+  # after it, or else from the earliest such net where that gains 10 ps.
+  # Buffers left without a load go, and a group still more than 15 ps early
+  # gets buffers after its own buffer.
+  proc mid_arrival {pin} {
+    return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+  }
+  proc mid_mean {pins} {
     set total 0.0
     foreach pin $pins {
-      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      set total [expr {$total + [mid_arrival $pin]}]
     }
     return [expr {$total / [llength $pins]}]
   }
-  for {set round 0} {$round <= 10} {incr round} {
-    set means {}
-    foreach {side name pins} $groups {
-      dict set means $side [group_mean $pins]
+  source [file dirname [info script]]/ports.tcl
+  set ports [clk_core_port_clock_pins {adc_data[*] adc_valid scan_in[*]} {dec_data[*] dec_valid scan_out[*]}]
+  set port_names {}
+  foreach pin $ports {
+    dict set port_names [get_full_name $pin] 1
+  }
+  lassign [::clock_arrival::measure clk_core] name measured means
+  set total 0.0
+  set count 0
+  dict for {pin corners} $measured {
+    if {[dict exists $port_names [sta::get_full_name $pin]]} continue
+    set total [expr {$total + [sta::time_sta_ui [lindex [dict values $corners] 0]]}]
+    incr count
+  }
+  set target [expr {$total / $count}]
+  puts [format "eco port groups: register mean %.1f ps, %d other registers at %.1f ps" \
+    [clk_core_register_mean] $count $target]
+
+  # buffers below the groups, which no group may hang from
+  set below {}
+  foreach {side name pins} $groups {
+    set queue [list $name]
+    while {[llength $queue]} {
+      set queue [lassign $queue inst]
+      dict set below $inst 1
+      foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $inst/Y]] -filter "direction==input"] {
+        set cell [get_cells -of_objects $load]
+        if {[string match BUF* [get_property $cell ref_name]]} {
+          lappend queue [get_full_name $cell]
+        }
+      }
     }
-    if {$round == 0} {
-      set target [tcl::mathfunc::max {*}[dict values $means]]
+  }
+
+  set dbu [$block getDbUnitsPerMicron]
+  foreach {side name pins} $groups {
+    set stage [expr {[mid_mean $pins] - [mid_arrival [get_pins $name/A]]}]
+    lassign [[$block findInst $name] getLocation] gx gy
+    set own [[[$block findInst $name] findITerm A] getNet]
+    set own_name [get_full_name [get_nets -of_objects [get_pins $name/A]]]
+    set best ""
+    set fallback ""
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]] || [dict exists $below [$inst getName]]} continue
+      lassign [$inst getLocation] x y
+      if {abs($x - $gx) + abs($y - $gy) > 150 * $dbu} continue
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      set pin [get_pins [$inst getName]/Y]
+      set clocks [get_property $pin clocks]
+      if {[llength $clocks] != 1 || [get_name $clocks] ne "clk_core"} continue
+      set macro 0
+      foreach iterm [[$output getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          set macro 1
+        }
+      }
+      if {$macro} continue
+      set predicted [expr {[mid_arrival $pin] + $stage}]
+      set net [get_full_name [get_nets -of_objects $pin]]
+      if {$predicted <= $target + 5.0 && ($best eq "" || $predicted > $best_predicted)} {
+        set best $net
+        set best_predicted $predicted
+      }
+      if {$fallback eq "" || $predicted < $fallback_predicted} {
+        set fallback $net
+        set fallback_predicted $predicted
+      }
     }
-    puts "eco port groups: [join [lmap {side mean} $means {format "%s %.1f ps" $side $mean}] {, }]"
+    set current [mid_mean $pins]
+    if {$best eq "" && $fallback ne "" && $fallback_predicted < $current - 10.0} {
+      set best $fallback
+      set best_predicted $fallback_predicted
+    }
+    if {$best eq "" || $best eq $own_name} {
+      puts [format "eco port groups: %s stays on %s (%.1f ps)" $side $own_name [mid_mean $pins]]
+      continue
+    }
+    puts [format "eco port groups: %s from %s (%.1f ps) to %s (%.1f ps expected)" \
+      $side $own_name [mid_mean $pins] $best $best_predicted]
+    disconnect_pin $own_name [get_pins $name/A]
+    connect_pin $best [get_pins $name/A]
+
+    # the old feed, while it drives nothing
+    set net $own
+    while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      set driver [[lindex [$net getITerms] 0] getInst]
+      if {![string match BUF* [[$driver getMaster] getName]]} break
+      set upper [[$driver findITerm A] getNet]
+      puts "eco port groups: [$driver getName] drives nothing and goes"
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      set net $upper
+    }
+  }
+  estimate_parasitics -placement
+  read_spef $::env(LEVEL_DIR)/5_3_eco_in.spef
+
+  # A group that no net nearby brings to the target sets it instead, less
+  # 5 ps: the decision registers along the west edge hang 160 um from the
+  # trunk and stayed 67 ps after the other registers' mean, and the mean then
+  # rises with the groups that are raised to meet them.
+  set latest [tcl::mathfunc::max {*}[lmap {side name pins} $groups {mid_mean $pins}]]
+  if {$latest - 5.0 > $target} {
+    set target [expr {$latest - 5.0}]
+  }
+  for {set round 0} {$round <= 6} {incr round} {
     set early {}
     foreach {side name pins} $groups {
-      if {$target - [dict get $means $side] > 15.0} {
+      set mean [mid_mean $pins]
+      puts [format "eco port groups: %s %.1f ps, target %.1f ps" $side $mean $target]
+      if {$target - $mean > 15.0} {
         lappend early $side $name
       }
     }
-    if {[llength $early] == 0 || $round == 10} {
+    if {[llength $early] == 0 || $round == 6} {
       break
     }
     foreach {side name} $early {
@@ -130,6 +244,35 @@ if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"} {
     }
   }
 
+  # slice clock pins against each other
+  # The tree stage matched each slice's clk_core and clk_div2 pins within
+  # 15 ps on placement wires, and the route moved such pairs by up to 32 ps
+  # (run 6). The earlier pin gets a buffer after its pin buffer until the two
+  # are within 15 ps again, on the short net into the slice.
+  set slice_names [lsort -dictionary [lmap i [$block getInsts] {expr {[[$i getMaster] getName] eq "crx_slice" ? [$i getName] : [continue]}}]]
+  for {set round 0} {$round <= 4} {incr round} {
+    set early {}
+    foreach inst $slice_names {
+      set core [get_property [get_pins $inst/clk_core] arrival_max_rise]
+      set div2 [get_property [get_pins $inst/clk_div2] arrival_max_rise]
+      puts [format "eco slice pins: %s clk_core %.1f ps, clk_div2 %.1f ps" $inst $core $div2]
+      if {abs($div2 - $core) > 15.0} {
+        lappend early $inst [expr {$div2 > $core ? "clk_core" : "clk_div2"}]
+      }
+    }
+    if {[llength $early] == 0 || $round == 4} {
+      break
+    }
+    foreach {inst clock} $early {
+      set net [get_nets -of_objects [get_pins $inst/$clock]]
+      set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
+      lassign [[$block findInst [get_full_name $driver]] getLocation] x y
+      set name ${clock}_[string map {u_ {}} $inst]_eco_match_$round
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_full_name $net] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name $name -net_name ${name}_net
+    }
+  }
 
   # port registers one by one
   # The groups' means agree on the routed wires, but single registers stand
@@ -139,32 +282,40 @@ if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"} {
   # after; one input register 55 ps before. Sign-off holds each within 47 ps
   # of the mean over every clk_core register, at every corner, and counts the
   # scan chains' end registers at scan_in and scan_out as port registers. A
-  # register more than 40 ps off that mean is moved to the clock leaf net
+  # register more than 35 ps off that mean is moved to the clock leaf net
   # within 40 um whose registers are clocked closest to the mean, where that
   # is 10 ps nearer. A register still late whose clock comes from a buffer for
   # slow clock pins has that buffer fed from the net ahead of its leaf buffer
   # instead, which drops one buffer of delay; one still early gets a buffer
-  # ahead of its clock pin.
+  # ahead of its clock pin. Registers of a group whose own mean is off stay
+  # with their group.
   proc pin_location {pin} {
     lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
     return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   }
   proc pin_arrival {pin} {
-    return [get_property $pin arrival_max_rise]
+    return [mid_arrival $pin]
   }
-  source [file dirname [info script]]/ports.tcl
-  set ports [clk_core_port_clock_pins {adc_data[*] adc_valid scan_in[*]} {dec_data[*] dec_valid scan_out[*]}]
   set port_names [lmap pin $ports {get_full_name $pin}]
   for {set round 0} {$round < 3} {incr round} {
     set mean [clk_core_register_mean]
+    set shifted {}
+    foreach {side name pins} $groups {
+      if {abs([mid_mean $pins] - $mean) > 35.0} {
+        foreach pin $pins {
+          dict set shifted [get_full_name $pin] 1
+        }
+      }
+    }
     set off {}
     foreach pin $ports {
+      if {[dict exists $shifted [get_full_name $pin]]} continue
       set arrival [pin_arrival $pin]
-      if {abs($arrival - $mean) > 40.0} {
+      if {abs($arrival - $mean) > 35.0} {
         lappend off [list $pin $arrival]
       }
     }
-    puts [format "eco port registers: %d, register mean %.1f ps, %d more than 40 ps off%s" [llength $ports] $mean [llength $off] \
+    puts [format "eco port registers: %d, register mean %.1f ps, %d more than 35 ps off%s" [llength $ports] $mean [llength $off] \
       [join [lmap item $off {format ", %s %.1f ps" [get_full_name [lindex $item 0]] [lindex $item 1]}] {}]]
     if {[llength $off] == 0} break
 
