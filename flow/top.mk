@@ -70,7 +70,7 @@ TOP_ECO_SESSION = $(TOP_LEVEL) $(TOP_ECO_MARGINS) ECO_PRE_REPAIR=flow/top/eco_cl
 TOP_ECO_SHIFT = LEVEL_SDC=constraints/thurso_crx_shift.sdc ECO_MODE=shift
 SLICE_FINAL_VIEWS := $(SLICE_DIR)/crx_slice.lef $(SLICE_DIR)/crx_slice_SS.lib $(SLICE_DIR)/crx_slice_FF.lib
 
-.PHONY: top-scan top-cts top-grt top-route top-eco top-final top-gds
+.PHONY: top-scan top-cts top-grt top-route top-eco top-fix top-final top-gds
 
 $(TOP_DIR)/3_2_scan.stamp: $(TOP_DIR)/3_place.odb FORCE
 	$(call write_stamp,$< flow/scan_stitch.tcl flow/top/kit.tcl,$(TOOL_VERSIONS))
@@ -127,10 +127,11 @@ top-route: $(TOP_DIR)/5_2_route.odb
 # again on the routed wires, and a shift session sets cfg_clk's delay (see
 # flow/top/eco_clock.tcl). The changes are then routed into the routed
 # database, see flow/top/eco_route.tcl; ECO_ROUTE_FRESH=1 routes it afresh.
+# The last repairs follow in a stage of their own (5_4_fix).
 $(TOP_DIR)/5_3_eco.stamp: $(TOP_DIR)/5_2_route.odb $(SLICE_FINAL_VIEWS) FORCE
 	$(call write_stamp,$< $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl flow/top/eco_clock.tcl flow/top/ports.tcl flow/top/names.tcl flow/top/eco_route.tcl flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) ECO_SESSIONS=SS,shift_SS,shift_FF,FF $(TOP_ECO_MARGINS) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) ECO_ROUTE_FRESH=$(ECO_ROUTE_FRESH) $(TOOL_VERSIONS))
 
-$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_3_eco.stamp
+$(TOP_DIR)/5_3_eco_route.odb: $(TOP_DIR)/5_3_eco.stamp
 	$(TOP_LEVEL) SLICE_VIEWS=$(SLICE_DIR) EXTRACT_DB=$(TOP_DIR)/5_2_route.odb EXTRACT_SPEF=$(TOP_DIR)/5_3_eco_in.spef \
 	$(OPENROAD_RUN) -log $(TOP_DIR)/5_3_extract.log flow/extract.tcl
 	STA_CORNERS=SS $(TOP_ECO_SESSION) ECO_DB_IN=$(TOP_DIR)/5_2_route.odb ECO_DB_OUT=$(TOP_DIR)/5_3_eco_ss.odb \
@@ -145,9 +146,45 @@ $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_3_eco.stamp
 	ECO_DB_IN=$(TOP_DIR)/5_3_eco_shift_ff.odb ECO_DB_OUT=$(TOP_DIR)/5_3_eco_ff.odb \
 	$(OPENROAD_RUN) -log $(TOP_DIR)/5_3_eco_ff.log flow/eco.tcl
 	$(TOP_LEVEL) SLICE_VIEWS=$(SLICE_DIR) ECO_DB_IN=$(TOP_DIR)/5_3_eco_ff.odb ECO_BEFORE_IN=$(TOP_DIR)/5_3_eco_before.tcl \
-	DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) ECO_ROUTE_FRESH=$(ECO_ROUTE_FRESH) $(OPENROAD_RUN) -log $(TOP_DIR)/5_3_eco.log flow/top/eco_route.tcl
+	DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) ECO_ROUTE_FRESH=$(ECO_ROUTE_FRESH) ECO_ROUTE_OUT=$@ \
+	$(OPENROAD_RUN) -log $(TOP_DIR)/5_3_eco.log flow/top/eco_route.tcl
 
-top-eco: $(TOP_DIR)/5_3_eco.odb
+top-eco: $(TOP_DIR)/5_3_eco_route.odb
+
+# last repairs on the routed database
+# The ECO's route moves every wire, so its database is extracted again and
+# repaired in the same four sessions, with small margins and no clock
+# changes. Only the nets around the changed cells are routed again (see
+# flow/top/fix_route.tcl). The result keeps the name that the final stage
+# reads.
+TOP_FIX_DIR := $(TOP_DIR)/fix
+TOP_FIX_MARGINS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=10
+TOP_FIX_SESSION = LEVEL_KIT=flow/top/kit.tcl LEVEL_DIR=$(TOP_FIX_DIR) LEVEL_SDC=constraints/thurso_crx_func.sdc \
+	$(TOP_FIX_MARGINS) SLICE_VIEWS=$(SLICE_DIR) ECO_REPAIR_ONLY=1 ECO_BEFORE_OUT=$(TOP_FIX_DIR)/before.tcl
+
+$(TOP_DIR)/5_4_fix.stamp: $(TOP_DIR)/5_3_eco_route.odb $(SLICE_FINAL_VIEWS) FORCE
+	$(call write_stamp,$< $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl flow/top/fix_route.tcl flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) $(TOP_FIX_MARGINS) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(TOOL_VERSIONS))
+
+$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_4_fix.stamp
+	mkdir -p $(TOP_FIX_DIR)/reports
+	$(TOP_LEVEL) SLICE_VIEWS=$(SLICE_DIR) EXTRACT_DB=$(TOP_DIR)/5_3_eco_route.odb EXTRACT_SPEF=$(TOP_FIX_DIR)/5_3_eco_in.spef \
+	$(OPENROAD_RUN) -log $(TOP_FIX_DIR)/extract.log flow/extract.tcl
+	STA_CORNERS=SS $(TOP_FIX_SESSION) ECO_DB_IN=$(TOP_DIR)/5_3_eco_route.odb ECO_DB_OUT=$(TOP_FIX_DIR)/ss.odb \
+	$(OPENROAD_RUN) -log $(TOP_FIX_DIR)/ss.log flow/eco.tcl
+	STA_CORNERS=SS $(TOP_FIX_SESSION) $(TOP_ECO_SHIFT) ECO_BEFORE_IN=$(TOP_FIX_DIR)/before.tcl \
+	ECO_DB_IN=$(TOP_FIX_DIR)/ss.odb ECO_DB_OUT=$(TOP_FIX_DIR)/shift_ss.odb \
+	$(OPENROAD_RUN) -log $(TOP_FIX_DIR)/shift_SS.log flow/eco.tcl
+	STA_CORNERS=FF $(TOP_FIX_SESSION) $(TOP_ECO_SHIFT) ECO_BEFORE_IN=$(TOP_FIX_DIR)/before.tcl \
+	ECO_DB_IN=$(TOP_FIX_DIR)/shift_ss.odb ECO_DB_OUT=$(TOP_FIX_DIR)/shift_ff.odb \
+	$(OPENROAD_RUN) -log $(TOP_FIX_DIR)/shift_FF.log flow/eco.tcl
+	STA_CORNERS=FF $(TOP_FIX_SESSION) ECO_BEFORE_IN=$(TOP_FIX_DIR)/before.tcl \
+	ECO_DB_IN=$(TOP_FIX_DIR)/shift_ff.odb ECO_DB_OUT=$(TOP_FIX_DIR)/ff.odb \
+	$(OPENROAD_RUN) -log $(TOP_FIX_DIR)/ff.log flow/eco.tcl
+	$(TOP_LEVEL) LEVEL_DIR=$(TOP_FIX_DIR) SLICE_VIEWS=$(SLICE_DIR) FIX_DB_IN=$(TOP_FIX_DIR)/ff.odb FIX_DB_OUT=$@ \
+	ECO_BEFORE_IN=$(TOP_FIX_DIR)/before.tcl DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) \
+	$(OPENROAD_RUN) -log $(TOP_FIX_DIR)/route.log flow/top/fix_route.tcl
+
+top-fix: $(TOP_DIR)/5_3_eco.odb
 
 $(TOP_DIR)/6_final.stamp: $(TOP_DIR)/5_3_eco.odb FORCE
 	$(call write_stamp,$< flow/final.tcl flow/top/kit.tcl flow/top/layers.tcl,$(TOOL_VERSIONS))

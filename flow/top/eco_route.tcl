@@ -119,4 +119,4 @@ detailed_route \
   -verbose 1 \
   -droute_end_iter $::env(DROUTE_END_ITER)
 
-write_db $::env(LEVEL_DIR)/5_3_eco.odb
+write_db $::env(ECO_ROUTE_OUT)

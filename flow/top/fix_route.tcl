@@ -1,0 +1,118 @@
+# route of the last repairs
+# The repair sessions of this stage ran on the ECO's routed database with its
+# own extraction (see flow/top.mk). Here only their cells move and only the
+# nets around them are routed again, so that the other wires and their
+# parasitics stay as sign-off reads them. The ECO's route, which routes every
+# net again, moved hold slack by up to 60 ps at FF from what its repairs had
+# read.
+source $::env(LEVEL_KIT)
+read_db $::env(FIX_DB_IN)
+apply_kit_settings
+source [file dirname $::env(LEVEL_KIT)]/layers.tcl
+source $::env(ECO_BEFORE_IN)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(LEVEL_DIR)/reports
+set site [[lindex [$block getRows] 0] getSite]
+
+# The incremental global route marks a net for routing when one of its cells
+# moves, so each changed cell is moved by one site before legalization.
+global_routing_layers
+global_route -start_incremental
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + [$site getWidth]}] $y
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+puts "fix route: [llength $changed] cells added or resized"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# nets to route again
+# Besides the changed cells' own nets, those of every cell within 2 um of a
+# changed cell lose their wires. A detailed route that kept them stopped on
+# DRT-1231 (a pin with no access point) beside moved cells.
+set reach [expr {2 * $dbu}]
+set bucket [expr {20 * $dbu}]
+set boxes {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  set entry [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  for {set bx [expr {[lindex $entry 0] / $bucket}]} {$bx <= [lindex $entry 2] / $bucket} {incr bx} {
+    for {set by [expr {[lindex $entry 1] / $bucket}]} {$by <= [lindex $entry 3] / $bucket} {incr by} {
+      dict lappend boxes $bx,$by $entry
+    }
+  }
+}
+set nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set key [expr {([$box xMin] + [$box xMax]) / 2 / $bucket}],[expr {([$box yMin] + [$box yMax]) / 2 / $bucket}]
+  if {![dict exists $boxes $key]} continue
+  set near 0
+  foreach entry [dict get $boxes $key] {
+    lassign $entry x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      set near 1
+      break
+    }
+  }
+  if {!$near} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+set destroyed 0
+foreach net [dict values $nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "fix route: $destroyed nets lose their wires"
+
+# Nets that the repairs made have no guide, and the incremental global route
+# takes up only nets with guides: each is made again under its own name.
+set made 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getGuides]] > 0} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  set terms [concat [$net getITerms] [$net getBTerms]]
+  set name [$net getName]
+  set type [$net getSigType]
+  $net rename ${name}_unguided
+  set again [odb::dbNet_create $block $name]
+  $again setSigType $type
+  foreach term $terms {
+    $term disconnect
+    $term connect $again
+  }
+  odb::dbNet_destroy $net
+  incr made
+}
+puts "fix route: $made nets with no guide made again"
+global_connect
+global_route -end_incremental -congestion_report_file $reports/5_4_fix_congestion.rpt
+
+source [file dirname $::env(LEVEL_KIT)]/layers.tcl
+detailed_route \
+  -output_drc $reports/5_4_fix_drc.rpt \
+  -verbose 1 \
+  -droute_end_iter $::env(DROUTE_END_ITER)
+write_db $::env(FIX_DB_OUT)

@@ -163,7 +163,7 @@ check of the placed slice.
 | target | what it builds |
 |---|---|
 | `make slice-place`, `slice-scan`, `slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-final`, `slice-gds`, `slice-abstract` | the slice stages into `build/crx_slice/` |
-| `make top-place`, `top-scan`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final`, `top-gds` | the top stages into `build/thurso_crx/` |
+| `make top-place`, `top-scan`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-fix`, `top-final`, `top-gds` | the top stages into `build/thurso_crx/` |
 | `make top-views` | the hand-off views into `build/thurso_crx/views/` (not yet built from a final top) |
 | `make top-unrepaired` | the routed top filled, extracted and streamed without the ECO, into `build/thurso_crx/unrepaired/`, for `signoff run signoff/thurso_crx.toml -D top=build/thurso_crx/unrepaired` |
 | `make top-notch-order`, `top-bumps`, `check-bumps` | the notch pin order, the bump map and its check against the sign-off configuration |
