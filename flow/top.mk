@@ -163,7 +163,7 @@ TOP_FIX_SESSION = LEVEL_KIT=flow/top/kit.tcl LEVEL_DIR=$(TOP_FIX_DIR) LEVEL_SDC=
 	$(TOP_FIX_MARGINS) SLICE_VIEWS=$(SLICE_DIR) ECO_REPAIR_ONLY=1 ECO_BEFORE_OUT=$(TOP_FIX_DIR)/before.tcl
 
 $(TOP_DIR)/5_4_fix.stamp: $(TOP_DIR)/5_3_eco_route.odb $(SLICE_FINAL_VIEWS) FORCE
-	$(call write_stamp,$< $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl flow/top/fix_route.tcl flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) $(TOP_FIX_MARGINS) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(TOOL_VERSIONS))
+	$(call write_stamp,$< $(TOP_REPORTS)/5_3_eco_drc.rpt $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl flow/top/fix_route.tcl flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) $(TOP_FIX_MARGINS) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(TOOL_VERSIONS))
 
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_4_fix.stamp
 	mkdir -p $(TOP_FIX_DIR)/reports
@@ -181,7 +181,7 @@ $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_4_fix.stamp
 	ECO_DB_IN=$(TOP_FIX_DIR)/shift_ff.odb ECO_DB_OUT=$(TOP_FIX_DIR)/ff.odb \
 	$(OPENROAD_RUN) -log $(TOP_FIX_DIR)/ff.log flow/eco.tcl
 	$(TOP_LEVEL) LEVEL_DIR=$(TOP_FIX_DIR) SLICE_VIEWS=$(SLICE_DIR) FIX_DB_IN=$(TOP_FIX_DIR)/ff.odb FIX_DB_OUT=$@ \
-	ECO_BEFORE_IN=$(TOP_FIX_DIR)/before.tcl DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) \
+	ECO_BEFORE_IN=$(TOP_FIX_DIR)/before.tcl FIX_DRC_IN=$(TOP_REPORTS)/5_3_eco_drc.rpt DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) \
 	$(OPENROAD_RUN) -log $(TOP_FIX_DIR)/route.log flow/top/fix_route.tcl
 
 top-fix: $(TOP_DIR)/5_3_eco.odb

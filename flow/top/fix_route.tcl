@@ -87,6 +87,30 @@ foreach net [dict values $nets] {
 }
 puts "fix route: $destroyed nets lose their wires"
 
+# nets with markers after the ECO's route
+# The ECO moves register clock pins between leaf nets without moving a cell,
+# so those nets kept their old guides, and the router took the new branches
+# without one, through the notch's obstruction in one case. Such nets lose
+# their wires and guides here and get new ones.
+set file [open $::env(FIX_DRC_IN)]
+set marked {}
+foreach line [split [read $file] \n] {
+  foreach word [regexp -all -inline {net:\S+} $line] {
+    set net [$block findNet [string range $word 4 end]]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set marked [$net getName] $net
+    }
+  }
+}
+close $file
+foreach net [dict values $marked] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  $net clearGuides
+}
+puts "fix route: [dict size $marked] nets with markers get new guides: [dict keys $marked]"
+
 # Nets that the repairs made have no guide, and the incremental global route
 # takes up only nets with guides: each is made again under its own name.
 set made 0
