@@ -66,6 +66,9 @@ top ECO, one name each       GDS          ee89f41                          -0.7 
 top sign-off run 6           GDS          ee89f41        met               -0.7       -40.8  0        44  5,300      top_route.rst
 top route, split stacks      route        b77a800        +5.1 / 0 (GRT)               +16.2  0        0              top_route.rst
 top ECO, split stacks        GDS          b77a800        +3.0 own, worst              +33.0  0        0              top_route.rst
+slice sign-off run 8, PASS   GDS          46e3e8f        +18.0 / 0                    +13.9  0        0   6,487      top_route.rst
+top route, pins matched      route        6246b78        +11.6 / 0 (GRT)              -18.9  0        0              top_route.rst
+top sign-off run 7           GDS          163f9ea        +12.7 / 0                    +8.7   0        0   5,446      top_route.rst
 ============================ ============ ============== ================= ========== ====== ======== === ========== ============
 
 Area is cell area, without taps and fill, except for the die area of the floorplan row.
