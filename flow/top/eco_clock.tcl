@@ -105,7 +105,11 @@ if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"} {
   # and the groups are two fifths of the registers. Each group's buffer is
   # fed again from the clk_core tree net within 150 um whose driver leaves
   # closest to the other registers' mean, less the group's own stage, and not
-  # after it, or else from the earliest such net where that gains 10 ps.
+  # after it, or else from the earliest such net where that gains 10 ps. A
+  # new buffer beside that net's driver takes the feed, so that the long wire
+  # to the group is a net of its own, timed on placement estimates: hung on
+  # the net itself, the session kept the net's extraction without the new
+  # branch and read the north group 64 ps early (run 7).
   # Buffers left without a load go, and a group still more than 15 ps early
   # gets buffers after its own buffer.
   proc mid_arrival {pin} {
@@ -176,21 +180,24 @@ if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"} {
         }
       }
       if {$macro} continue
-      set predicted [expr {[mid_arrival $pin] + $stage}]
+      set predicted [expr {[mid_arrival $pin] + $stage + 25.0}]
       set net [get_full_name [get_nets -of_objects $pin]]
       if {$predicted <= $target + 5.0 && ($best eq "" || $predicted > $best_predicted)} {
         set best $net
         set best_predicted $predicted
+        set best_driver $inst
       }
       if {$fallback eq "" || $predicted < $fallback_predicted} {
         set fallback $net
         set fallback_predicted $predicted
+        set fallback_driver $inst
       }
     }
     set current [mid_mean $pins]
     if {$best eq "" && $fallback ne "" && $fallback_predicted < $current - 10.0} {
       set best $fallback
       set best_predicted $fallback_predicted
+      set best_driver $fallback_driver
     }
     if {$best eq "" || $best eq $own_name} {
       puts [format "eco port groups: %s stays on %s (%.1f ps)" $side $own_name [mid_mean $pins]]
@@ -198,8 +205,12 @@ if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"} {
     }
     puts [format "eco port groups: %s from %s (%.1f ps) to %s (%.1f ps expected)" \
       $side $own_name [mid_mean $pins] $best $best_predicted]
-    disconnect_pin $own_name [get_pins $name/A]
-    connect_pin $best [get_pins $name/A]
+    lassign [$best_driver getLocation] x y
+    set tap [get_full_name [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $name/A] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clk_core_ports_${side}_tap -net_name clk_core_ports_${side}_tap_net]]
+    disconnect_pin $own_name [get_pins $tap/A]
+    connect_pin $best [get_pins $tap/A]
 
     # the old feed, while it drives nothing
     set net $own
@@ -287,8 +298,9 @@ if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"} {
   # is 10 ps nearer. A register still late whose clock comes from a buffer for
   # slow clock pins has that buffer fed from the net ahead of its leaf buffer
   # instead, which drops one buffer of delay; one still early gets a buffer
-  # ahead of its clock pin. Registers of a group whose own mean is off stay
-  # with their group.
+  # ahead of its clock pin. The groups' registers stay with their groups:
+  # 53 of them moved to other leaf nets in run 7 came out with clock slews up
+  # to 87 ps at TT.
   proc pin_location {pin} {
     lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
     return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
@@ -301,10 +313,8 @@ if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"} {
     set mean [clk_core_register_mean]
     set shifted {}
     foreach {side name pins} $groups {
-      if {abs([mid_mean $pins] - $mean) > 35.0} {
-        foreach pin $pins {
-          dict set shifted [get_full_name $pin] 1
-        }
+      foreach pin $pins {
+        dict set shifted [get_full_name $pin] 1
       }
     }
     set off {}

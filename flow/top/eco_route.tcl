@@ -85,6 +85,38 @@ if {$fresh} {
     return $nets
   }
 
+  # Nets with a pin outside their guides lose the guides. The ECO moves clock
+  # pins between nets without moving a cell, and the router took such
+  # branches without a guide, once through the notch's obstruction (run 7).
+  set stale 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set guides [$net getGuides]
+    if {[llength $guides] == 0} continue
+    set boxes {}
+    foreach guide $guides {
+      set box [$guide getBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach iterm [$net getITerms] {
+      set pin [$iterm getBBox]
+      set covered 0
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {[$pin xMax] >= $x0 && [$pin xMin] <= $x1 && [$pin yMax] >= $y0 && [$pin yMin] <= $y1} {
+          set covered 1
+          break
+        }
+      }
+      if {!$covered} {
+        $net clearGuides
+        incr stale
+        break
+      }
+    }
+  }
+  puts "eco route: $stale nets with a pin outside their guides lose them"
+
   # nets with no guide, made again under their own names
   set made 0
   foreach net [unguided_nets $block] {
