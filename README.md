@@ -102,6 +102,17 @@ passes (setup +12.7 ps, hold +8.7 ps at the worst corner), the route has no
 marker and lvs no short. The slice was signed off again (run 8) after its ECO
 took the same change.
 
+658e9d7 then changed the ECO so that a group fed from another tree net
+takes the feed through a buffer of its own, the groups' registers stay on
+their nets, and the ECO's route gives new guides to nets with moved pins.
+Run from run 7's route stage in a separate build, its route and the last
+repair stage end with no marker, the last repair stage changes 26 cells (run
+7: 605), and by an OpenROAD session of our own that gives run 7's sign-off
+figures to the digit, the port skew of clk_core is 48.0 ps at SS against
+47.1 ps (run 7: 93.3 ps) and the clock slew at the register pins 44.8 ps at
+TT (87.1 ps). That layout has no GDS or sign-off run yet, and a build from
+the repository runs again from the ECO.
+
 Open, each listed in `signoff/pending` where sign-off sees it:
 - Port skew of clk_core: 93.3 ps against 47.1 ps, 145 of 455 registers over
   (run 7; run 6: 95.3 ps, 4 over). The ECO fed the north ADC group from
@@ -113,7 +124,8 @@ Open, each listed in `signoff/pending` where sign-off sees it:
   60 ps). The tree stage also compares late arrivals with a mean that
   sign-off takes midway between early and late. Next: new guides and
   placement estimates for moved nets in the ECO, and midway arrivals at the
-  tree stage.
+  tree stage. 658e9d7 does the first two (48.0 ps and 44.8 ps by our own
+  measure in a separate build, not signed off).
 - 5 pins over the slew limit at SS, the worst 331.1 ps (run 6: 10).
 - Flat timing (`make measure-flat`) reads -32.0 ps of setup at SS and
   -50.0 ps of hold at FF inside slices 0, 1 and 7, from clk_div2 to clk_core
