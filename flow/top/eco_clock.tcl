@@ -309,17 +309,17 @@ if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"} {
     return [mid_arrival $pin]
   }
   set port_names [lmap pin $ports {get_full_name $pin}]
+  set group_members {}
+  foreach {side name pins} $groups {
+    foreach pin $pins {
+      dict set group_members [get_full_name $pin] 1
+    }
+  }
   for {set round 0} {$round < 3} {incr round} {
     set mean [clk_core_register_mean]
-    set shifted {}
-    foreach {side name pins} $groups {
-      foreach pin $pins {
-        dict set shifted [get_full_name $pin] 1
-      }
-    }
     set off {}
     foreach pin $ports {
-      if {[dict exists $shifted [get_full_name $pin]]} continue
+      if {[dict exists $group_members [get_full_name $pin]]} continue
       set arrival [pin_arrival $pin]
       if {abs($arrival - $mean) > 35.0} {
         lappend off [list $pin $arrival]

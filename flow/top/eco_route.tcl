@@ -73,68 +73,9 @@ if {$fresh} {
   global_connect
   global_route -congestion_iterations 100 -congestion_report_file $reports/5_3_eco_congestion.rpt -verbose
 } else {
-  # signal nets with two pins or more and no guide
-  proc unguided_nets {block} {
-    set nets {}
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [llength [$net getGuides]] > 0} continue
-      if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-        lappend nets $net
-      }
-    }
-    return $nets
-  }
-
-  # Nets with a pin outside their guides lose the guides. The ECO moves clock
-  # pins between nets without moving a cell, and the router took such
-  # branches without a guide, once through the notch's obstruction (run 7).
-  set stale 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set guides [$net getGuides]
-    if {[llength $guides] == 0} continue
-    set boxes {}
-    foreach guide $guides {
-      set box [$guide getBox]
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    foreach iterm [$net getITerms] {
-      set pin [$iterm getBBox]
-      set covered 0
-      foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        if {[$pin xMax] >= $x0 && [$pin xMin] <= $x1 && [$pin yMax] >= $y0 && [$pin yMin] <= $y1} {
-          set covered 1
-          break
-        }
-      }
-      if {!$covered} {
-        $net clearGuides
-        incr stale
-        break
-      }
-    }
-  }
-  puts "eco route: $stale nets with a pin outside their guides lose them"
-
-  # nets with no guide, made again under their own names
-  set made 0
-  foreach net [unguided_nets $block] {
-    set iterms [$net getITerms]
-    set bterms [$net getBTerms]
-    set name [$net getName]
-    set type [$net getSigType]
-    $net rename ${name}_unguided
-    set again [odb::dbNet_create $block $name]
-    $again setSigType $type
-    foreach term [concat $iterms $bterms] {
-      $term disconnect
-      $term connect $again
-    }
-    odb::dbNet_destroy $net
-    incr made
-  }
-  puts "eco route: $made nets with no guide made again"
+  source [file dirname [info script]]/guides.tcl
+  puts "eco route: [clear_stale_guides $block] nets with a pin outside their guides lose them"
+  puts "eco route: [remake_unguided_nets $block] nets with no guide made again"
   global_connect
   global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 

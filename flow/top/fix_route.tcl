@@ -111,26 +111,9 @@ foreach net [dict values $marked] {
 }
 puts "fix route: [dict size $marked] nets with markers get new guides: [dict keys $marked]"
 
-# Nets that the repairs made have no guide, and the incremental global route
-# takes up only nets with guides: each is made again under its own name.
-set made 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [llength [$net getGuides]] > 0} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  set terms [concat [$net getITerms] [$net getBTerms]]
-  set name [$net getName]
-  set type [$net getSigType]
-  $net rename ${name}_unguided
-  set again [odb::dbNet_create $block $name]
-  $again setSigType $type
-  foreach term $terms {
-    $term disconnect
-    $term connect $again
-  }
-  odb::dbNet_destroy $net
-  incr made
-}
-puts "fix route: $made nets with no guide made again"
+# nets that the repairs made, which have no guide
+source [file dirname [info script]]/guides.tcl
+puts "fix route: [remake_unguided_nets $block] nets with no guide made again"
 global_connect
 global_route -end_incremental -congestion_report_file $reports/5_4_fix_congestion.rpt
 
