@@ -77,7 +77,7 @@ figure names its run and the commit whose files made it.
 | top equivalence to the RTL (rtl) | every register | every register (305 of 14,775 points by random simulation, not a full proof) | top sign-off run 7, 163f9ea |
 | scan shift on the final netlists | every chain flushes | 4 slice chains, 40 top chains pass | `make scan-sim-slice` on run 7's netlist, 3169d91; `scan-sim-top SCAN_TOP_DB=build/thurso_crx/6_final.odb` on the final top, 163f9ea |
 | routing demand | under 60% of tracks | 57% at most (southeast strip) | `runs/routing_demand.rst`, pin counts |
-| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | passes, about 15 min (6 passed, 0 failed) | clean clone of 140f494 |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | passes, about 15 min (6 passed, 0 failed) | clean clone of 648e303 |
 
 ## Status
 
