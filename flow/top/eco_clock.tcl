@@ -25,6 +25,7 @@ set block [ord::get_db_block]
 # flow/top/names.tcl.
 source [file dirname [info script]]/names.tcl
 check_name_clashes
+source [file dirname [info script]]/groups.tcl
 
 # insert_buffer legalises the cell that it adds, which needs the legaliser's
 # grid: without it the session stopped on SIGFPE in pointOffMacro. A
@@ -39,24 +40,6 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $unlocked {
   $inst setPlacementStatus PLACED
-}
-
-# the registers below a group buffer, through the tree's buffers
-proc group_clock_pins {name} {
-  set pins {}
-  set queue [list [get_pins $name/Y]]
-  while {[llength $queue]} {
-    set queue [lassign $queue driver]
-    foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"] {
-      set cell [get_cells -of_objects $load]
-      if {[string match BUF* [get_property $cell ref_name]]} {
-        lappend queue [get_pins -of_objects $cell -filter "direction==output"]
-      } elseif {[get_property $load lib_pin_name] eq "CLK"} {
-        lappend pins $load
-      }
-    }
-  }
-  return $pins
 }
 
 if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"} {
@@ -78,24 +61,7 @@ if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"} {
       -buffer_name cfg_clk_eco_delay_$round -net_name cfg_clk_eco_delay_${round}_net
   }
 } elseif {$corners eq "SS"} {
-  set groups {}
-  foreach side {north east decision} {
-    set found {}
-    foreach inst [$block getInsts] {
-      if {[string match clk_core_ports_${side}* [$inst getName]] && ![string match *_delay_* [$inst getName]]} {
-        lappend found $inst
-      }
-    }
-    if {[llength $found] != 1} {
-      error "expected one buffer of the $side port group, found [llength $found]"
-    }
-    set inst [lindex $found 0]
-    set pins [group_clock_pins [$inst getName]]
-    if {[llength $pins] == 0} {
-      error "no register below [$inst getName]"
-    }
-    lappend groups $side [$inst getName] $pins
-  }
+  set groups [port_groups $block]
 
   # port register groups against the register mean
   # Sign-off takes each register's clock arrival midway between early and
@@ -112,16 +78,6 @@ if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"} {
   # branch and read the north group 64 ps early (run 7).
   # Buffers left without a load go, and a group still more than 15 ps early
   # gets buffers after its own buffer.
-  proc mid_arrival {pin} {
-    return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
-  }
-  proc mid_mean {pins} {
-    set total 0.0
-    foreach pin $pins {
-      set total [expr {$total + [mid_arrival $pin]}]
-    }
-    return [expr {$total / [llength $pins]}]
-  }
   source [file dirname [info script]]/ports.tcl
   set ports [clk_core_port_clock_pins {adc_data[*] adc_valid scan_in[*]} {dec_data[*] dec_valid scan_out[*]}]
   set port_names {}

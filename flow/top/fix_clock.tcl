@@ -1,0 +1,127 @@
+# Port register groups on the routed wires, ahead of the last repairs
+#
+# Sourced by the last repair stage's first session (SS, functional), on the
+# ECO's routed database with its own extraction. Sign-off holds the clk_core
+# registers on port paths within 5% of the period (47.1 ps) of the mean
+# arrival over every clk_core register, each taken midway between early and
+# late. The ECO balanced the three port groups on placement estimates for
+# the nets that it made, and put buffers after the buffer of a group that
+# read early (clk_core_ports_SIDE_eco_delay_N). Routed, such a group can come
+# out late instead: with the ECO of 658e9d7 the east group, behind one such
+# buffer, read 497.5 ps against a mean of 453.8 ps, and its latest register
+# 48.0 ps after the mean.
+#
+# Here the ECO's delay buffer of a group is taken out where that brings the
+# port register furthest from the mean nearer, one buffer at a time, the
+# best first. The gain is predicted from the extraction: the registers below
+# the buffer move by the buffer's own delay, input to output, and the mean
+# with them by their share of every clk_core register. The group's buffer
+# then drives the net that the delay buffer drove, under a new name, so that
+# the later sessions time it on placement estimates rather than on the
+# extraction of the old nets, and the stage's route gives it a guide (see
+# flow/top/fix_route.tcl). A group that comes out late without such a buffer
+# is only reported.
+set block [ord::get_db_block]
+source [file dirname [info script]]/groups.tcl
+source [file dirname [info script]]/ports.tcl
+
+set groups [port_groups $block]
+set ports [clk_core_port_clock_pins {adc_data[*] adc_valid scan_in[*]} {dec_data[*] dec_valid scan_out[*]}]
+lassign [::clock_arrival::measure clk_core] name measured means
+set count [dict size $measured]
+set limit [expr {0.05 * [get_property [get_clocks clk_core] period]}]
+
+# the port register furthest from the mean, with each pin's arrival moved by
+# the shift that the dict gives for it, and the mean by their sum over count
+proc farthest_port_register {ports shifts count} {
+  set mean [clk_core_register_mean]
+  set total 0.0
+  dict for {pin shift} $shifts {
+    set total [expr {$total + $shift}]
+  }
+  set mean [expr {$mean + $total / $count}]
+  set worst 0.0
+  set worst_pin ""
+  foreach pin $ports {
+    set name [get_full_name $pin]
+    set arrival [mid_arrival $pin]
+    if {[dict exists $shifts $name]} {
+      set arrival [expr {$arrival + [dict get $shifts $name]}]
+    }
+    if {abs($arrival - $mean) > $worst} {
+      set worst [expr {abs($arrival - $mean)}]
+      set worst_pin $name
+    }
+  }
+  return [list $worst $worst_pin $mean]
+}
+
+proc report_port_groups {groups ports count label} {
+  lassign [farthest_port_register $ports {} $count] worst pin mean
+  foreach {side name pins} $groups {
+    set arrivals [lmap p $pins {mid_arrival $p}]
+    puts [format "fix port groups, %s: %s %.1f ps, %.1f to %.1f ps" $label $side [mid_mean $pins] \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
+  puts [format "fix port groups, %s: register mean %.1f ps, farthest port register %s %.1f ps off" \
+    $label $mean $pin $worst]
+  return $worst
+}
+
+set worst [report_port_groups $groups $ports $count before]
+if {$worst > $limit - 5.0} {
+  for {set round 0} {$round < 6} {incr round} {
+    # the ECO's delay buffers, each with a single load and fed by a net of
+    # its own, and the registers below it
+    set best ""
+    set best_worst $worst
+    foreach inst [$block getInsts] {
+      if {![regexp {^clk_core_ports_(north|east|decision)_eco_delay_[0-9]+$} [$inst getName] -> side]} continue
+      set in_net [[$inst findITerm A] getNet]
+      set out_net [[$inst findITerm Y] getNet]
+      if {[llength [$in_net getITerms]] != 2 || [llength [$out_net getITerms]] != 2} continue
+      set delay [expr {[mid_arrival [get_pins [$inst getName]/Y]] - [mid_arrival [get_pins [$inst getName]/A]]}]
+      set shifts {}
+      foreach pin [group_clock_pins [$inst getName]] {
+        dict set shifts [get_full_name $pin] [expr {-$delay}]
+      }
+      lassign [farthest_port_register $ports $shifts $count] predicted
+      puts [format "fix port groups: without %s (%.1f ps, %d registers) the farthest port register %.1f ps off" \
+        [$inst getName] $delay [dict size $shifts] $predicted]
+      if {$predicted < $best_worst - 1.0} {
+        set best $inst
+        set best_side $side
+        set best_worst $predicted
+      }
+    }
+    if {$best eq ""} break
+
+    set in_net [[$best findITerm A] getNet]
+    set out_net [[$best findITerm Y] getNet]
+    set driver [get_pins -of_objects [get_nets [$in_net getName]] -filter "direction==output"]
+    set load [get_pins -of_objects [get_nets [$out_net getName]] -filter "direction==input"]
+    set net_name clk_core_ports_${best_side}_trim_${round}_net
+    set net [odb::dbNet_create $block $net_name]
+    $net setSigType CLOCK
+    disconnect_pin [$in_net getName] $driver
+    connect_pin $net_name $driver
+    disconnect_pin [$out_net getName] $load
+    connect_pin $net_name $load
+    puts [format "fix port groups: %s goes, %s drives %s on %s" [$best getName] \
+      [get_full_name $driver] [get_full_name $load] $net_name]
+    odb::dbInst_destroy $best
+    odb::dbNet_destroy $in_net
+    odb::dbNet_destroy $out_net
+
+    # Pins moved between nets outside the resizer leave its parasitics
+    # inconsistent, so they are set up again as at the start of the
+    # session; the new net keeps its estimate.
+    estimate_parasitics -placement
+    read_spef $::env(LEVEL_DIR)/5_3_eco_in.spef
+    set groups [port_groups $block]
+    set worst [report_port_groups $groups $ports $count "round $round"]
+  }
+}
+if {$worst > $limit} {
+  puts [format "fix port groups: the farthest port register stays %.1f ps off the mean, over %.1f ps" $worst $limit]
+}
