@@ -70,6 +70,30 @@ dict for {clock slacks} $worst {
 }
 puts [format "TNS setup %.1f ps, hold %.1f ps" [sta::total_negative_slack -max] [sta::total_negative_slack -min]]
 
+# The same from register to register, for information: the port budgets
+# above take their reference register from the mean over every register of
+# the flat design, the slices' too, while sign-off, which sees the slices as
+# blocks, takes it from the top's registers alone, so port paths read
+# differently here. The verdict stays on every path above.
+puts [format "\n%-10s %12s %12s   register to register" clock "setup (ps)" "hold (ps)"]
+set internal {}
+foreach side {max min} {
+  foreach path [find_timing_paths -path_delay $side -from [all_registers -clock_pins] \
+                  -to [all_registers -data_pins] -group_path_count 1 -sort_by_slack] {
+    set clock [get_property $path endpoint_clock]
+    set clock [expr {$clock eq "" ? "unclocked" : [get_full_name $clock]}]
+    set slack [get_property $path slack]
+    if {![dict exists $internal $clock $side] || $slack < [dict get $internal $clock $side]} {
+      dict set internal $clock $side $slack
+    }
+  }
+}
+dict for {clock slacks} $internal {
+  puts [format "%-10s %12s %12s" $clock \
+    [expr {[dict exists $slacks max] ? [format %.1f [dict get $slacks max]] : "-"}] \
+    [expr {[dict exists $slacks min] ? [format %.1f [dict get $slacks min]] : "-"}]]
+}
+
 # insertion, skew and match in the functional mode
 if {$mode eq "func"} {
   puts ""
