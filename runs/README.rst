@@ -70,6 +70,7 @@ slice sign-off run 8, PASS   GDS          46e3e8f        +18.0 / 0              
 top route, pins matched      route        6246b78        +11.6 / 0 (GRT)              -18.9  0        0              top_route.rst
 top sign-off run 7           GDS          163f9ea        +12.7 / 0                    +8.7   0        0   5,446      top_route.rst
 top ECO, guided clock moves  final        658e9d7        +16.8 own, worst             +35.8  0        0              top_route.rst
+top sign-off run 8           GDS          e056692        +16.8 / 0                    +8.3   0        0   5,421      top_route.rst
 ============================ ============ ============== ================= ========== ====== ======== === ========== ============
 
 Area is cell area, without taps and fill, except for the die area of the floorplan row.

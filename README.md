@@ -16,7 +16,7 @@ OpenROAD flow, as the slice `crx_slice` (placed eight times) and the top
 
 The placed top, an L of 349.1 by 609.1 um with the eight slices in three columns
 and the four history SRAMs at the elbow, as placed on the RTL of f2f787b (`runs/top_place.rst`, `runs/top_route.rst`). The final
-top after its last repair stage (flow of 163f9ea, sign-off run 7) is `runs/thurso_crx_route.png`, and the routed slice,
+top after its last repair stage (flow of e056692, sign-off run 8) is `runs/thurso_crx_route.png`, and the routed slice,
 149.9 by 79.9 um, of sign-off run 8 is `runs/crx_slice_route.png`.
 
 ## Documents
@@ -59,23 +59,23 @@ figure names its run and the commit whose files made it.
 | slice power (TT, workload) | none | 23.3 mW | slice sign-off run 7, 3169d91 |
 | top cells | estimate 15,000, ceiling 45,000 logic | 23,362 synthesized, 29,802 placed | top placement, e7ee78d |
 | top setup at placement, SS | within 47 ps (clk_core), 94 ps (clk_div2) | +3.7 ps, +35.6 ps | top placement, e7ee78d |
-| generator outputs aligned | 15 ps at SS and FF | routed final top: 96.2, 96.5, 94.2 ps at SS (2.2 ps apart), 0.6 ps apart at FF | `make measure-flat` on the final top, 163f9ea |
-| top insertion at the top's flops (SS) | 595 ps (clk_core), 714 ps (divided) | 691.2 ps at the latest clk_core register (SS) (ee89f41: 670.9 ps) | `make measure-flat` on the final top, 163f9ea |
+| generator outputs aligned | 15 ps at SS and FF | routed final top: 95.9, 96.3, 95.0 ps at SS (1.3 ps apart), 0.6 ps apart at FF (run 7: 2.2, 0.6 ps) | `make measure-flat` on the final top of run 8, e056692 |
+| top insertion at the top's flops (SS) | 595 ps (clk_core), 714 ps (divided) | 677.4 ps at the latest clk_core register (SS) (run 7: 691.2 ps) | `make measure-flat` on the final top of run 8, e056692 |
 | top global route | no overflow | 0, 16.07% of tracks | top global route, 6246b78 |
-| top detailed route | no violation | route stage 0 markers, the ECO's route 5 (one clock net into the notch's obstruction), the last repair stage 0; sign-off run 7 reads 0 markers and no lvs short (ee89f41: 44 markers, 2 shorts, all to the grid on M3) | top route, ECO and last repair stage, 163f9ea |
-| top timing after the last repair stage, own extraction (SS) | 0 ps | setup +12.7 ps, hold +27.4 ps (ee89f41 after its ECO: -0.7, +22.4 ps) | final stage, 163f9ea |
-| flat timing, func (SS / FF) | 0 ps | setup -32.0 ps (clk_core, SS); hold -28.5 ps (SS), -50.0 ps (FF), inside slices 0, 1 and 7 from clk_div2 to clk_core registers; shift hold -78.7 / -63.1 ps at cfg_clk (ee89f41: setup -85.5, hold -74.5 / -51.2 ps) | `make measure-flat` on the final top, 163f9ea |
-| skew across the hierarchy, clk_core / clk_div2 (SS) | 100 ps | 656.5 / 307.4 ps (clk_core with the generator registers; ee89f41: 636.0 / 252.8 ps) | `make measure-flat` on the final top, 163f9ea |
-| clk_core against clk_div2 in each slice instance (SS, FF) | 60 ps | -17.2 to 15.4 ps at SS, -35.5 to 0.3 ps at FF, none over (ee89f41: -35.8 to 82.4 ps at SS) | `make measure-flat` on the final top, 163f9ea |
-| top sign-off | SIGNOFF PASS | run 7 on the final top: SIGNOFF FAIL, 24 checks pass; routing, lvs (shorts) and slack fail only on pending rows left with no miss, now removed; misses under pending rows: clocks (port skew, clock slew), electrical (5 slew pins at SS), lvs wells (tool row); every timing check passes (`runs/top_route.rst`); run 6: OPEN, 24 pass | `signoff run signoff/thurso_crx.toml --out build/so_top7`, 163f9ea |
-| top setup and hold, both modes, SS, TT and FF | 0 ps | setup +12.7 ps (SS, func), hold +10.0 ps (func, FF) and +8.7 ps (shift, FF) (run 6: -0.7, -10.9, -40.8 ps) | top sign-off run 7, 163f9ea |
-| slew pins over the limit, top | none | 5 at SS (worst 331.1 ps against 320 ps), none at TT and FF (run 6: 10, 4, 2) | top sign-off run 7, 163f9ea |
-| port skew, clk_core (SS) | 47.1 ps (5% of the period) | 93.3 ps, 145 of 455 port registers over, the north ADC group, which the ECO fed from another tree net (run 6: 95.3 ps, 4 over) | top sign-off run 7, 163f9ea |
-| clock slew at register pins, top (TT) | 60 ps | 87.1 ps, 20 pins over, registers that the ECO moved to other leaf nets (run 6: 56.0 ps, none over) | top sign-off run 7, 163f9ea |
+| top detailed route | no violation | route stage 0 markers, the ECO's route 0, the last repair stage 0; sign-off run 8 reads 0 markers and no lvs short (run 7: the ECO's route 5; ee89f41: 44 markers, 2 shorts) | top route, ECO and last repair stage, e056692 |
+| top timing after the last repair stage, own extraction (SS) | 0 ps | setup +16.8 ps, hold +33.1 ps (run 7: +12.7, +27.4 ps) | final stage, e056692 |
+| flat timing, func (SS / FF) | 0 ps | setup -45.8 ps (SS, a clk_div2 to clk_core crossing in slice 0; the ADC inputs -45.2 ps against the flat reference); hold -34.8 / -19.7 ps (SS, crossings in slices 0 and 1), -47.0 ps (FF, TNS -11,948.6 ps); shift hold -76.0 / -61.0 ps at scan_clk against the flat reference (run 7: setup -32.0, hold -28.5 / -50.0 ps) | `make measure-flat` on the final top of run 8 with the slice of its run 8, e056692 |
+| skew across the hierarchy, clk_core / clk_div2 (SS) | 100 ps | 642.8 / 308.0 ps (clk_core with the generator registers; run 7: 656.5 / 307.4 ps) | `make measure-flat` on the final top of run 8, e056692 |
+| clk_core against clk_div2 in each slice instance (SS, FF) | 60 ps | -8.5 to 26.6 ps at SS, -32.4 to 5.3 ps at FF, none over (run 7: -17.2 to 15.4, -35.5 to 0.3 ps) | `make measure-flat` on the final top of run 8, e056692 |
+| top sign-off | SIGNOFF PASS | run 8 on the final top: SIGNOFF FAIL, 26 checks pass; clocks fails only on its pending row, which had no miss left under it and is now removed (every port skew and clock slew item passes); open under pending rows: electrical (6 slew pins at SS, 1 at TT), lvs wells (tool row); run 7: FAIL, 24 pass (`runs/top_route.rst`) | `signoff run signoff/thurso_crx.toml --out build/so_top8`, e056692 |
+| top setup and hold, both modes, SS, TT and FF | 0 ps | setup +16.8 ps (SS, func), hold +12.5 ps (func, FF) and +8.3 ps (shift, FF) (run 7: +12.7, +10.0, +8.7 ps) | top sign-off run 8, e056692 |
+| slew pins over the limit, top | none | 6 at SS (worst 368.8 ps against 320 ps, the clock generator's test-mode net), 1 at TT (320.3 ps), none at FF (run 7: 5, 0, 0) | top sign-off run 8, e056692 |
+| port skew, clk_core (SS, TT, FF) | 47.1 ps (5% of the period) | 42.4, 43.8, 43.4 ps, none of 455 port registers over, the latest the decision group (run 7: 93.3 ps at SS, 145 over) | top sign-off run 8, e056692 |
+| clock slew at register pins, top (TT) | 60 ps | 44.8 ps, none over (run 7: 87.1 ps, 20 over) | top sign-off run 8, e056692 |
 | slew at the slices' clock pins (TT, own extraction) | none set | 8.6 to 13.8 ps (run 4's layout: up to 743.7 ps) | final top, ee89f41 (6_final.spef, one TT session) |
-| top IR drop | 2.5% | 1.85% VDD, 1.96% VSS (run 2: 4.70%, 4.48%) | top sign-off run 7, 163f9ea |
-| top equivalence to the RTL (rtl) | every register | every register (305 of 14,775 points by random simulation, not a full proof) | top sign-off run 7, 163f9ea |
-| scan shift on the final netlists | every chain flushes | 4 slice chains, 40 top chains pass | `make scan-sim-slice` on run 7's netlist, 3169d91; `scan-sim-top SCAN_TOP_DB=build/thurso_crx/6_final.odb` on the final top, 163f9ea |
+| top IR drop | 2.5% | 1.85% VDD, 1.96% VSS (run 2: 4.70%, 4.48%) | top sign-off run 8, e056692 |
+| top equivalence to the RTL (rtl) | every register | 3,732 of 4,037 registers' next states proved; no difference in 64 random runs of 20,000 cycles, which stand in for the other 305 and are not a proof | top sign-off run 8, e056692 |
+| scan shift on the final netlists | every chain flushes | 4 slice chains, 40 top chains pass | `make scan-sim-slice` on run 7's netlist, 3169d91; `scan-sim-top SCAN_TOP_DB=build/thurso_crx/6_final.odb` on the final top of run 8, e056692 |
 | routing demand | under 60% of tracks | 57% at most (southeast strip) | `runs/routing_demand.rst`, pin counts |
 | CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | passes, about 15 min (6 passed, 0 failed) | clean clone of 648e303 |
 
@@ -89,58 +89,42 @@ netlists too), the four-state reset simulation, and the slice routed to GDS
 with SIGNOFF PASS (run 7, on a slice built again from synthesis, with a bench
 of its own that leaves one mutant alive, and run 8 after its ECO changed).
 
-The top was built again from its grid (flow of 163f9ea, `runs/top_route.rst`).
-The tree stage matches each slice's clk_core and clk_div2 pins within 15 ps
-and the scan chains' end registers and the core reset synchronizer to the
-mean of all clk_core registers, the ECO reads the constraints after the
-parasitics (so its shift hold repair sees sign-off's port budgets), and a
-last repair stage (`make top-fix`) repairs the ECO's routed database and
-routes only the nets around its changes. Sign-off run 7 reads SIGNOFF FAIL
-with 24 checks passing, where routing, lvs and slack fail only on pending
-rows that had no miss left under them (now removed). Every timing check
-passes (setup +12.7 ps, hold +8.7 ps at the worst corner), the route has no
-marker and lvs no short. The slice was signed off again (run 8) after its ECO
-took the same change.
-
-658e9d7 then changed the ECO so that a group fed from another tree net
-takes the feed through a buffer of its own, the groups' registers stay on
-their nets, and the ECO's route gives new guides to nets with moved pins.
-Run from run 7's route stage in a separate build, its route and the last
-repair stage end with no marker, the last repair stage changes 26 cells (run
-7: 605), and by an OpenROAD session of our own that gives run 7's sign-off
-figures to the digit, the port skew of clk_core is 48.0 ps at SS against
-47.1 ps (run 7: 93.3 ps) and the clock slew at the register pins 44.8 ps at
-TT (87.1 ps). That layout has no GDS or sign-off run yet, and a build from
-the repository runs again from the ECO.
+The top was built again from its grid (flow of 163f9ea, `runs/top_route.rst`)
+and from its ECO with the flow of e056692. The tree stage matches each
+slice's clk_core and clk_div2 pins within 15 ps and the scan chains' end
+registers and the core reset synchronizer to the mean of all clk_core
+registers. The ECO feeds a port group from another tree net through a
+buffer of its own, leaves the groups' registers on their nets, and gives new
+guides to nets with moved pins. A last repair stage (`make top-fix`) repairs
+the ECO's routed database on its own extraction, takes out an ECO delay
+buffer of a port group that came out late on the routed wires, and routes
+only the nets around its changes. Sign-off run 8 reads SIGNOFF FAIL with 26
+checks passing: clocks fails only on its pending row, which had no miss
+left under it and is now removed. Every timing check passes (setup
++16.8 ps, hold +8.3 ps at the worst corner), the port skew of clk_core is
+42.4 ps at SS against 47.1 ps (run 7: 93.3 ps), the clock slew at the
+register pins 44.8 ps at TT, the route has no marker and lvs no short.
 
 Open, each listed in `signoff/pending` where sign-off sees it:
-- Port skew of clk_core: 93.3 ps against 47.1 ps, 145 of 455 registers over
-  (run 7; run 6: 95.3 ps, 4 over). The ECO fed the north ADC group from
-  another tree net and moved 53 registers between leaf nets. It timed those
-  nets with their old extraction, which lacks the new branches, and its
-  route kept their old guides, so the north group came out at 556.7 ps
-  where the ECO had read 492.2 ps, against a mean of 468.5 ps. The same moves
-  raised the clock slew at the register pins to 87.1 ps at TT (20 pins over
-  60 ps). The tree stage also compares late arrivals with a mean that
-  sign-off takes midway between early and late. Next: new guides and
-  placement estimates for moved nets in the ECO, and midway arrivals at the
-  tree stage. 658e9d7 does the first two (48.0 ps and 44.8 ps by our own
-  measure in a separate build, not signed off).
-- 5 pins over the slew limit at SS, the worst 331.1 ps (run 6: 10).
-- Flat timing (`make measure-flat`) reads -32.0 ps of setup at SS and
-  -50.0 ps of hold at FF inside slices 0, 1 and 7, from clk_div2 to clk_core
-  registers. The slices' two clocks now reach their registers within 17.2 ps
-  at SS, but up to 35.5 ps apart at FF, since the match is made at SS alone,
-  and the two top clock paths part at the generator, so the 5% derates on
-  about 600 ps of unshared tree count in full. Shift hold -78.7 ps at
-  cfg_clk in flat timing takes its reference from the slices' registers as
-  well.
-- Insertion: the latest clk_core register at 691.2 ps against 595 ps, and
-  clk_div4 146.0 ps before clk_core at the top's registers (60 ps).
+- 6 pins over the slew limit at SS and 1 at TT (run 7: 5 and 0). Three are
+  the clock generator's output gates, fed by the test-mode AND gate placed
+  160 um away (368.8 ps), which no repair takes up; the others are
+  long-wire buffers' loads and one register input, over the limit already
+  before the last repair stage.
+- Flat timing (`make measure-flat`) reads -45.8 ps of setup at SS and
+  -47.0 ps of hold at FF, on crossings between clk_div2 and clk_core
+  registers inside the slices. The slice is signed off with its two clock
+  pins ideal, while the top brings the two clocks on paths that part at the
+  generator, so the 5% derates on about 400 ps of unshared tree each come on
+  top of the pins' mismatch. The ADC input paths (-45.2 ps) and scan_clk's
+  shift hold (-76.0 ps) take their reference in flat timing from the mean
+  over the slices' registers as well.
+- Insertion: the latest clk_core register at 677.4 ps against 595 ps, and
+  clk_div4 124.1 ps before clk_core at the top's registers (60 ps).
 - lvs at the top lists the n-wells inside the slices as untapped. The slice
   is checked there only to its pins, and the slice's own lvs finds every
   n-well tapped; this is listed as a limit of the check (tried again in run
-  7, unchanged).
+  8, unchanged).
 - The clk_core phase at the ADC and decision port registers for each corner,
   which the integration notes are to give, waits for a top that meets timing.
 - Three registers of the clock generator are clocked by clk_core directly and
@@ -151,7 +135,8 @@ Open, each listed in `signoff/pending` where sign-off sees it:
   slice's own bench, and by reasoning no input order that the specification
   allows reveals it; an in_index out of order or a gradient rule changed
   within an interval could, and neither is specified.
-- The hand-off views (`make top-views`) were not built from this final top.
+- The hand-off views were built from the final top of run 8 (`make
+  top-views`), and were not checked against the flat design.
 
 ## Building and testing
 
@@ -171,7 +156,7 @@ check of the placed slice.
 |---|---|
 | `make slice-place`, `slice-scan`, `slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-final`, `slice-gds`, `slice-abstract` | the slice stages into `build/crx_slice/` |
 | `make top-place`, `top-scan`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-fix`, `top-final`, `top-gds` | the top stages into `build/thurso_crx/` |
-| `make top-views` | the hand-off views into `build/thurso_crx/views/` (not yet built from a final top) |
+| `make top-views` | the hand-off views into `build/thurso_crx/views/` |
 | `make top-unrepaired` | the routed top filled, extracted and streamed without the ECO, into `build/thurso_crx/unrepaired/`, for `signoff run signoff/thurso_crx.toml -D top=build/thurso_crx/unrepaired` |
 | `make top-notch-order`, `top-bumps`, `check-bumps` | the notch pin order, the bump map and its check against the sign-off configuration |
 | `make reset-sim`, `scan-sim-slice`, `scan-sim-top`, `scan-sim-broken` | the four-state reset simulation and the scan shift simulations |
@@ -183,6 +168,6 @@ Stages rebuild when the hash of their inputs changes, so a fresh checkout
 with a kept `build/` reruns nothing that is unchanged.
 
 The thread count is make's `THREADS` (4 unless given). Results repeat at a
-given count; the top of sign-off run 7 had its placement at 8, its tree and
+given count; the top of sign-off run 8 had its placement at 8, its tree and
 global route at 4, its detailed route at 11, and its ECO, last repair stage
 and final stage at `THREADS=12`.
