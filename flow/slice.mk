@@ -47,13 +47,16 @@ $(SLICE_DIR)/5_2_route.odb: $(SLICE_DIR)/5_2_route.stamp
 slice-route: $(SLICE_DIR)/5_2_route.odb
 
 # timing ECO on the routed database
+# It reads the functional constraints with a margin on the crossings between
+# clk_core and clk_div2 (see constraints/crx_slice_func_eco.sdc).
 $(SLICE_DIR)/5_3_eco.stamp: $(SLICE_DIR)/5_2_route.odb FORCE
-	$(call write_stamp,$< flow/extract.tcl flow/eco.tcl flow/slice/kit.tcl flow/slice/layers.tcl constraints/crx_slice_func.sdc,$(SLICE_VT) $(TOOL_VERSIONS))
+	$(call write_stamp,$< flow/extract.tcl flow/eco.tcl flow/slice/kit.tcl flow/slice/layers.tcl constraints/crx_slice_func.sdc constraints/crx_slice_func_eco.sdc,$(SLICE_VT) $(TOOL_VERSIONS))
 
 $(SLICE_DIR)/5_3_eco.odb: $(SLICE_DIR)/5_3_eco.stamp
 	$(SLICE_LEVEL) EXTRACT_DB=$(SLICE_DIR)/5_2_route.odb EXTRACT_SPEF=$(SLICE_DIR)/5_3_eco_in.spef \
 	$(OPENROAD_RUN) -log $(SLICE_DIR)/5_3_extract.log flow/extract.tcl
-	$(SLICE_STA) $(SLICE_LEVEL) $(OPENROAD_RUN) -log $(SLICE_DIR)/5_3_eco.log flow/eco.tcl
+	$(SLICE_STA) $(SLICE_LEVEL) LEVEL_SDC=constraints/crx_slice_func_eco.sdc \
+	$(OPENROAD_RUN) -log $(SLICE_DIR)/5_3_eco.log flow/eco.tcl
 
 slice-eco: $(SLICE_DIR)/5_3_eco.odb
 
