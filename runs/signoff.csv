@@ -1,18 +1,18 @@
 name,figure,value
 crx_slice,bench_symbols_per_core_cycle,16
 crx_slice,bench_update_latency_div2_cycles,6
-crx_slice,cell_area_um2,6486.69
+crx_slice,cell_area_um2,6813.2
 crx_slice,core_area_um2,11488.6
 crx_slice,die_area_um2,11980.3
 crx_slice,excepted_endpoints,0
 crx_slice,exceptions,1
-crx_slice,hold_slack_ns,0.013873
+crx_slice,hold_slack_ns,0.012033
 crx_slice,period_ns,0.9412
-crx_slice,power_mw,23.3395
-crx_slice,setup_slack_ns,0.018029
+crx_slice,power_mw,23.6065
+crx_slice,setup_slack_ns,0.018758
 crx_slice,synth_cells,45128
 crx_slice,timed_endpoints,22493
-crx_slice,wire_length_um,235638
+crx_slice,wire_length_um,240300
 thurso_crx,bench_symbols_per_core_cycle,16
 thurso_crx,bench_update_latency_div2_cycles,6
 thurso_crx,cell_area_um2,5420.71

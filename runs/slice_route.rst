@@ -272,3 +272,69 @@ breaks the word order, or a gradient rule changed within an interval, could,
 and neither is specified, so no test was written for them. Coverage stays at
 99.2% of lines and 98.2% of branches (lines 275 and 276 of
 ``crx_gradient.sv`` and the else branch at its line 273 are not reached).
+
+Margin on the clock crossings, sign-off runs 9 and 10
+-----------------------------------------------------
+
+Flat timing of the top of run 8 (``make measure-flat``, the top's netlist
+and extraction with the slice's in each instance) failed inside the slices
+on paths between clk_core and clk_div2 registers: hold -47.0 ps at FF (TNS
+-11,948.6 ps), and at SS hold -34.8 ps (slice 0, from clk_core to clk_div2)
+and -19.7 ps (slice 1, clk_div2 to clk_core) and setup -45.8 ps (slice 0).
+The slice signs off with both clock pins ideal, while the top brings the
+two clocks on paths that part at the clock generator about 400 ps ahead of
+the slice's pins at SS. One such path at FF, from a tap hold register
+(clk_div2) to its taps_use register (clk_core), read +50.1 ps of hold in the
+slice alone. The specification times every core-to-divided crossing with
+one core period less any insertion mismatch, and allows 60 ps of mismatch
+at a partition's registers.
+
+The slice's ECO now reads ``constraints/crx_slice_func_eco.sdc``: the
+sign-off constraints, and an uncertainty between clk_core and clk_div2, in
+both directions, of the specification's own plus a margin, for setup and
+hold. Sign-off and the views still read the sign-off constraints. A session
+on the routed slice showed that the uncertainty between the two clocks
+replaces each clock's own on those paths (the tap hold path above: 8.0 ps of
+clock uncertainty with the sign-off constraints, 68.0 ps of inter-clock
+uncertainty with a 60 ps margin, slack +50.1 and -9.9 ps). The slice was
+rebuilt from its ECO in a separate build (``THREADS=3`` and 6), and flat
+timing was run with it in the final top of run 8, whose own build did not
+change.
+
+==================================== ============== ============== ==============
+figure                               run 8          run 9, 60 ps   run 10, 100 ps
+==================================== ============== ============== ==============
+ECO before repair, setup / hold      (no margin)    -32.8 / -48.9  -72.8 / -88.9
+cells added or resized by the ECO    (no margin)    1,875          4,901
+placed cells, utilization            47,219, 56.8%  48,690, 57.7%  51,696, 59.6%
+sign-off                             PASS, 26       PASS, 26       PASS, 26
+setup SS, hold FF (sign-off)         +18.0, +14.5   +19.3, +12.2   +18.8, +12.0
+power (TT)                           23.34 mW       23.42 mW       23.61 mW
+flat func SS, setup / hold, every    -45.8 / -34.8  -45.7 / +5.4   -45.4 / +15.2
+path
+flat func SS, register to register   -45.8 / -34.8  not run        +16.7 / +16.7
+flat func FF, hold, every path       -47.0          -9.1           +5.0
+flat func SS, clk_div2 setup         +13.6          -20.0          +16.7
+==================================== ============== ============== ==============
+
+With 60 ps the hold buffers that FF asked for cost setup at SS: a path in
+slice 1 from ``u_decide.prev_pd_q[0]`` (clk_core) to ``stat_phase[12]``
+(clk_div2) carried ten BUFx2 hold buffers and read -20.0 ps of setup in flat
+timing, where the top set the two clocks about 95 ps apart at its registers
+with the derates (the slice's pins 65 ps apart, its own trees 30 ps). That
+is beyond a 60 ps margin, and gave the 100 ps of run 10: the specification's
+60 ps of mismatch and about 40 ps of derates on the unshared top paths.
+
+With run 10's slice, every register-to-register path of the flat design
+passes at SS and FF. The remaining flat miss in the functional mode is the
+ADC inputs' setup (-45.4 ps), whose port budget in flat timing counts from
+a mean over the slices' registers too; sign-off, which sees the slices as
+blocks, passes them. The top has not been built with this slice yet: its
+ECO and last repair stage read the slice's final views, so they run again.
+
+Sign-off run 10: ``signoff run signoff/crx_slice.toml --out build/so_slice10
+-j 4 --record`` in the separate build (about 45 min): SIGNOFF PASS, 26 checks,
+mutants 30 of 30 and 19 of 20 control, coverage 99.2% of lines and 98.2% of
+branches, IR drop 0.222% (VDD) and 0.212% (VSS). ``make measure-slice`` on it:
+insertion 213.5 / 228.7 ps at SS, skew 18.1 / 26.4 ps, clk_core against
+clk_div2 11.2 ps at SS and 3.5 ps at FF, SLVT 0.3%.

@@ -41,22 +41,22 @@ figure names its run and the commit whose files made it.
 | update loop latency | at most 8 clk_div2 cycles | 6 (`FIGURE update_latency_div2_cycles`) | bench `latency`, f47a883 |
 | bench | every run passes | 11 of 11 | `signoff --only lock,design,bench,mutants`, f47a883 |
 | mutants | survivors get better tests | 30 of 30 and 19 of 20 control mutants killed, one equivalent survivor | `signoff --only lock,design,bench,mutants`, af09799 |
-| coverage (slice RTL) | 90% of lines and branches | 99.2% lines, 98.2% branches | slice sign-off run 7, 3169d91 |
+| coverage (slice RTL) | 90% of lines and branches | 99.2% lines, 98.2% branches | slice sign-off run 10 (separate build), 62dabbc |
 | four-state reset simulation | no unknown control output | 5 runs pass, a run without the core reset fails | `make reset-sim`, 2e45c74 |
 | scan shift simulation | every chain flushes | 4 slice and 40 top chains pass on netlists of the stitched databases, a broken chain fails | `make scan-sim-slice`, `scan-sim-top`, 8907aa4 |
-| slice sign-off | SIGNOFF PASS | run 8: SIGNOFF PASS, 26 checks pass, on the slice whose ECO reads the constraints after the parasitics (run 7 likewise, mutants 30 of 30 and 19 of 20 control, survivor 104 alone) | `signoff run signoff/crx_slice.toml --out build/so_slice8`, 03dcd2e (slice flow of 46e3e8f) |
+| slice sign-off | SIGNOFF PASS | run 10: SIGNOFF PASS, 26 checks pass, on the slice whose ECO gives the clock crossings 100 ps of margin (run 8 without it likewise; mutants 30 of 30 and 19 of 20 control, survivor 104 alone) | `signoff run signoff/crx_slice.toml --out build/so_slice10` in a separate build, 62dabbc |
 | slice cells | estimate 24,000, ceiling 72,000 logic | 45,128 synthesized, 46,826 placed | slice sign-off run 1, e35fa10 |
-| slice setup and hold, SS and FF, func | 0 ps | +18.0 ps setup (SS), +14.5 ps hold (FF) | slice sign-off run 8, 03dcd2e |
-| slice hold, shift | 0 ps | +13.9 ps (FF) (run 7: +12.8 ps) | slice sign-off run 8, 03dcd2e |
-| slice insertion, clk_core / clk_div2 (SS) | 595 / 714 ps | 212.8 / 227.6 ps | `make measure-slice` on run 8's layout, 03dcd2e |
-| slice skew, clk_core / clk_div2 (SS) | 80 ps | 18.0 / 26.0 ps | `make measure-slice` on run 8's layout, 03dcd2e |
-| slice clk_core against clk_div2 (SS, FF) | 60 ps | 11.5, 3.7 ps | `make measure-slice` on run 8's layout, 03dcd2e |
-| slice clock slew at register pins (TT) | 60 ps | 48.8 ps | slice sign-off run 7, 3169d91 |
-| slice utilization, SLVT share | start at 56%, SLVT at most 35% | 56.8%, 0.3% | `make measure-slice` on run 8's layout, 03dcd2e |
-| slice IR drop | 0.5% | 0.218% VDD, 0.213% VSS with M5 straps at 3.6 um (run 4: 0.686%, 0.684% at 10.8 um) | slice sign-off run 7, 3169d91 |
-| slice routing, DRC, LVS | clean | 0 router violations, routing, DRC and LVS pass | slice sign-off run 7, 3169d91 |
-| slice slew and port buffers | no miss | none | slice sign-off run 7, 3169d91 |
-| slice power (TT, workload) | none | 23.3 mW | slice sign-off run 7, 3169d91 |
+| slice setup and hold, SS and FF, func | 0 ps | +18.8 ps setup (SS), +12.0 ps hold (FF) (run 8: +18.0, +14.5 ps) | slice sign-off run 10 (separate build), 62dabbc |
+| slice hold, shift | 0 ps | +12.0 ps (FF) (run 8: +13.9 ps) | slice sign-off run 10 (separate build), 62dabbc |
+| slice insertion, clk_core / clk_div2 (SS) | 595 / 714 ps | 213.5 / 228.7 ps | `make measure-slice` on run 10's layout (separate build), 62dabbc |
+| slice skew, clk_core / clk_div2 (SS) | 80 ps | 18.1 / 26.4 ps | `make measure-slice` on run 10's layout (separate build), 62dabbc |
+| slice clk_core against clk_div2 (SS, FF) | 60 ps | 11.2, 3.5 ps | `make measure-slice` on run 10's layout (separate build), 62dabbc |
+| slice clock slew at register pins (TT) | 60 ps | 49.8 ps | slice sign-off run 10 (separate build), 62dabbc |
+| slice utilization, SLVT share | start at 56%, SLVT at most 35% | 59.6%, 0.3%, 51,696 cells placed (run 8: 56.8%, 47,219) | `make measure-slice` on run 10's layout (separate build), 62dabbc |
+| slice IR drop | 0.5% | 0.222% VDD, 0.212% VSS with M5 straps at 3.6 um (run 4: 0.686%, 0.684% at 10.8 um) | slice sign-off run 10 (separate build), 62dabbc |
+| slice routing, DRC, LVS | clean | 0 router violations, routing, DRC and LVS pass | slice sign-off run 10 (separate build), 62dabbc |
+| slice slew and port buffers | no miss | none | slice sign-off run 10 (separate build), 62dabbc |
+| slice power (TT, workload) | none | 23.6 mW (run 8: 23.3 mW) | slice sign-off run 10 (separate build), 62dabbc |
 | top cells | estimate 15,000, ceiling 45,000 logic | 23,362 synthesized, 29,802 placed | top placement, e7ee78d |
 | top setup at placement, SS | within 47 ps (clk_core), 94 ps (clk_div2) | +3.7 ps, +35.6 ps | top placement, e7ee78d |
 | generator outputs aligned | 15 ps at SS and FF | routed final top: 95.9, 96.3, 95.0 ps at SS (1.3 ps apart), 0.6 ps apart at FF (run 7: 2.2, 0.6 ps) | `make measure-flat` on the final top of run 8, e056692 |
@@ -65,6 +65,7 @@ figure names its run and the commit whose files made it.
 | top detailed route | no violation | route stage 0 markers, the ECO's route 0, the last repair stage 0; sign-off run 8 reads 0 markers and no lvs short (run 7: the ECO's route 5; ee89f41: 44 markers, 2 shorts) | top route, ECO and last repair stage, e056692 |
 | top timing after the last repair stage, own extraction (SS) | 0 ps | setup +16.8 ps, hold +33.1 ps (run 7: +12.7, +27.4 ps) | final stage, e056692 |
 | flat timing, func (SS / FF) | 0 ps | setup -45.8 ps (SS, a clk_div2 to clk_core crossing in slice 0; the ADC inputs -45.2 ps against the flat reference); hold -34.8 / -19.7 ps (SS, crossings in slices 0 and 1), -47.0 ps (FF, TNS -11,948.6 ps); shift hold -76.0 / -61.0 ps at scan_clk against the flat reference (run 7: setup -32.0, hold -28.5 / -50.0 ps) | `make measure-flat` on the final top of run 8 with the slice of its run 8, e056692 |
+| flat timing with the slice of run 10 in the top of run 8 (SS / FF) | 0 ps | register to register: setup +16.7 ps, hold +16.7 ps (SS), hold +5.0 ps (FF); every path: setup -45.4 ps at the ADC inputs against the flat reference, shift hold -76.7 ps at scan_clk (SS) against it; the top is not built with this slice yet | `make measure-flat` with `MEASURE_TOP_NETLIST`, `MEASURE_TOP_SPEF` of run 8's top, in the separate build, 62dabbc |
 | skew across the hierarchy, clk_core / clk_div2 (SS) | 100 ps | 642.8 / 308.0 ps (clk_core with the generator registers; run 7: 656.5 / 307.4 ps) | `make measure-flat` on the final top of run 8, e056692 |
 | clk_core against clk_div2 in each slice instance (SS, FF) | 60 ps | -8.5 to 26.6 ps at SS, -32.4 to 5.3 ps at FF, none over (run 7: -17.2 to 15.4, -35.5 to 0.3 ps) | `make measure-flat` on the final top of run 8, e056692 |
 | top sign-off | SIGNOFF PASS | run 8 on the final top: SIGNOFF FAIL, 26 checks pass; clocks fails only on its pending row, which had no miss left under it and is now removed (every port skew and clock slew item passes); open under pending rows: electrical (6 slew pins at SS, 1 at TT), lvs wells (tool row); run 7: FAIL, 24 pass (`runs/top_route.rst`) | `signoff run signoff/thurso_crx.toml --out build/so_top8`, e056692 |
@@ -87,7 +88,20 @@ the designed floorplan, every bench run passing with mutants and coverage in
 CI, the scan stitch and shift simulation at both levels (on the final
 netlists too), the four-state reset simulation, and the slice routed to GDS
 with SIGNOFF PASS (run 7, on a slice built again from synthesis, with a bench
-of its own that leaves one mutant alive, and run 8 after its ECO changed).
+of its own that leaves one mutant alive, run 8 after its ECO changed, and
+run 10 with the margin on its clock crossings).
+
+The slice's ECO gives the paths between clk_core and clk_div2 registers, in
+both directions, 100 ps of margin on top of the uncertainty, for setup and
+hold (`constraints/crx_slice_func_eco.sdc`, `runs/slice_route.rst`): the
+specification's 60 ps of insertion mismatch and about 40 ps of derates on
+the top's two clock paths, which part at the generator. The slice signs off
+with it (run 10), and with it in the final top of run 8 every
+register-to-register path of the flat design passes at SS and FF (+16.7 ps
+setup and hold at SS, +5.0 ps hold at FF; without it -45.8 ps setup at SS
+and -47.0 ps hold at FF). The top has not been built on this slice yet; its
+ECO and last repair stage read the slice's final views, so a build from the
+repository runs again from the top's ECO, and the slice from its own.
 
 The top was built again from its grid (flow of 163f9ea, `runs/top_route.rst`)
 and from its ECO with the flow of e056692. The tree stage matches each
@@ -111,14 +125,14 @@ Open, each listed in `signoff/pending` where sign-off sees it:
   160 um away (368.8 ps), which no repair takes up; the others are
   long-wire buffers' loads and one register input, over the limit already
   before the last repair stage.
-- Flat timing (`make measure-flat`) reads -45.8 ps of setup at SS and
-  -47.0 ps of hold at FF, on crossings between clk_div2 and clk_core
-  registers inside the slices. The slice is signed off with its two clock
-  pins ideal, while the top brings the two clocks on paths that part at the
-  generator, so the 5% derates on about 400 ps of unshared tree each come on
-  top of the pins' mismatch. The ADC input paths (-45.2 ps) and scan_clk's
-  shift hold (-76.0 ps) take their reference in flat timing from the mean
-  over the slices' registers as well.
+- Flat timing (`make measure-flat`) on the top of run 8 with the slice of
+  its run 8 reads -45.8 ps of setup at SS and -47.0 ps of hold at FF, on
+  crossings between clk_div2 and clk_core registers inside the slices; with
+  the slice of run 10 these pass (see above), and the layout of both built
+  together is not yet made. The ADC input paths (-45.4 ps) and scan_clk's
+  shift hold (-76.0 and -76.7 ps at SS) fail in flat timing with either slice: their port
+  budgets count there from the mean over the slices' registers as well,
+  while sign-off, which sees the slices as blocks, passes them.
 - Insertion: the latest clk_core register at 677.4 ps against 595 ps, and
   clk_div4 124.1 ps before clk_core at the top's registers (60 ps).
 - lvs at the top lists the n-wells inside the slices as untapped. The slice
