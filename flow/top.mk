@@ -155,7 +155,8 @@ top-eco: $(TOP_DIR)/5_3_eco_route.odb
 # The ECO's route moves every wire, so its database is extracted again and
 # repaired in the same four sessions, with small margins. The first session
 # takes out ECO delay buffers of port groups that came out late on the
-# routed wires (flow/top/fix_clock.tcl); there are no other clock changes.
+# routed wires and resizes the drivers of nets over the slew limit
+# (flow/top/fix_clock.tcl); there are no other clock changes.
 # Only the nets around the changed cells are routed again (see
 # flow/top/fix_route.tcl). The result keeps the name that the final stage
 # reads.

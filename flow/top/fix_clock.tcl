@@ -1,4 +1,5 @@
-# Port register groups on the routed wires, ahead of the last repairs
+# Port register groups on the routed wires, and the drivers of nets over the
+# slew limit, ahead of the last repairs
 #
 # Sourced by the last repair stage's first session (SS, functional), on the
 # ECO's routed database with its own extraction. Sign-off holds the clk_core
@@ -124,4 +125,61 @@ if {$worst > $limit - 5.0} {
 }
 if {$worst > $limit} {
   puts [format "fix port groups: the farthest port register stays %.1f ps off the mean, over %.1f ps" $worst $limit]
+}
+
+# drivers of nets over the slew limit
+# Design repair leaves some nets over the library's slew limit: the clock
+# generator's test-mode AND gate drives the three output gates from 160 um
+# away and read 368.8 ps at SS in run 8, against 320 ps, on a net that holds
+# a constant in the functional mode and carries scan_clk in shift; two long
+# wire buffers' loads read 331 and 335 ps. The driver of each net over the
+# limit is resized one step up among the equivalent cells of its threshold
+# voltage, and the limit is read again, for up to four rounds; the repairs
+# that follow see the result. Blocks' outputs are only reported.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin slew]} {
+      dict set pins $pin $slew
+    }
+  }
+  return $pins
+}
+for {set round 0} {$round < 4} {incr round} {
+  set resized {}
+  dict for {pin slew} [slew_violators] {
+    set net [get_nets -of_objects [get_pins $pin]]
+    set cell [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
+    set name [get_full_name $cell]
+    if {[dict exists $resized $name]} continue
+    set lib [get_lib_cells -of_objects $cell]
+    set ref [get_name $lib]
+    if {![regexp {^([A-Za-z0-9]+?)x[0-9p]+f?(_ASAP7_75t_[A-Z]+)$} $ref -> base suffix]} {
+      puts "fix slew: $pin $slew ps, driver $name ($ref) is not resized"
+      continue
+    }
+    set area [get_property $lib area]
+    set next ""
+    foreach candidate [get_lib_cells */${base}x*$suffix] {
+      set candidate_area [get_property $candidate area]
+      if {$candidate_area <= $area || ![sta::equiv_cells $lib $candidate]} continue
+      if {$next eq "" || $candidate_area < [get_property $next area]} {
+        set next $candidate
+      }
+    }
+    if {$next eq ""} {
+      puts "fix slew: $pin $slew ps, driver $name is the strongest $base"
+      continue
+    }
+    replace_cell $cell $next
+    dict set resized $name 1
+    puts "fix slew: $pin $slew ps, driver $name from $ref to [get_name $next]"
+  }
+  if {[dict size $resized] == 0} break
+}
+dict for {pin slew} [slew_violators] {
+  puts "fix slew: $pin stays at $slew ps"
 }
