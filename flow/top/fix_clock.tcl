@@ -148,6 +148,7 @@ proc slew_violators {} {
   }
   return $pins
 }
+set resized_any 0
 for {set round 0} {$round < 4} {incr round} {
   set resized {}
   dict for {pin slew} [slew_violators] {
@@ -176,10 +177,18 @@ for {set round 0} {$round < 4} {incr round} {
     }
     replace_cell $cell $next
     dict set resized $name 1
+    set resized_any 1
     puts "fix slew: $pin $slew ps, driver $name from $ref to [get_name $next]"
   }
   if {[dict size $resized] == 0} break
 }
 dict for {pin slew} [slew_violators] {
   puts "fix slew: $pin stays at $slew ps"
+}
+# Cells resized outside the resizer leave its parasitics inconsistent
+# (EST-0104 in the repairs that follow), so they are set up again as at the
+# start of the session.
+if {$resized_any} {
+  estimate_parasitics -placement
+  read_spef $::env(LEVEL_DIR)/5_3_eco_in.spef
 }
