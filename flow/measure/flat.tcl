@@ -70,14 +70,18 @@ dict for {clock slacks} $worst {
 }
 puts [format "TNS setup %.1f ps, hold %.1f ps" [sta::total_negative_slack -max] [sta::total_negative_slack -min]]
 
-# The same from register to register, for information: the port budgets
+# The same from register to register in the functional mode, for
+# information (in shift mode, where every chain is such a path, the search
+# ran for over 15 minutes): the port budgets
 # above take their reference register from the mean over every register of
 # the flat design, the slices' too, while sign-off, which sees the slices as
 # blocks, takes it from the top's registers alone, so port paths read
 # differently here. The verdict stays on every path above.
-puts [format "\n%-10s %12s %12s   register to register" clock "setup (ps)" "hold (ps)"]
 set internal {}
-foreach side {max min} {
+if {$mode eq "func"} {
+  puts [format "\n%-10s %12s %12s   register to register" clock "setup (ps)" "hold (ps)"]
+}
+foreach side [expr {$mode eq "func" ? {max min} : {}}] {
   foreach path [find_timing_paths -path_delay $side -from [all_registers -clock_pins] \
                   -to [all_registers -data_pins] -group_path_count 1 -sort_by_slack] {
     set clock [get_property $path endpoint_clock]
