@@ -59,15 +59,15 @@ figure names its run and the commit whose files made it.
 | slice power (TT, workload) | none | 23.6 mW (run 8: 23.3 mW) | slice sign-off run 10 (separate build), 62dabbc |
 | top cells | estimate 15,000, ceiling 45,000 logic | 23,362 synthesized, 29,802 placed | top placement, e7ee78d |
 | top setup at placement, SS | within 47 ps (clk_core), 94 ps (clk_div2) | +3.7 ps, +35.6 ps | top placement, e7ee78d |
-| generator outputs aligned | 15 ps at SS and FF | routed final top: 95.9, 96.3, 95.0 ps at SS (1.3 ps apart), 0.6 ps apart at FF (run 7: 2.2, 0.6 ps) | `make measure-flat` on the final top of run 8, e056692 |
-| top insertion at the top's flops (SS) | 595 ps (clk_core), 714 ps (divided) | 677.4 ps at the latest clk_core register (SS) (run 7: 691.2 ps) | `make measure-flat` on the final top of run 8, e056692 |
+| generator outputs aligned | 15 ps at SS and FF | routed final top: 96.0, 96.9, 94.0 ps at SS (2.9 ps apart), 1.0 ps apart at FF (run 8: 1.3, 0.6 ps) | `make measure-flat` on the final top of run 9 (its own build, slice of run 10), 9c31240 |
+| top insertion at the top's flops (SS) | 595 ps (clk_core), 714 ps (divided) | 678.6 ps at the latest clk_core register (SS) (run 8: 677.4 ps) | `make measure-flat` on the final top of run 9 (its own build, slice of run 10), 9c31240 |
 | top global route | no overflow | 0, 16.07% of tracks | top global route, 6246b78 |
 | top detailed route | no violation | route stage 0 markers, the ECO's route 0, the last repair stage 0; sign-off run 8 reads 0 markers and no lvs short (run 7: the ECO's route 5; ee89f41: 44 markers, 2 shorts) | top route, ECO and last repair stage, e056692 |
 | top timing after the last repair stage, own extraction (SS) | 0 ps | setup +16.8 ps, hold +33.1 ps (run 7: +12.7, +27.4 ps) | final stage, e056692 |
-| flat timing, func (SS / FF) | 0 ps | setup -45.8 ps (SS, a clk_div2 to clk_core crossing in slice 0; the ADC inputs -45.2 ps against the flat reference); hold -34.8 / -19.7 ps (SS, crossings in slices 0 and 1), -47.0 ps (FF, TNS -11,948.6 ps); shift hold -76.0 / -61.0 ps at scan_clk against the flat reference (run 7: setup -32.0, hold -28.5 / -50.0 ps) | `make measure-flat` on the final top of run 8 with the slice of its run 8, e056692 |
+| flat timing, func (SS / FF) | 0 ps | register to register: setup +12.7 ps, hold +27.0 ps (SS), hold +3.4 ps (FF); every path: setup -37.5 ps at the ADC inputs against flat timing's own port reference (SS), shift hold -76.1 / -61.0 ps at scan_clk against it (run 8 with the slice of its run 8: setup -45.8 ps, hold -34.8 / -47.0 ps inside the slices) | `make measure-flat` on the final top of run 9 (its own build, slice of run 10), 9c31240 |
 | flat timing with the slice of run 10 in the top of run 8 (SS / FF) | 0 ps | register to register: setup +16.7 ps, hold +16.7 ps (SS), hold +5.0 ps (FF); every path: setup -45.4 ps at the ADC inputs against the flat reference, shift hold -76.7 ps at scan_clk (SS) against it; the top is not built with this slice yet | `make measure-flat` with `MEASURE_TOP_NETLIST`, `MEASURE_TOP_SPEF` of run 8's top, in the separate build, 62dabbc |
-| skew across the hierarchy, clk_core / clk_div2 (SS) | 100 ps | 642.8 / 308.0 ps (clk_core with the generator registers; run 7: 656.5 / 307.4 ps) | `make measure-flat` on the final top of run 8, e056692 |
-| clk_core against clk_div2 in each slice instance (SS, FF) | 60 ps | -8.5 to 26.6 ps at SS, -32.4 to 5.3 ps at FF, none over (run 7: -17.2 to 15.4, -35.5 to 0.3 ps) | `make measure-flat` on the final top of run 8, e056692 |
+| skew across the hierarchy, clk_core / clk_div2 (SS) | 100 ps | 643.9 / 303.0 ps (clk_core with the generator registers; run 8: 642.8 / 308.0 ps) | `make measure-flat` on the final top of run 9 (its own build, slice of run 10), 9c31240 |
+| clk_core against clk_div2 in each slice instance (SS, FF) | 60 ps | -13.7 to 25.6 ps at SS, -37.1 to 18.3 ps at FF, none over (run 8: -8.5 to 26.6, -32.4 to 5.3 ps) | `make measure-flat` on the final top of run 9 (its own build, slice of run 10), 9c31240 |
 | top sign-off | SIGNOFF PASS | run 8 on the final top: SIGNOFF FAIL, 26 checks pass; clocks fails only on its pending row, which had no miss left under it and is now removed (every port skew and clock slew item passes); open under pending rows: electrical (6 slew pins at SS, 1 at TT), lvs wells (tool row); run 7: FAIL, 24 pass (`runs/top_route.rst`) | `signoff run signoff/thurso_crx.toml --out build/so_top8`, e056692 |
 | top setup and hold, both modes, SS, TT and FF | 0 ps | setup +16.8 ps (SS, func), hold +12.5 ps (func, FF) and +8.3 ps (shift, FF) (run 7: +12.7, +10.0, +8.7 ps) | top sign-off run 8, e056692 |
 | slew pins over the limit, top | none | 6 at SS (worst 368.8 ps against 320 ps, the clock generator's test-mode net), 1 at TT (320.3 ps), none at FF (run 7: 5, 0, 0) | top sign-off run 8, e056692 |
@@ -96,45 +96,47 @@ both directions, 100 ps of margin on top of the uncertainty, for setup and
 hold (`constraints/crx_slice_func_eco.sdc`, `runs/slice_route.rst`): the
 specification's 60 ps of insertion mismatch and about 40 ps of derates on
 the top's two clock paths, which part at the generator. The slice signs off
-with it (run 10), and with it in the final top of run 8 every
-register-to-register path of the flat design passes at SS and FF (+16.7 ps
-setup and hold at SS, +5.0 ps hold at FF; without it -45.8 ps setup at SS
-and -47.0 ps hold at FF). The top has not been built on this slice yet; its
-ECO and last repair stage read the slice's final views, so a build from the
-repository runs again from the top's ECO, and the slice from its own.
+with it (run 10).
 
 The top was built again from its grid (flow of 163f9ea, `runs/top_route.rst`)
-and from its ECO with the flow of e056692. The tree stage matches each
-slice's clk_core and clk_div2 pins within 15 ps and the scan chains' end
-registers and the core reset synchronizer to the mean of all clk_core
-registers. The ECO feeds a port group from another tree net through a
-buffer of its own, leaves the groups' registers on their nets, and gives new
-guides to nets with moved pins. A last repair stage (`make top-fix`) repairs
-the ECO's routed database on its own extraction, takes out an ECO delay
-buffer of a port group that came out late on the routed wires, and routes
-only the nets around its changes. Sign-off run 8 reads SIGNOFF FAIL with 26
-checks passing: clocks fails only on its pending row, which had no miss
-left under it and is now removed. Every timing check passes (setup
-+16.8 ps, hold +8.3 ps at the worst corner), the port skew of clk_core is
-42.4 ps at SS against 47.1 ps (run 7: 93.3 ps), the clock slew at the
-register pins 44.8 ps at TT, the route has no marker and lvs no short.
+and, on the slice of run 10, from its ECO with the flow of 9c31240. The tree
+stage matches each slice's clk_core and clk_div2 pins within 15 ps and the
+scan chains' end registers and the core reset synchronizer to the mean of
+all clk_core registers. The ECO feeds a port group from another tree net
+through a buffer of its own, leaves the groups' registers on their nets, and
+gives new guides to nets with moved pins. A last repair stage (`make
+top-fix`) repairs the ECO's routed database on its own extraction, takes
+out an ECO delay buffer of a port group that came out late on the routed
+wires, resizes the drivers of nets over the slew limit, and routes only the
+nets around its changes. Sign-off run 8, on run 8's slice, reads SIGNOFF
+FAIL with 26 checks passing, where clocks failed only on a pending row left
+with no miss under it (now removed): port skew of clk_core 42.4 ps at SS
+against 47.1 ps, clock slew 44.8 ps at TT, setup +16.8 ps, hold +8.3 ps at
+the worst corner, no router marker and no lvs short. Sign-off run 9, on the
+build with run 10's slice, passes slack, ir, drc, lvs shorts and the rest so
+far, with one slew pin over at SS; its remaining checks were still running
+at this commit.
+
+With the slice of run 10, every register-to-register path of the flat
+design passes (`make measure-flat`: +12.7 ps setup and +27.0 ps hold at SS,
++3.4 ps hold at FF; with run 8's slice, -45.8 ps of setup at SS and
+-47.0 ps of hold at FF on crossings inside the slices).
 
 Open, each listed in `signoff/pending` where sign-off sees it:
-- 6 pins over the slew limit at SS and 1 at TT (run 7: 5 and 0). Three are
-  the clock generator's output gates, fed by the test-mode AND gate placed
-  160 um away (368.8 ps), which no repair takes up; the others are
-  long-wire buffers' loads and one register input, over the limit already
-  before the last repair stage.
-- Flat timing (`make measure-flat`) on the top of run 8 with the slice of
-  its run 8 reads -45.8 ps of setup at SS and -47.0 ps of hold at FF, on
-  crossings between clk_div2 and clk_core registers inside the slices; with
-  the slice of run 10 these pass (see above), and the layout of both built
-  together is not yet made. The ADC input paths (-45.4 ps) and scan_clk's
-  shift hold (-76.0 and -76.7 ps at SS) fail in flat timing with either slice: their port
-  budgets count there from the mean over the slices' registers as well,
-  while sign-off, which sees the slices as blocks, passes them.
-- Insertion: the latest clk_core register at 677.4 ps against 595 ps, and
-  clk_div4 124.1 ps before clk_core at the top's registers (60 ps).
+- One pin over the slew limit at SS in run 9 (341.3 ps against 320 ps): a
+  slice output (u_slice_5, a gradient bit) into a gather register of the
+  tap update engine, which the top's repairs did not buffer (run 8, on run
+  8's slice: 320.8 ps there, and 6 pins at SS in all). The last repair
+  stage now resizes the drivers of nets over the limit (d424e7c, 9c31240),
+  which cleared the clock generator's test-mode net (368.8 ps in run 8) and
+  the long-wire buffers' loads; a block's output is only reported.
+- Flat timing: the ADC input paths (-37.5 ps of setup at SS) and scan_clk's
+  shift hold (-76.1 ps at SS) fail in flat timing only: their port budgets
+  count there from the mean over the slices' registers as well, while
+  sign-off, which sees the slices as blocks, passes them. Skew across the
+  hierarchy is 643.9 ps for clk_core with the generator's registers.
+- Insertion: the latest clk_core register at 678.6 ps against 595 ps, and
+  clk_div4 122.8 ps before clk_core at the top's registers (60 ps).
 - lvs at the top lists the n-wells inside the slices as untapped. The slice
   is checked there only to its pins, and the slice's own lvs finds every
   n-well tapped; this is listed as a limit of the check (tried again in run
@@ -149,7 +151,7 @@ Open, each listed in `signoff/pending` where sign-off sees it:
   slice's own bench, and by reasoning no input order that the specification
   allows reveals it; an in_index out of order or a gradient rule changed
   within an interval could, and neither is specified.
-- The hand-off views were built from the final top of run 8 (`make
+- The hand-off views were built from the final top of run 9 (`make
   top-views`), and were not checked against the flat design.
 
 ## Building and testing
@@ -182,6 +184,6 @@ Stages rebuild when the hash of their inputs changes, so a fresh checkout
 with a kept `build/` reruns nothing that is unchanged.
 
 The thread count is make's `THREADS` (4 unless given). Results repeat at a
-given count; the top of sign-off run 8 had its placement at 8, its tree and
+given count; the top of sign-off runs 8 and 9 had its placement at 8, its tree and
 global route at 4, its detailed route at 11, and its ECO, last repair stage
 and final stage at `THREADS=12`.
