@@ -73,6 +73,7 @@ top ECO, guided clock moves  final        658e9d7        +16.8 own, worst       
 top sign-off run 8           GDS          e056692        +16.8 / 0                    +8.3   0        0   5,421      top_route.rst
 slice run 9, 60 ps margin    GDS          working tree   +19.3 / 0                    +12.2  0        0   6,594      slice_route.rst
 slice run 10, 100 ps         GDS          62dabbc        +18.8 / 0                    +12.0  0        0   6,813      slice_route.rst
+top sign-off run 9           GDS          9c31240        +12.7 / 0                    +10.3  0        0   5,420      top_route.rst
 ============================ ============ ============== ================= ========== ====== ======== === ========== ============
 
 Area is cell area, without taps and fill, except for the die area of the floorplan row.

@@ -16,8 +16,8 @@ OpenROAD flow, as the slice `crx_slice` (placed eight times) and the top
 
 The placed top, an L of 349.1 by 609.1 um with the eight slices in three columns
 and the four history SRAMs at the elbow, as placed on the RTL of f2f787b (`runs/top_place.rst`, `runs/top_route.rst`). The final
-top after its last repair stage (flow of e056692, sign-off run 8) is `runs/thurso_crx_route.png`, and the routed slice,
-149.9 by 79.9 um, of sign-off run 8 is `runs/crx_slice_route.png`.
+top after its last repair stage (flow of 9c31240 on the slice of run 10, sign-off run 9) is `runs/thurso_crx_route.png`, and the routed slice,
+149.9 by 79.9 um, of sign-off run 10 is `runs/crx_slice_route.png`.
 
 ## Documents
 
@@ -32,7 +32,7 @@ top after its last repair stage (flow of e056692, sign-off run 8) is `runs/thurs
 
 ## Targets and results
 
-The slice is signed off (SIGNOFF PASS in its run 8); the top is not. Each
+The slice is signed off (SIGNOFF PASS in its run 10); the top is not (SIGNOFF OPEN in its run 9). Each
 figure names its run and the commit whose files made it.
 
 | target | limit | measured | run, commit |
@@ -62,23 +62,23 @@ figure names its run and the commit whose files made it.
 | generator outputs aligned | 15 ps at SS and FF | routed final top: 96.0, 96.9, 94.0 ps at SS (2.9 ps apart), 1.0 ps apart at FF (run 8: 1.3, 0.6 ps) | `make measure-flat` on the final top of run 9 (its own build, slice of run 10), 9c31240 |
 | top insertion at the top's flops (SS) | 595 ps (clk_core), 714 ps (divided) | 678.6 ps at the latest clk_core register (SS) (run 8: 677.4 ps) | `make measure-flat` on the final top of run 9 (its own build, slice of run 10), 9c31240 |
 | top global route | no overflow | 0, 16.07% of tracks | top global route, 6246b78 |
-| top detailed route | no violation | route stage 0 markers, the ECO's route 0, the last repair stage 0; sign-off run 8 reads 0 markers and no lvs short (run 7: the ECO's route 5; ee89f41: 44 markers, 2 shorts) | top route, ECO and last repair stage, e056692 |
-| top timing after the last repair stage, own extraction (SS) | 0 ps | setup +16.8 ps, hold +33.1 ps (run 7: +12.7, +27.4 ps) | final stage, e056692 |
+| top detailed route | no violation | route stage 0 markers, the ECO's route 0, the last repair stage 0; sign-off run 9 reads 0 markers, no open and no lvs short (run 7: the ECO's route 5; ee89f41: 44 markers, 2 shorts) | top route, ECO and last repair stage, 9c31240 |
+| top timing after the last repair stage, own extraction (SS) | 0 ps | setup +12.7 ps, hold +38.1 ps (run 8: +16.8, +33.1 ps) | final stage, 9c31240 |
 | flat timing, func (SS / FF) | 0 ps | register to register: setup +12.7 ps, hold +27.0 ps (SS), hold +3.4 ps (FF); every path: setup -37.5 ps at the ADC inputs against flat timing's own port reference (SS), shift hold -76.1 / -61.0 ps at scan_clk against it (run 8 with the slice of its run 8: setup -45.8 ps, hold -34.8 / -47.0 ps inside the slices) | `make measure-flat` on the final top of run 9 (its own build, slice of run 10), 9c31240 |
 | flat timing with the slice of run 10 in the top of run 8 (SS / FF) | 0 ps | register to register: setup +16.7 ps, hold +16.7 ps (SS), hold +5.0 ps (FF); every path: setup -45.4 ps at the ADC inputs against the flat reference, shift hold -76.7 ps at scan_clk (SS) against it; the top is not built with this slice yet | `make measure-flat` with `MEASURE_TOP_NETLIST`, `MEASURE_TOP_SPEF` of run 8's top, in the separate build, 62dabbc |
 | skew across the hierarchy, clk_core / clk_div2 (SS) | 100 ps | 643.9 / 303.0 ps (clk_core with the generator registers; run 8: 642.8 / 308.0 ps) | `make measure-flat` on the final top of run 9 (its own build, slice of run 10), 9c31240 |
 | clk_core against clk_div2 in each slice instance (SS, FF) | 60 ps | -13.7 to 25.6 ps at SS, -37.1 to 18.3 ps at FF, none over (run 8: -8.5 to 26.6, -32.4 to 5.3 ps) | `make measure-flat` on the final top of run 9 (its own build, slice of run 10), 9c31240 |
-| top sign-off | SIGNOFF PASS | run 8 on the final top: SIGNOFF FAIL, 26 checks pass; clocks fails only on its pending row, which had no miss left under it and is now removed (every port skew and clock slew item passes); open under pending rows: electrical (6 slew pins at SS, 1 at TT), lvs wells (tool row); run 7: FAIL, 24 pass (`runs/top_route.rst`) | `signoff run signoff/thurso_crx.toml --out build/so_top8`, e056692 |
-| top setup and hold, both modes, SS, TT and FF | 0 ps | setup +16.8 ps (SS, func), hold +12.5 ps (func, FF) and +8.3 ps (shift, FF) (run 7: +12.7, +10.0, +8.7 ps) | top sign-off run 8, e056692 |
-| slew pins over the limit, top | none | 6 at SS (worst 368.8 ps against 320 ps, the clock generator's test-mode net), 1 at TT (320.3 ps), none at FF (run 7: 5, 0, 0) | top sign-off run 8, e056692 |
-| port skew, clk_core (SS, TT, FF) | 47.1 ps (5% of the period) | 42.4, 43.8, 43.4 ps, none of 455 port registers over, the latest the decision group (run 7: 93.3 ps at SS, 145 over) | top sign-off run 8, e056692 |
-| clock slew at register pins, top (TT) | 60 ps | 44.8 ps, none over (run 7: 87.1 ps, 20 over) | top sign-off run 8, e056692 |
+| top sign-off | SIGNOFF PASS | run 9 on the final top built on the slice of run 10: SIGNOFF OPEN, 27 checks pass, open only under pending rows: electrical (1 slew pin at SS) and lvs wells (tool row); run 8 (slice of run 8, e056692): FAIL, 26 pass, clocks only on a pending row since removed (`runs/top_route.rst`) | `signoff run signoff/thurso_crx.toml --out build/so_top9` in the separate build, 9c31240 |
+| top setup and hold, both modes, SS, TT and FF | 0 ps | setup +12.7 ps (SS, func), hold +10.3 ps (func and shift, FF) (run 8: +16.8, +12.5, +8.3 ps) | top sign-off run 9 (separate build, slice of run 10), 9c31240 |
+| slew pins over the limit, top | none | 1 at SS (341.3 ps against 320 ps, a slice output into a gather register), none at TT and FF (run 8: 6 at SS, the worst the generator's test-mode net at 368.8 ps, 1 at TT) | top sign-off run 9 (separate build, slice of run 10), 9c31240 |
+| port skew, clk_core (SS, TT, FF) | 47.1 ps (5% of the period) | 37.3, 38.3, 38.3 ps, none of 455 port registers over (run 8: 42.4, 43.8, 43.4 ps; run 7: 93.3 ps at SS) | top sign-off run 9 (separate build, slice of run 10), 9c31240 |
+| clock slew at register pins, top (TT) | 60 ps | 46.5 ps, none over (run 8: 44.8 ps; run 7: 87.1 ps, 20 over) | top sign-off run 9 (separate build, slice of run 10), 9c31240 |
 | slew at the slices' clock pins (TT, own extraction) | none set | 8.6 to 13.8 ps (run 4's layout: up to 743.7 ps) | final top, ee89f41 (6_final.spef, one TT session) |
-| top IR drop | 2.5% | 1.85% VDD, 1.96% VSS (run 2: 4.70%, 4.48%) | top sign-off run 8, e056692 |
-| top equivalence to the RTL (rtl) | every register | 3,732 of 4,037 registers' next states proved; no difference in 64 random runs of 20,000 cycles, which stand in for the other 305 and are not a proof | top sign-off run 8, e056692 |
-| scan shift on the final netlists | every chain flushes | 4 slice chains, 40 top chains pass | `make scan-sim-slice` on run 7's netlist, 3169d91; `scan-sim-top SCAN_TOP_DB=build/thurso_crx/6_final.odb` on the final top of run 8, e056692 |
+| top IR drop | 2.5% | 1.87% VDD, 1.98% VSS (run 8: 1.85%, 1.96%; run 2: 4.70%, 4.48%) | top sign-off run 9 (separate build, slice of run 10), 9c31240 |
+| top equivalence to the RTL (rtl) | every register | 3,732 of 4,037 registers' next states proved; no difference in 64 random runs of 20,000 cycles, which stand in for the other 305 and are not a proof | top sign-off run 9 (separate build, slice of run 10), 9c31240 |
+| scan shift on the final netlists | every chain flushes | 4 slice chains, 40 top chains pass | `make scan-sim-slice` on run 7's netlist, 3169d91; `scan-sim-top SCAN_TOP_DB=build/thurso_crx/6_final.odb` on the final top of run 9, 9c31240 |
 | routing demand | under 60% of tracks | 57% at most (southeast strip) | `runs/routing_demand.rst`, pin counts |
-| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | passes, about 15 min (6 passed, 0 failed) | clean clone of 9e7b20d |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | passes, about 14 min (6 passed, 0 failed) | clean clone of 5c98ca0 |
 
 ## Status
 
@@ -113,9 +113,11 @@ FAIL with 26 checks passing, where clocks failed only on a pending row left
 with no miss under it (now removed): port skew of clk_core 42.4 ps at SS
 against 47.1 ps, clock slew 44.8 ps at TT, setup +16.8 ps, hold +8.3 ps at
 the worst corner, no router marker and no lvs short. Sign-off run 9, on the
-build with run 10's slice, passes slack, ir, drc, lvs shorts and the rest so
-far, with one slew pin over at SS; its remaining checks were still running
-at this commit.
+build with run 10's slice, reads SIGNOFF OPEN with 27 checks passing: what
+fails is only under pending rows, one slew pin at SS and the lvs wells
+tool row. Port skew of clk_core is 37.3 ps at SS, clock slew 46.5 ps at TT,
+setup +12.7 ps and hold +10.3 ps at the worst corner, with no router
+marker, open or lvs short.
 
 With the slice of run 10, every register-to-register path of the flat
 design passes (`make measure-flat`: +12.7 ps setup and +27.0 ps hold at SS,
