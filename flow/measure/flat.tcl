@@ -42,26 +42,39 @@ if {$::env(MEASURE_TOP_SPEF) eq "" || $::env(MEASURE_SLICE_SPEF) eq ""} {
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
-# setup and hold by capturing clock
-puts [format "\n%-10s %12s %12s" clock "setup (ps)" "hold (ps)"]
-set worst {}
-foreach side {max min} {
-  foreach path [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] {
-    set clock [get_property $path endpoint_clock]
-    set clock [expr {$clock eq "" ? "unclocked" : [get_full_name $clock]}]
-    set slack [get_property $path slack]
-    if {![dict exists $worst $clock $side] || $slack < [dict get $worst $clock $side]} {
-      dict set worst $clock $side $slack
+# worst setup (max) and hold (min) slack by capturing clock, over the paths
+# that the extra arguments of find_timing_paths select
+proc worst_slack_by_clock {args} {
+  set worst {}
+  foreach side {max min} {
+    foreach path [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack {*}$args] {
+      set clock [get_property $path endpoint_clock]
+      set clock [expr {$clock eq "" ? "unclocked" : [get_full_name $clock]}]
+      set slack [get_property $path slack]
+      if {![dict exists $worst $clock $side] || $slack < [dict get $worst $clock $side]} {
+        dict set worst $clock $side $slack
+      }
     }
   }
+  return $worst
 }
+
+# one row of the table: the clock, its setup and its hold slack or "-"
+proc put_slack_row {clock slacks} {
+  set cells [lmap side {max min} {
+    expr {[dict exists $slacks $side] ? [format %.1f [dict get $slacks $side]] : "-"}
+  }]
+  puts [format "%-10s %12s %12s" $clock {*}$cells]
+}
+
+# setup and hold by capturing clock
+puts [format "\n%-10s %12s %12s" clock "setup (ps)" "hold (ps)"]
+set worst [worst_slack_by_clock]
 if {![dict size $worst]} {
   fail "no timing path found"
 }
 dict for {clock slacks} $worst {
-  set setup [expr {[dict exists $slacks max] ? [format %.1f [dict get $slacks max]] : "-"}]
-  set hold [expr {[dict exists $slacks min] ? [format %.1f [dict get $slacks min]] : "-"}]
-  puts [format "%-10s %12s %12s" $clock $setup $hold]
+  put_slack_row $clock $slacks
   foreach side {max min} check {setup hold} {
     if {[dict exists $slacks $side] && [dict get $slacks $side] < [dict get $limits min_slack]} {
       fail [format "%s slack of %s %.1f under %s" $check $clock [dict get $slacks $side] [dict get $limits min_slack]]
@@ -77,25 +90,11 @@ puts [format "TNS setup %.1f ps, hold %.1f ps" [sta::total_negative_slack -max] 
 # the flat design, the slices' too, while sign-off, which sees the slices as
 # blocks, takes it from the top's registers alone, so port paths read
 # differently here. The verdict stays on every path above.
-set internal {}
 if {$mode eq "func"} {
   puts [format "\n%-10s %12s %12s   register to register" clock "setup (ps)" "hold (ps)"]
-}
-foreach side [expr {$mode eq "func" ? {max min} : {}}] {
-  foreach path [find_timing_paths -path_delay $side -from [all_registers -clock_pins] \
-                  -to [all_registers -data_pins] -group_path_count 1 -sort_by_slack] {
-    set clock [get_property $path endpoint_clock]
-    set clock [expr {$clock eq "" ? "unclocked" : [get_full_name $clock]}]
-    set slack [get_property $path slack]
-    if {![dict exists $internal $clock $side] || $slack < [dict get $internal $clock $side]} {
-      dict set internal $clock $side $slack
-    }
+  dict for {clock slacks} [worst_slack_by_clock -from [all_registers -clock_pins] -to [all_registers -data_pins]] {
+    put_slack_row $clock $slacks
   }
-}
-dict for {clock slacks} $internal {
-  puts [format "%-10s %12s %12s" $clock \
-    [expr {[dict exists $slacks max] ? [format %.1f [dict get $slacks max]] : "-"}] \
-    [expr {[dict exists $slacks min] ? [format %.1f [dict get $slacks min]] : "-"}]]
 }
 
 # insertion, skew and match in the functional mode
