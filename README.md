@@ -78,7 +78,7 @@ figure names its run and the commit whose files made it.
 | top equivalence to the RTL (rtl) | every register | 3,732 of 4,037 registers' next states proved; no difference in 64 random runs of 20,000 cycles, which stand in for the other 305 and are not a proof | top sign-off run 9 (separate build, slice of run 10), 9c31240 |
 | scan shift on the final netlists | every chain flushes | 4 slice chains, 40 top chains pass | `make scan-sim-slice` on run 7's netlist, 3169d91; `scan-sim-top SCAN_TOP_DB=build/thurso_crx/6_final.odb` on the final top of run 9, 9c31240 |
 | routing demand | under 60% of tracks | 57% at most (southeast strip) | `runs/routing_demand.rst`, pin counts |
-| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | passes, about 14 min (6 passed, 0 failed) | clean clone of 5c98ca0 |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | passes, about 14 min (6 passed, 0 failed) | clean clone of c2e59fe |
 
 ## Status
 
