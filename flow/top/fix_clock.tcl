@@ -26,6 +26,8 @@ set block [ord::get_db_block]
 source [file dirname [info script]]/groups.tcl
 source [file dirname [info script]]/ports.tcl
 source [file dirname [info script]]/parasitics.tcl
+source [file dirname [info script]]/feeds.tcl
+source [file dirname [info script]]/fix_tree.tcl
 
 
 set groups [port_groups $block]
