@@ -121,6 +121,23 @@ proc report_insertion {sinks clocks skew_limit} {
   }
 }
 
+# insertion of each clock in each partition: the latest register against the
+# limit, with the earliest beside it
+proc report_partition_insertion {sinks partitions} {
+  global limits
+  puts [format "%-10s %-10s %7s %10s %10s" partition clock sinks "min (ps)" "max (ps)"]
+  foreach partition $partitions {
+    foreach clock {clk_core clk_div2 clk_div4} {
+      set spread [latency_spread $sinks $clock $partition]
+      if {![llength $spread]} continue
+      lassign $spread low high mean count
+      puts [format "%-10s %-10s %7d %10.1f %10.1f" $partition $clock $count $low $high]
+      set limit [dict get $limits [expr {$clock eq "clk_core" ? "insertion_clk_core" : "insertion_divided"}]]
+      judge "insertion $clock in $partition" $high $limit
+    }
+  }
+}
+
 # mean insertion of clk_core against each divided clock in one partition,
 # in ps with the setup derates, and the skew of each there
 proc report_match {sinks partition skew_limit} {

@@ -103,6 +103,8 @@ if {$mode eq "func"} {
   set sinks [clock_sinks top]
   report_insertion $sinks {clk_core clk_div2 clk_div4} [dict get $limits skew_hierarchy]
   puts ""
+  report_partition_insertion $sinks [concat $slices top]
+  puts ""
   match_header
   foreach partition [concat $slices top] {
     set skew_limit [dict get $limits [expr {$partition eq "top" ? "skew_hierarchy" : "skew_slice"}]]
@@ -132,6 +134,25 @@ if {$mode eq "func"} {
     set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
     puts [format "generator outputs %.1f ps apart (limit %s ps)" $spread [dict get $limits generator_spread]]
     judge "generator spread" $spread [dict get $limits generator_spread]
+  }
+  # The generator's own registers take clk_core ahead of its gates. The skew
+  # judged above counts them; this line gives it without them, for the
+  # record only.
+  if {[llength $arrivals] == 3} {
+    set core_output [lindex $arrivals 0]
+    set below {}
+    set ahead 0
+    foreach sink $sinks {
+      lassign $sink name clock latency
+      if {$clock ne "clk_core"} continue
+      if {$latency > $core_output} {
+        lappend below $latency
+      } else {
+        incr ahead
+      }
+    }
+    puts [format "clk_core skew over the registers below the generator's output %.1f ps (%d registers ahead of it left out, not judged)" \
+      [expr {[tcl::mathfunc::max {*}$below] - [tcl::mathfunc::min {*}$below]}] $ahead]
   }
   puts ""
 }
