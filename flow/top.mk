@@ -70,7 +70,7 @@ TOP_ECO_SESSION = $(TOP_LEVEL) $(TOP_ECO_MARGINS) ECO_PRE_REPAIR=flow/top/eco_cl
 TOP_ECO_SHIFT = LEVEL_SDC=constraints/thurso_crx_shift.sdc ECO_MODE=shift
 SLICE_FINAL_VIEWS := $(SLICE_DIR)/crx_slice.lef $(SLICE_DIR)/crx_slice_SS.lib $(SLICE_DIR)/crx_slice_FF.lib
 
-.PHONY: top-scan top-cts top-grt top-route top-eco top-fix top-final top-gds
+.PHONY: top-scan top-cts top-grt top-route top-eco top-fix top-touch top-final top-gds
 
 $(TOP_DIR)/3_2_scan.stamp: $(TOP_DIR)/3_place.odb FORCE
 	$(call write_stamp,$< flow/scan_stitch.tcl flow/top/kit.tcl,$(TOOL_VERSIONS))
@@ -158,8 +158,8 @@ top-eco: $(TOP_DIR)/5_3_eco_route.odb
 # routed wires and resizes the drivers of nets over the slew limit
 # (flow/top/fix_clock.tcl); there are no other clock changes.
 # Only the nets around the changed cells are routed again (see
-# flow/top/fix_route.tcl). The result keeps the name that the final stage
-# reads.
+# flow/top/fix_route.tcl). Its result goes to one more repair on its own
+# route (5_5_touch, below).
 TOP_FIX_DIR := $(TOP_DIR)/fix
 TOP_FIX_MARGINS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=10
 TOP_FIX_SESSION = LEVEL_KIT=flow/top/kit.tcl LEVEL_DIR=$(TOP_FIX_DIR) LEVEL_SDC=constraints/thurso_crx_func.sdc \
@@ -168,7 +168,7 @@ TOP_FIX_SESSION = LEVEL_KIT=flow/top/kit.tcl LEVEL_DIR=$(TOP_FIX_DIR) LEVEL_SDC=
 $(TOP_DIR)/5_4_fix.stamp: $(TOP_DIR)/5_3_eco_route.odb $(SLICE_FINAL_VIEWS) FORCE
 	$(call write_stamp,$< $(TOP_REPORTS)/5_3_eco_drc.rpt $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl flow/top/fix_clock.tcl flow/top/fix_tree.tcl flow/top/feeds.tcl flow/top/groups.tcl flow/top/parasitics.tcl flow/top/ports.tcl flow/top/fix_route.tcl flow/top/guides.tcl flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) $(TOP_FIX_MARGINS) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(TOOL_VERSIONS))
 
-$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_4_fix.stamp
+$(TOP_FIX_DIR)/fix.odb: $(TOP_DIR)/5_4_fix.stamp
 	mkdir -p $(TOP_FIX_DIR)/reports
 	$(TOP_LEVEL) SLICE_VIEWS=$(SLICE_DIR) EXTRACT_DB=$(TOP_DIR)/5_3_eco_route.odb EXTRACT_SPEF=$(TOP_FIX_DIR)/5_3_eco_in.spef \
 	$(OPENROAD_RUN) -log $(TOP_FIX_DIR)/extract.log flow/extract.tcl
@@ -188,7 +188,40 @@ $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_4_fix.stamp
 	ECO_BEFORE_IN=$(TOP_FIX_DIR)/before.tcl FIX_DRC_IN=$(TOP_REPORTS)/5_3_eco_drc.rpt DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) \
 	$(OPENROAD_RUN) -log $(TOP_FIX_DIR)/route.log flow/top/fix_route.tcl
 
-top-fix: $(TOP_DIR)/5_3_eco.odb
+top-fix: $(TOP_FIX_DIR)/fix.odb
+
+# hold on the last repairs' route
+# The last repair stage times the clock nets that it changes on placement
+# estimates. Routed, the late branches that it feeds from an earlier level
+# came out earlier at FF than its sessions had read, and flat timing found
+# two hold misses at FF from them (slice_in_samples[479] to
+# u_input_dist.extended_word[333]/SI, -1.9 ps, and slice_in_index[6] into
+# slice 3, -0.8 ps; final top of bb960ca). Its routed database is extracted
+# again and repaired at FF, in both modes, with the same margins, and only
+# the nets around the changed cells are routed again. The result keeps the
+# name that the final stage reads.
+TOP_TOUCH_DIR := $(TOP_DIR)/touch
+TOP_TOUCH_SESSION = LEVEL_KIT=flow/top/kit.tcl LEVEL_DIR=$(TOP_TOUCH_DIR) LEVEL_SDC=constraints/thurso_crx_func.sdc \
+	$(TOP_FIX_MARGINS) SLICE_VIEWS=$(SLICE_DIR) ECO_REPAIR_ONLY=1 ECO_BEFORE_OUT=$(TOP_TOUCH_DIR)/before.tcl
+
+$(TOP_DIR)/5_5_touch.stamp: $(TOP_FIX_DIR)/fix.odb $(SLICE_FINAL_VIEWS) FORCE
+	$(call write_stamp,$< $(TOP_FIX_DIR)/reports/5_4_fix_drc.rpt $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl flow/top/fix_route.tcl flow/top/guides.tcl flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) $(TOP_FIX_MARGINS) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(TOOL_VERSIONS))
+
+$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_5_touch.stamp
+	mkdir -p $(TOP_TOUCH_DIR)/reports
+	$(TOP_LEVEL) SLICE_VIEWS=$(SLICE_DIR) EXTRACT_DB=$(TOP_FIX_DIR)/fix.odb EXTRACT_SPEF=$(TOP_TOUCH_DIR)/5_3_eco_in.spef \
+	$(OPENROAD_RUN) -log $(TOP_TOUCH_DIR)/extract.log flow/extract.tcl
+	STA_CORNERS=FF $(TOP_TOUCH_SESSION) $(TOP_ECO_SHIFT) \
+	ECO_DB_IN=$(TOP_FIX_DIR)/fix.odb ECO_DB_OUT=$(TOP_TOUCH_DIR)/shift_ff.odb \
+	$(OPENROAD_RUN) -log $(TOP_TOUCH_DIR)/shift_FF.log flow/eco.tcl
+	STA_CORNERS=FF $(TOP_TOUCH_SESSION) ECO_BEFORE_IN=$(TOP_TOUCH_DIR)/before.tcl \
+	ECO_DB_IN=$(TOP_TOUCH_DIR)/shift_ff.odb ECO_DB_OUT=$(TOP_TOUCH_DIR)/ff.odb \
+	$(OPENROAD_RUN) -log $(TOP_TOUCH_DIR)/ff.log flow/eco.tcl
+	$(TOP_LEVEL) LEVEL_DIR=$(TOP_TOUCH_DIR) SLICE_VIEWS=$(SLICE_DIR) FIX_DB_IN=$(TOP_TOUCH_DIR)/ff.odb FIX_DB_OUT=$@ \
+	ECO_BEFORE_IN=$(TOP_TOUCH_DIR)/before.tcl FIX_DRC_IN=$(TOP_FIX_DIR)/reports/5_4_fix_drc.rpt DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) \
+	$(OPENROAD_RUN) -log $(TOP_TOUCH_DIR)/route.log flow/top/fix_route.tcl
+
+top-touch: $(TOP_DIR)/5_3_eco.odb
 
 $(TOP_DIR)/6_final.stamp: $(TOP_DIR)/5_3_eco.odb FORCE
 	$(call write_stamp,$< flow/final.tcl flow/top/kit.tcl flow/top/layers.tcl,$(TOOL_VERSIONS))
