@@ -87,7 +87,7 @@ decisions captured, by a clock that is delayed by this arrival, for example a
 tree of the deserializer and the decoder matched to it. The block forwards no
 clock for these buses.
 
-The arrivals on the final top of sign-off run 10 (``make measure-port-phase``,
+The arrivals on the final top of sign-off run 13 (``make measure-port-phase``,
 one corner a session, the top's own extraction, the slice's view of each
 corner), in ps after the clk_core pin, each register taken midway between
 early and late:
@@ -96,13 +96,13 @@ early and late:
 corner mean, clk_core     reference         ADC port registers,     decision port registers,
        registers          register          mean (min to max)       mean (min to max)
 ====== ================== ================= ======================= =======================
-SS     437.7              442.4             431.8 (413.7 to 452.3)  431.0 (430.0 to 460.0)
-TT     333.2              333.2             325.2 (313.8 to 338.5)  329.0 (328.2 to 352.4)
-FF     274.1              274.1             264.9 (256.5 to 275.3)  271.6 (270.8 to 291.7)
+SS     423.9              423.9             436.4 (413.4 to 464.3)  430.2 (427.9 to 430.8)
+TT     320.1              320.1             328.3 (313.5 to 346.5)  328.3 (320.6 to 329.0)
+FF     261.5              261.6             267.2 (256.2 to 281.1)  271.0 (260.4 to 271.7)
 ====== ================== ================= ======================= =======================
 
-The reference registers are u_input_dist.extended_word[117] (SS), [52] (TT)
-and [31] (FF). These figures change with every layout of the top.
+The reference registers are u_input_dist.extended_word[220] (SS), [278] (TT)
+and [362] (FF). These figures change with every layout of the top.
 
 Resets
 ------

@@ -79,6 +79,8 @@ top global route, same       global route c777a9f        +5.1 / 0 (GRT)         
 top route, same              route        c777a9f                                            0        0              top_route.rst
 top sign-off run 10          GDS          c777a9f        +3.0 / 0                     +7.2   0        0   5,227      top_route.rst
 top sign-off run 11          GDS          c777a9f        +3.0 / 0                     +7.2   0        0   5,227      top_route.rst
+top sign-off run 12          GDS          bb960ca        +28.3 / 0                    -1.9   0        0   5,231      top_route.rst
+top sign-off run 13          GDS          2943281        +28.3 / 0                    +8.0   0        0   5,232      top_route.rst
 ============================ ============ ============== ================= ========== ====== ======== === ========== ============
 
 Area is cell area, without taps and fill, except for the die area of the floorplan row.

@@ -16,7 +16,7 @@ OpenROAD flow, as the slice `crx_slice` (placed eight times) and the top
 
 The placed top, an L of 349.1 by 609.1 um with the eight slices in three columns
 and the four history SRAMs at the elbow, as placed on the RTL of f2f787b (`runs/top_place.rst`, `runs/top_route.rst`). The final
-top after its last repair stage (flow of c777a9f on the slice of run 10, sign-off run 10) is `runs/thurso_crx_route.png`, and the routed slice,
+top after its hold stage (flow of 2943281 on the slice of run 10, sign-off run 13) is `runs/thurso_crx_route.png`, and the routed slice,
 149.9 by 79.9 um, of sign-off run 10 is `runs/crx_slice_route.png`.
 
 ## Documents
@@ -32,7 +32,7 @@ top after its last repair stage (flow of c777a9f on the slice of run 10, sign-of
 
 ## Targets and results
 
-The slice is signed off (SIGNOFF PASS in its run 10); the top is not: its run 11 reads SIGNOFF OPEN, open only on the lvs wells tool row. Each
+The slice is signed off (SIGNOFF PASS in its run 10); the top is not: its run 13 reads SIGNOFF OPEN, open only on the lvs wells tool row. Each
 figure names its run and the commit whose files made it.
 
 | target | limit | measured | run, commit |
@@ -59,27 +59,27 @@ figure names its run and the commit whose files made it.
 | slice power (TT, workload) | none | 23.6 mW (run 8: 23.3 mW) | slice sign-off run 10 (separate build), 62dabbc |
 | top cells | estimate 15,000, ceiling 45,000 logic | 23,362 synthesized, 29,802 placed | top placement, e7ee78d |
 | top setup at placement, SS | within 47 ps (clk_core), 94 ps (clk_div2) | +3.7 ps, +35.6 ps | top placement, e7ee78d |
-| generator outputs aligned | 15 ps at SS and FF | routed final top: 94.9, 97.4, 93.6 ps at SS (3.8 ps apart), 1.5 ps apart at FF (run 9: 2.9, 1.0 ps) | `make measure-flat` on the final top of run 10 (separate build, slice of run 10), c777a9f |
-| insertion at the latest register (SS) | 595 ps (clk_core), 714 ps (divided) | 637.8 ps at the latest clk_core register, one of the top's input distribution registers; the slices' clk_core registers average 536.5 to 593.0 ps (run 9: 678.6 ps, in slice 0) | `make measure-flat` on the final top of run 10 (separate build, slice of run 10), c777a9f |
-| clk_core against the divided clocks at the top's registers (SS, FF) | 60 ps | clk_div2 27.9 ps and clk_div4 19.6 ps before clk_core at SS, 30.0 and 15.6 ps at FF (run 9: clk_div4 122.8 and 75.1 ps) | `make measure-flat` on the final top of run 10 (separate build, slice of run 10), c777a9f |
+| generator outputs aligned | 15 ps at SS and FF | routed final top: 94.9, 97.1, 93.5 ps at SS (3.6 ps apart), 1.4 ps apart at FF (run 10: 3.8, 1.5 ps) | `make measure-flat` on the final top of run 13 (separate build, slice of run 10), 2943281 |
+| insertion at the latest register (SS) | 595 ps (clk_core), 714 ps (divided) | 574.5 ps at the latest clk_core register, in the top; in the slices the latest at 544.2 to 563.8 ps (clk_core) and 538.4 to 565.4 ps (clk_div2); none over in any partition (run 10: 637.8 ps in the top and 603.8 ps in slice 5) | `make measure-flat` on the final top of run 13 (separate build, slice of run 10), 2943281 |
+| clk_core against the divided clocks at the top's registers (SS, FF) | 60 ps | clk_div2 13.6 ps and clk_div4 5.0 ps before clk_core at SS, 16.7 and 2.1 ps at FF (run 10: 27.9, 19.6; 30.0, 15.6 ps) | `make measure-flat` on the final top of run 13 (separate build, slice of run 10), 2943281 |
 | top global route | no overflow | 0, 16.08% of tracks (6246b78: 16.07%) | top global route of run 10, c777a9f |
-| top detailed route | no violation | route stage 0 markers, the ECO's route 0, the last repair stage 0; sign-off run 10 reads 0 markers, no open and no lvs short (run 9 likewise; run 7: the ECO's route 5) | top route, ECO and last repair stage of run 10, c777a9f |
-| top timing after the last repair stage, own extraction (SS) | 0 ps | setup +2.95 ps, hold +32.7 ps (run 9: +12.7, +38.1 ps) | final stage of run 10, c777a9f |
-| flat timing, func and shift (SS / FF) | 0 ps | func, every path: setup +3.0 ps, hold +18.7 ps (SS), hold +3.1 ps (FF); shift: hold -46.2 / -37.2 ps at scan_clk against flat timing's own port reference (run 9: the ADC inputs -37.5 ps at SS, shift hold -76.1 / -61.0 ps) | `make measure-flat` on the final top of run 10 (separate build, slice of run 10), c777a9f |
+| top detailed route | no violation | route stage 0 markers, the ECO's route 0, the last repair stage 0, the hold stage 0; sign-off run 13 reads 0 markers, no open and no lvs short (runs 9 to 12 likewise) | top route and ECO of run 10 (c777a9f), last repair stage (bb960ca) and hold stage (2943281) of run 13 |
+| top timing after the last repair stage, own extraction (SS) | 0 ps | setup +28.25 ps, hold +32.73 ps (run 10: +2.95, +32.7 ps) | final stage of run 13, 2943281 |
+| flat timing, func and shift (SS / FF) | 0 ps | func: setup +22.8 ps, hold +18.1 ps (SS), hold -0.7 ps at FF at one endpoint (slice_in_index[6] into slice 3); shift: hold -33.4 / -29.7 ps at scan_clk against flat timing's own port reference (run 10: every functional path passed, shift -46.2 / -37.2 ps) | `make measure-flat` on the final top of run 13 (separate build, slice of run 10), 2943281 |
 | flat timing with the slice of run 10 in the top of run 8 (SS / FF) | 0 ps | register to register: setup +16.7 ps, hold +16.7 ps (SS), hold +5.0 ps (FF); every path: setup -45.4 ps at the ADC inputs against the flat reference, shift hold -76.7 ps at scan_clk (SS) against it; the top is not built with this slice yet | `make measure-flat` with `MEASURE_TOP_NETLIST`, `MEASURE_TOP_SPEF` of run 8's top, in the separate build, 62dabbc |
-| skew across the hierarchy, clk_core / clk_div2 (SS) | 100 ps | 603.1 / 230.7 ps (clk_core with the generator registers at 34.7 ps; run 9: 643.9 / 303.0 ps) | `make measure-flat` on the final top of run 10 (separate build, slice of run 10), c777a9f |
-| clk_core against clk_div2 in each slice instance (SS, FF) | 60 ps | -10.8 to 9.7 ps at SS, -6.3 to 12.6 ps at FF, none over (run 9: -13.7 to 25.6, -37.1 to 18.3 ps) | `make measure-flat` on the final top of run 10 (separate build, slice of run 10), c777a9f |
-| clk_core phase at the ADC and decision ports (SS, TT, FF) | given to integration | mean over the top's clk_core registers 437.7, 333.2, 274.1 ps (`doc/integration.rst`) | `make measure-port-phase` on the final top of run 10 (separate build), c777a9f |
-| top sign-off | SIGNOFF PASS | run 11: SIGNOFF OPEN, 28 checks pass, open only on lvs wells (tool row); run 10 of the same layout: SIGNOFF FAIL, 26 pass, electrical only on its pending row with no miss left under it (now removed) and levels because the slice's run was not in that build; run 9 (9c31240): SIGNOFF OPEN, 27 pass, open on electrical (1 slew pin) and lvs wells (`runs/top_route.rst`) | `signoff run signoff/thurso_crx.toml --out build/so_top11 -j 14 --record` in the separate build, with the slice's run 10 linked into it, c777a9f |
-| top setup and hold, both modes, SS, TT and FF | 0 ps | setup +3.0 ps (SS, func), hold +7.2 ps (func and shift, FF) (run 9: +12.7, +10.3 ps) | top sign-off runs 10 and 11 (one layout, separate build, slice of run 10), c777a9f |
-| slew pins over the limit, top | none | none at SS, TT or FF, the worst 310 ps at SS (run 9: 1 at SS, 341.3 ps, a slice output into a gather register; run 8: 6 at SS) | top sign-off runs 10 and 11 (one layout, separate build, slice of run 10), c777a9f |
-| port skew, clk_core (SS, TT, FF) | 47.1 ps (5% of the period) | 25.1, 20.0, 18.1 ps, none of 455 port registers over (run 9: 37.3, 38.3, 38.3 ps; run 7: 93.3 ps at SS) | top sign-off runs 10 and 11 (one layout, separate build, slice of run 10), c777a9f |
-| clock slew at register pins, top (TT) | 60 ps | 53.6 ps, none over (run 9: 46.5 ps; run 7: 87.1 ps, 20 over) | top sign-off runs 10 and 11 (one layout, separate build, slice of run 10), c777a9f |
+| skew across the hierarchy, clk_core / clk_div2 (SS) | 100 ps | 539.8 / 178.9 ps (clk_core with the generator's three registers at 34.7 ps; 215.9 ps without them, not judged; run 10: 603.1 / 230.7 ps) | `make measure-flat` on the final top of run 13 (separate build, slice of run 10), 2943281 |
+| clk_core against clk_div2 in each slice instance (SS, FF) | 60 ps | -10.0 to 9.3 ps at SS, -6.3 to 12.4 ps at FF, none over (run 10: -10.8 to 9.7, -6.3 to 12.6 ps) | `make measure-flat` on the final top of run 13 (separate build, slice of run 10), 2943281 |
+| clk_core phase at the ADC and decision ports (SS, TT, FF) | given to integration | mean over the top's clk_core registers 423.9, 320.1, 261.5 ps (`doc/integration.rst`; run 10: 437.7, 333.2, 274.1 ps) | `make measure-port-phase` on the final top of run 13 (separate build), 2943281 |
+| top sign-off | SIGNOFF PASS | run 13: SIGNOFF OPEN, 28 checks pass, open only on lvs wells (tool row); run 12 (bb960ca, before the hold stage): SIGNOFF FAIL on slack, hold -1.9 ps at FF at one endpoint; run 11 (c777a9f): SIGNOFF OPEN, 28 pass (`runs/top_route.rst`) | `signoff run signoff/thurso_crx.toml --out build/so_top13 -j 12 --record` in the separate build, with the slice's run 10 linked into it, 2943281 |
+| top setup and hold, both modes, SS, TT and FF | 0 ps | setup +28.3 ps (SS, func), hold +8.0 ps (func and shift, FF) (run 11: +3.0, +7.2 ps) | top sign-off run 13 (separate build, slice of run 10), 2943281 |
+| slew pins over the limit, top | none | none at SS, TT or FF, the worst 310 ps at SS (run 11 likewise; run 9: 1 at SS, 341.3 ps) | top sign-off run 13 (separate build, slice of run 10), 2943281 |
+| port skew, clk_core (SS, TT, FF) | 47.1 ps (5% of the period) | 39.6, 25.7, 19.1 ps, none of 455 port registers over (run 11: 25.1, 20.0, 18.1 ps; run 7: 93.3 ps at SS) | top sign-off run 13 (separate build, slice of run 10), 2943281 |
+| clock slew at register pins, top (TT) | 60 ps | 53.6 ps, none over (run 11 likewise; run 7: 87.1 ps, 20 over) | top sign-off run 13 (separate build, slice of run 10), 2943281 |
 | slew at the slices' clock pins (TT, own extraction) | none set | 31.3 to 146.6 ps, with one buffer at each channel's mouth driving the wire to the pin (ee89f41, a buffer beside each pin: 8.6 to 13.8 ps) | final top of run 10, c777a9f (6_final.spef, one TT session) |
-| top IR drop | 2.5% | 1.87% VDD, 1.98% VSS (run 9 likewise; run 2: 4.70%, 4.48%); run 10 read 1.51% and 1.09%, with 33.7 mW in all, and noted that the slice's power was only what its Liberty states, since the slice's run was not in that build | top sign-off run 11 (separate build, slice of run 10), c777a9f |
-| top power (TT, workload) | none | 222.6 mW, 201.4 mW of it in the slices and SRAMs (run 9: 223.3 mW) | top sign-off run 11 (separate build, slice of run 10), c777a9f |
-| top equivalence to the RTL (rtl) | every register | 14,470 of 14,775 compare points proved; the other 305 rest on 20,000 random cycles, which are not a proof (run 9: 3,732 of 4,037 registers' next states) | top sign-off runs 10 and 11 (one layout, separate build, slice of run 10), c777a9f |
-| scan shift on the final netlists | every chain flushes | 4 slice chains, 40 top chains pass | `make scan-sim-slice` on run 7's netlist, 3169d91; `scan-sim-top SCAN_TOP_DB=build/thurso_crx/6_final.odb` on the final top of run 10, c777a9f |
+| top IR drop | 2.5% | 1.87% VDD, 1.98% VSS (run 11 likewise; run 2: 4.70%, 4.48%) | top sign-off run 13 (separate build, slice of run 10), 2943281 |
+| top power (TT, workload) | none | 222.6 mW, 201.4 mW of it in the slices and SRAMs (run 11 likewise) | top sign-off run 13 (separate build, slice of run 10), 2943281 |
+| top equivalence to the RTL (rtl) | every register | 14,470 of 14,775 compare points proved; the other 305 rest on 20,000 random cycles, which are not a proof | top sign-off run 13 (separate build, slice of run 10), 2943281 |
+| scan shift on the final netlists | every chain flushes | 4 slice chains, 40 top chains pass | `make scan-sim-slice` on run 7's netlist, 3169d91; `scan-sim-top SCAN_TOP_DB=build/thurso_crx/6_final.odb` on the final top of run 13, 2943281 |
 | routing demand | under 60% of tracks | 57% at most (southeast strip) | `runs/routing_demand.rst`, pin counts |
 | CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | passes, about 19 min (6 passed, 0 failed) | clean clone of 363866e |
 
@@ -117,45 +117,63 @@ ECO delay buffer of a port group that came out late, puts a buffer ahead of
 a single port register that came out early, buffers a net over 90% of the
 slew limit halfway along its routed wire where the wire makes the slew
 (round a slice), buffers a block output beside its pin, resizes other
-drivers, and routes only the nets around its changes.
+drivers, and routes only the nets around its changes. Since bb960ca it first
+feeds each late branch of the tree builder's register tree from an earlier
+level of the branch's own path, so that its latest register comes within
+30 ps of the insertion limit, and takes match buffers off the slices' clock
+pins that came out late on the routed wires (`flow/top/fix_tree.tcl`). A
+hold stage (`make top-touch`, 2943281) then extracts the last repair stage's
+route again, repairs hold at FF in both modes, and routes only the nets
+around its cells.
 
-Sign-off run 11, on that layout with the slice's run 10 in reach, reads
-SIGNOFF OPEN with 28 checks passing, open only on the lvs wells tool row:
-setup +3.0 ps at SS, hold +7.2 ps at FF, port skew of clk_core 25.1 ps at
-SS, clock slew 53.6 ps at TT, no slew pin over the limit, IR drop 1.87% and
-1.98%, no router marker, open or lvs short. Run 10 of the same layout read
-SIGNOFF FAIL on a pending row left with no miss under it (electrical, now
-removed) and on levels, since the slice's run was not in that build.
+Sign-off run 13, on that layout (the ECO of run 10's build, the last repair
+stage of bb960ca and the hold stage of 2943281), reads SIGNOFF OPEN with 28 checks passing, open only on the lvs wells tool
+row: setup +28.3 ps at SS, hold +8.0 ps at FF, port skew of clk_core 39.6 ps
+at SS, clock slew 53.6 ps at TT, no slew pin over the limit (the worst
+310 ps), IR drop 1.87% and 1.98%, no router marker, open or lvs short.
+Run 12, on the layout before the hold stage, read SIGNOFF FAIL on one hold
+endpoint at FF (-1.9 ps, from a moved branch).
 
-With the slices' chains the latest slice pin came 379.1 ps after the clk_core
-pin on the ECO's routed wires (run 9: 486.7 ps), and in flat timing every
-path of the functional mode passes (`make measure-flat`: +3.0 ps setup and
-+18.7 ps hold at SS, +3.1 ps hold at FF). The divided clocks meet clk_core
-within 60 ps at the top's registers and in every slice at SS and FF.
+In flat timing of run 13's layout (`make measure-flat`) every register is
+within the insertion limit: the latest clk_core register at 574.5 ps at SS
+(run 10: 637.8 ps in the top, and 603.8 ps in slice 5), the slices' latest
+at 544.2 to 563.8 ps. The divided clocks meet clk_core within 60 ps at the
+top's registers and in every slice at SS and FF. Setup passes (+22.8 ps at
+SS); hold fails at one endpoint at FF, -0.7 ps into slice 3.
 
 Open, each listed in `signoff/pending` where sign-off sees it:
-- Insertion: the latest clk_core register at 637.8 ps against 595 ps (run 9:
-  678.6 ps). It is now a register of the top's input distribution, at the
-  end of two long-wire buffers of the tree builder's register tree; the
-  slices' clk_core registers average 536.5 to 593.0 ps.
-- Flat timing: scan_clk's shift hold fails in flat timing only (-46.2 ps at
-  SS, -37.2 ps at FF): the scan ports' budgets count there from the mean
-  over the slices' registers as well, while sign-off, which sees the slices
-  as blocks, passes them. Skew across the hierarchy is 603.1 ps for clk_core
-  with the generator's registers, and 230.7 ps for clk_div2.
+- Flat timing: one functional hold endpoint fails at FF, -0.7 ps from
+  slice_in_index[6] into u_slice_3/u_mimo_eq.index_q[0]; sign-off run 13,
+  with the slice's view, reads that path at +8.0 ps or better. The cause was not traced; the slice's clock pin slew, which the
+  view does not carry, is one candidate. scan_clk's shift hold fails in
+  flat timing only (-33.4 ps at SS, -29.7 ps at FF): the scan ports'
+  budgets count there from the mean over the slices' registers as well,
+  while sign-off, which sees the slices as blocks, passes them.
+- Skew across the hierarchy: 539.8 ps for clk_core with the generator's
+  three registers (34.7 ps at SS), 215.9 ps without them, and 178.9 ps for
+  clk_div2, against 100 ps. Below the generator's output the top's clk_core
+  registers span 358.6 to 574.5 ps and the slices' 526.1 to 563.8 ps. The generator's registers are clocked ahead of its
+  gates by design, and the core reset synchronizer, matched to the top's
+  register mean, reaches one of them (the worst setup path of run 10), so
+  the top's tree cannot simply be made later.
 - lvs at the top lists the n-wells inside the slices as untapped. The slice
   is checked there only to its pins, and the slice's own lvs finds every
   n-well tapped; this is listed as a limit of the check (tried again in runs
-  10 and 11, unchanged).
+  10 to 13, unchanged).
 - The block forwards no clock for the ADC and decision buses; the
   integration notes give the clk_core phase that times them at SS, TT and
   FF (`make measure-port-phase`), which changes with every layout.
 - The slices' clock pins see up to 146.6 ps of slew at TT (u_slice_5's
   clk_div2), since the buffer beside each pin is gone; no limit is set on
   them.
-- The last repair stage's figures are close to the limits: setup +3.0 ps at
-  SS and hold +7.2 ps at FF at sign-off, and the worst slew 310 ps at SS
+- Figures close to the limits at sign-off (run 13): hold +8.0 ps at FF, port
+  skew 39.6 ps at SS against 47.1 ps, and the worst slew 310 ps at SS
   against 320 ps.
+- The last repair stage moved three branches of the register tree by up to
+  88 ps on placement estimates; routed, two of their paths missed hold at
+  FF in flat timing. The hold stage repaired the one that the top's own
+  timing sees (-1.9 to +8.0 ps); the other, into slice 3, stays (-0.7 ps). The register mean moved 17 ps
+  earlier, so the north port group stands later against it than before.
 - Three registers of the clock generator are clocked by clk_core directly and
   are not on a scan chain, because only scan_clk runs in shift.
 - Mutant survivors: one of the top's draw (slice 3 reloading its selected
@@ -164,7 +182,7 @@ Open, each listed in `signoff/pending` where sign-off sees it:
   slice's own bench, and by reasoning no input order that the specification
   allows reveals it; an in_index out of order or a gradient rule changed
   within an interval could, and neither is specified.
-- The hand-off views were built from the final top of run 10 (`make
+- The hand-off views were built from the final top of run 13 (`make
   top-views`), and were not checked against the flat design.
 
 ## Building and testing
@@ -184,7 +202,7 @@ check of the placed slice.
 | target | what it builds |
 |---|---|
 | `make slice-place`, `slice-scan`, `slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-final`, `slice-gds`, `slice-abstract` | the slice stages into `build/crx_slice/` |
-| `make top-place`, `top-scan`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-fix`, `top-final`, `top-gds` | the top stages into `build/thurso_crx/` |
+| `make top-place`, `top-scan`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-fix`, `top-touch`, `top-final`, `top-gds` | the top stages into `build/thurso_crx/` |
 | `make top-views` | the hand-off views into `build/thurso_crx/views/` |
 | `make top-unrepaired` | the routed top filled, extracted and streamed without the ECO, into `build/thurso_crx/unrepaired/`, for `signoff run signoff/thurso_crx.toml -D top=build/thurso_crx/unrepaired` |
 | `make top-notch-order`, `top-bumps`, `check-bumps` | the notch pin order, the bump map and its check against the sign-off configuration |
@@ -200,5 +218,8 @@ The thread count is make's `THREADS` (4 unless given). Results repeat at a
 given count; the top of sign-off run 10 had its placement at 8, its tree,
 global route and detailed route at 8 (the detailed route held by a stop
 signal for 12 minutes while another build's route ran), and its ECO, last
-repair stage and final stage at `THREADS=14`; runs 8 and 9 had the tree and
+repair stage and final stage at `THREADS=14`; the top of runs 12 and 13 is
+that build with the last repair stage of bb960ca at 14 and the hold stage of
+2943281 at 8 (its first start, at 6, was killed for memory); runs 8 and 9
+had the tree and
 global route at 4, the detailed route at 11 and the later stages at 12.
