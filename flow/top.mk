@@ -162,8 +162,10 @@ top-eco: $(TOP_DIR)/5_3_eco_route.odb
 # route (5_5_touch, below).
 TOP_FIX_DIR := $(TOP_DIR)/fix
 TOP_FIX_MARGINS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=10
-TOP_FIX_SESSION = LEVEL_KIT=flow/top/kit.tcl LEVEL_DIR=$(TOP_FIX_DIR) LEVEL_SDC=constraints/thurso_crx_func.sdc \
-	$(TOP_FIX_MARGINS) SLICE_VIEWS=$(SLICE_DIR) ECO_REPAIR_ONLY=1 ECO_BEFORE_OUT=$(TOP_FIX_DIR)/before.tcl
+# the environment of a repair-only session of the last repairs, in folder $(1)
+top_repair_session = LEVEL_KIT=flow/top/kit.tcl LEVEL_DIR=$(1) LEVEL_SDC=constraints/thurso_crx_func.sdc \
+	$(TOP_FIX_MARGINS) SLICE_VIEWS=$(SLICE_DIR) ECO_REPAIR_ONLY=1 ECO_BEFORE_OUT=$(1)/before.tcl
+TOP_FIX_SESSION = $(call top_repair_session,$(TOP_FIX_DIR))
 
 $(TOP_DIR)/5_4_fix.stamp: $(TOP_DIR)/5_3_eco_route.odb $(SLICE_FINAL_VIEWS) FORCE
 	$(call write_stamp,$< $(TOP_REPORTS)/5_3_eco_drc.rpt $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl flow/top/fix_clock.tcl flow/top/fix_tree.tcl flow/top/feeds.tcl flow/top/groups.tcl flow/top/parasitics.tcl flow/top/ports.tcl flow/top/fix_route.tcl flow/top/guides.tcl flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) $(TOP_FIX_MARGINS) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(TOOL_VERSIONS))
@@ -201,8 +203,7 @@ top-fix: $(TOP_FIX_DIR)/fix.odb
 # the nets around the changed cells are routed again. The result keeps the
 # name that the final stage reads.
 TOP_TOUCH_DIR := $(TOP_DIR)/touch
-TOP_TOUCH_SESSION = LEVEL_KIT=flow/top/kit.tcl LEVEL_DIR=$(TOP_TOUCH_DIR) LEVEL_SDC=constraints/thurso_crx_func.sdc \
-	$(TOP_FIX_MARGINS) SLICE_VIEWS=$(SLICE_DIR) ECO_REPAIR_ONLY=1 ECO_BEFORE_OUT=$(TOP_TOUCH_DIR)/before.tcl
+TOP_TOUCH_SESSION = $(call top_repair_session,$(TOP_TOUCH_DIR))
 
 $(TOP_DIR)/5_5_touch.stamp: $(TOP_FIX_DIR)/fix.odb $(SLICE_FINAL_VIEWS) FORCE
 	$(call write_stamp,$< $(TOP_FIX_DIR)/reports/5_4_fix_drc.rpt $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl flow/top/fix_route.tcl flow/top/guides.tcl flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) $(TOP_FIX_MARGINS) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(TOOL_VERSIONS))
