@@ -81,7 +81,7 @@ figure names its run and the commit whose files made it.
 | top equivalence to the RTL (rtl) | every register | 14,470 of 14,775 compare points proved; the other 305 rest on 20,000 random cycles, which are not a proof | top sign-off run 13 (separate build, slice of run 10), 2943281 |
 | scan shift on the final netlists | every chain flushes | 4 slice chains, 40 top chains pass | `make scan-sim-slice` on run 7's netlist, 3169d91; `scan-sim-top SCAN_TOP_DB=build/thurso_crx/6_final.odb` on the final top of run 13, 2943281 |
 | routing demand | under 60% of tracks | 57% at most (southeast strip) | `runs/routing_demand.rst`, pin counts |
-| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | passes, about 20 min (6 passed, 0 failed) | clean clone of 5aab309 |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | passes, about 11 min (6 passed, 0 failed) | clean clone of a58ed59 with the change of eb9d84e applied, the same tree as eb9d84e |
 
 ## Status
 
