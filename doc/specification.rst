@@ -64,7 +64,8 @@ Equalizer
 Slice k (0 to 7) computes output symbols 2k and 2k+1 of a word. It receives T+1
 input symbols, local index l = 0 to T, where local l is symbol 2k-T+1+l of the
 word. Symbols with a negative index are the last T-1 symbols of the previous
-valid word, so slice 0 takes symbol 15 from the word before.
+valid word (zero after a core reset), so slice 0 takes symbol 15 from the word
+before.
 
 Output symbol j (0 or 1) of the slice is formed from local inputs
 ``n - t`` for t = 0 to T-1, with n = j + T - 1::
@@ -138,7 +139,8 @@ two ends with the product of a word whose number has bit 1 set.
 The accumulator and the gradient output are behind a clock gate that is open
 while adaptation is enabled. At the first clk_div2 edge after the gate opens,
 the accumulator is cleared and the product of that edge is dropped, and no
-gradient is valid. Gradient valid is 0 while adaptation is off.
+gradient is valid. Gradient valid is 0 from the first clk_div2 edge after the
+write that turns adaptation off.
 
 Tap update engine
 -----------------
@@ -220,17 +222,25 @@ macros, addressed together. A snapshot holds the 8T coefficients in use
 holds bits ``[64*q +: 64]``. At T = 2 bits 239:160 are zero.
 
 A snapshot is due at every clk_div4 edge at which the lower S bits of a
-free-running clk_div4 cycle counter are zero (S is the snapshot interval, 0 to
-15, so one is due every 2^S clk_div4 cycles). A due snapshot is written while
-the lane is locked and the ring is not frozen, at the ring pointer, which then
-advances by one modulo 256. A configuration access to the macros (a snapshot
-read or restore) takes the port ahead of the write, which then happens at the
-next clk_div4 edge, with the coefficients and phase of that edge. The pointer
-and the ring contents are not cleared by reset. The pointer is cleared by the
-clk_div4 domain's reset.
+clk_div4 cycle counter, cleared by the clk_div4 domain's reset, are zero (S is
+the snapshot interval, 0 to 15, so one is due every 2^S clk_div4 cycles). A due
+snapshot is written when, before that edge, the lane was locked and the ring not
+frozen. It is written at the ring pointer with the coefficients in use and theta
+as they stand before that edge, and the pointer then advances by one modulo
+256. A configuration access to the macros (a snapshot read or restore) takes the
+port ahead of the write, which then happens at the next clk_div4 edge if the
+lane is locked and the ring not frozen then, as one write with any write due
+there.
 
-The ring freezes when the lane loses lock and when the clk_div2 domain is
-reset. A frozen ring takes no snapshot until the history resume command, which
+The ring contents survive every reset. The clk_div4 domain's reset clears the
+pointer and unfreezes the ring, and no snapshot is written at a clk_div4 edge at
+which that reset is applied.
+
+The ring freezes at the clk_div4 edge after the one at which lock drops, and on
+the clk_div2 domain reset request (see Resets). The request freezes the ring
+only if it is still seen after the clk_div4 domain has left reset, so after a
+core reset with the three resets released together STATUS shows the ring not
+frozen. A frozen ring takes no snapshot, and the history resume command
 unfreezes it. While frozen, the configuration port can read out any snapshot
 and restore any snapshot into the taps and the phase.
 
@@ -251,25 +261,25 @@ captures at edge k. Every word passes the same registers, whatever slice takes
 it, so all 16 symbols of a word are equalized with one tap set and one phase and
 leave in one decision word.
 
-================================== ========= ======== ====================
-register                           edge      clock    unit
-================================== ========= ======== ====================
-input register                     k         clk_core crx_input_dist
-distribution register              k+1       clk_core crx_input_dist
-slice input                        k+2       clk_core crx_mimo_eq
-products                           k+3       clk_core crx_mimo_eq
-adder tree                         k+4       clk_core crx_mimo_eq
-rounded output z                   k+5       clk_core crx_mimo_eq
-derotation products                k+6       clk_core crx_derotate
-derotated output y                 k+7       clk_core crx_derotate
-decision, raw error, pd            k+8       clk_core crx_decide
-selected symbol                    k+9       clk_core crx_gradient
-rotation products of the error     k+10      clk_core crx_gradient
-error register                     k+11      clk_core crx_gradient
-gradient products                  k+12      clk_core crx_gradient
-decision collection                k+9       clk_core crx_decision_out
-decision output                    k+10      clk_core crx_decision_out
-================================== ========= ======== ====================
+========================================== ========= ======== ====================
+register                                   edge      clock    unit
+========================================== ========= ======== ====================
+input register                             k         clk_core crx_input_dist
+distribution register                      k+1       clk_core crx_input_dist
+slice input                                k+2       clk_core crx_mimo_eq
+products                                   k+3       clk_core crx_mimo_eq
+adder tree                                 k+4       clk_core crx_mimo_eq
+rounded output z                           k+5       clk_core crx_mimo_eq
+derotation products                        k+6       clk_core crx_derotate
+derotated output y                         k+7       clk_core crx_derotate
+decision, raw error, threshold test, pd    k+8       clk_core crx_decide
+selected symbol                            k+9       clk_core crx_gradient
+rotation products of the error             k+10      clk_core crx_gradient
+error register                             k+11      clk_core crx_gradient
+gradient products                          k+12      clk_core crx_gradient
+decision collection                        k+9       clk_core crx_decision_out
+decision output                            k+10      clk_core crx_decision_out
+========================================== ========= ======== ====================
 
 The decisions of word k are on ``dec_data`` with ``dec_valid`` after edge k+10.
 The multiply of word k at edge k+3 uses the taps in use loaded at edge k+2 or
@@ -283,8 +293,11 @@ The loop runs from the error register through the gradient products (clk_core),
 the accumulator and gradient output of the slice (clk_div2), the gather
 register of the top next to the slice (clk_div2), the engine (clk_div2), the
 tap shadow register of the slice (clk_div2) and the taps in use (clk_core,
-loaded from the shadow at every edge). The taps in use and the phasor in use
-are the only clk_core registers fed from clk_div2.
+loaded from the shadow at every edge). The clk_core registers fed from clk_div2
+are the taps in use, the phasor in use, the selected-symbol registers of
+``crx_gradient``, and the raw error and error count of ``crx_decide``. The last
+two groups take the gradient rule, reference amplitude and error threshold from
+the slice's clk_div2 configuration registers in ``crx_tap_hold``.
 
 ============================== ============ ======== ============
 register                       worst edge   clock    place
@@ -325,7 +338,8 @@ Configuration registers
 A register write takes effect at the clk_div4 edge that accepts its data word.
 The slice registers its configuration inputs (adaptation enable, update
 interval, gradient rule, reference amplitude and error threshold) on clk_div2
-at every edge, and uses the registered values. A tap load or restore is
+at every edge, and uses the registered values apart from the gradient valid
+mask (see Gradient selection and accumulation). A tap load or restore is
 signalled to the engine by a request of one clk_div4 cycle, which the engine
 takes at the second clk_div2 edge that sees it, which is a clk_div4 edge.
 
@@ -369,8 +383,9 @@ no asynchronous reset.
   are held until the clocks run again, so the divided domains are reset after
   every core reset.
 * ``rst_div4_n`` shares the clk_div4 synchronizer with rst_core_n. It resets the
-  configuration decoder, the history controller, the phase loop filter and the
-  lock detector. The configuration registers return to their reset values.
+  configuration decoder, the history controller, the detector register, the
+  phase loop filter and the lock detector. The configuration registers return
+  to their reset values.
   The clk_div2 domain reset is a clk_div4 register. It keeps its value through
   a clk_div4 reset alone and is asserted while the clk_div4 domain is in reset
   only if the clk_div2 request is also active, which it is after every core
@@ -380,11 +395,20 @@ no asynchronous reset.
   clk_div4. At the first clk_div4 edge that sees the request, cfg_in_ready falls
   (it is driven by a clk_div4 register) and the freeze request to the history
   is registered, so no snapshot is written after the next edge. At the next
-  edge at which no accepted tap load or restore is still in progress, the
-  clk_div2 domain's reset is asserted. It is released at the first edge after
-  the request ends and has been applied for at least one clk_div4 cycle, and
-  cfg_in_ready rises one clk_div4 cycle later. The clk_div2 domain is the
-  engine, the phase sums and the slices' gradient and statistics path.
+  edge at which no accepted tap load or restore is still in progress (a load is
+  in progress up to and including the edge at which the engine takes it), the
+  clk_div2 domain's reset is asserted. A restore header whose status is not 0,
+  taken at the edge that first sees the request, also holds the reset off for
+  the one edge at which it is decoded, although the packet has no effect. The
+  reset is released at the first edge after the request ends and has been
+  applied for at least one clk_div4 cycle, and cfg_in_ready rises one clk_div4
+  cycle later. The clk_div2 domain is the engine, the phase sums and the slices'
+  gradient and statistics path. The slices' tap and phasor shadows and their
+  configuration registers keep loading during the reset, so the taps in use are
+  the identity and the phasor follows theta. The exception is the slice's
+  adaptation enable, which the reset clears. The accumulator gate is therefore
+  closed during the reset and opens after it, and the products of the first two
+  clk_div2 edges after the reset are dropped.
 
 The slices receive the synchronized core reset and the clk_div2 domain reset as
 synchronous inputs.
@@ -417,10 +441,11 @@ synchronizer releases are dropped, and their decisions leave with dec_valid at
 the core reset, so they hold the values from before it until the clk_div2
 domain reset that follows every core reset. The input register takes words
 again from the first clk_core edge after that reset has ended, which is the
-14th edge after the release: the divided clocks restart with it, the clk_div4
-synchronizer releases at the second clk_div4 edge, the clk_div2 domain reset
-ends at the third, and one clk_core register lies between it and the input
-register.
+14th edge after the release. The first clk_div4 edge is the fourth clk_core
+edge after the release, the clk_div4 synchronizer releases at the second
+clk_div4 edge, the clk_div2 domain reset ends at the third, and one clk_core
+register lies between it and the input register. The first word is therefore
+taken ten clk_core edges after the first cfg_clk rising edge.
 
 Modes and test
 --------------
@@ -447,3 +472,8 @@ detector, history and configuration decoder sit at the elbow, in the north part
 of the southwest quarter, with the clock generator at the notch corner. The
 slice sizes, strips and routing demand are derived from synthesis in
 ``runs/``.
+
+Every channel between two facing slices is at most 12 um wide. Stacked slices
+are 8.1 um apart. The southwest column stands 11.664 um west of the southeast
+column, the nearest the 0.432 um placement grid allows, so its west strip is
+23.76 um wide where the northwest column's is 10.8 um.

@@ -306,11 +306,55 @@ if {$level eq "slice"} {
       }
       lassign [box_um [[dict get $slices $upper] getBBox]] ux0 uy0 ux1 uy1
       lassign [box_um [[dict get $slices $lower] getBBox]] lx0 ly0 lx1 ly1
-      set channel [expr {$uy0 - $ly1}]
-      check {$channel > 0 && $channel <= 12.0} [format "channel between slices %s and %s is %.2f um" $upper $lower $channel]
+      check {$uy0 > $ly1} "slices $upper and $lower overlap or are out of order"
       check {abs($ux0 - $lx0) < 0.01} "slices $upper and $lower are not in one column"
     }
   }
+
+  # channels between facing slices
+  # Two slices face each other where their spans overlap on one axis and no
+  # other macro stands in the space between them. Every such space is a
+  # channel and may be at most 12 um wide.
+  set macros [concat [dict values $slices] $rams]
+  set facing 0
+  foreach first [lsort -integer [dict keys $slices]] {
+    foreach second [lsort -integer [dict keys $slices]] {
+      if {$second <= $first} {
+        continue
+      }
+      lassign [box_um [[dict get $slices $first] getBBox]] ax0 ay0 ax1 ay1
+      lassign [box_um [[dict get $slices $second] getBBox]] bx0 by0 bx1 by1
+      if {min($ax1, $bx1) - max($ax0, $bx0) > 0.01} {
+        set space [list [expr {max($ax0, $bx0)}] [expr {min($ay1, $by1)}] [expr {min($ax1, $bx1)}] [expr {max($ay0, $by0)}]]
+      } elseif {min($ay1, $by1) - max($ay0, $by0) > 0.01} {
+        set space [list [expr {min($ax1, $bx1)}] [expr {max($ay0, $by0)}] [expr {max($ax0, $bx0)}] [expr {min($ay1, $by1)}]]
+      } else {
+        continue
+      }
+      lassign $space sx0 sy0 sx1 sy1
+      set blocked 0
+      foreach macro $macros {
+        if {$macro eq [dict get $slices $first] || $macro eq [dict get $slices $second]} {
+          continue
+        }
+        lassign [box_um [$macro getBBox]] mx0 my0 mx1 my1
+        if {$mx0 < $sx1 && $mx1 > $sx0 && $my0 < $sy1 && $my1 > $sy0} {
+          set blocked 1
+        }
+      }
+      if {$blocked} {
+        continue
+      }
+      if {min($ax1, $bx1) - max($ax0, $bx0) > 0.01} {
+        set width [expr {$sy1 - $sy0}]
+      } else {
+        set width [expr {$sx1 - $sx0}]
+      }
+      incr facing
+      check {$width > 0 && $width <= 12.0} [format "channel between slices %s and %s is %.2f um" $first $second $width]
+    }
+  }
+  check {$facing >= 7} "$facing pairs of facing slices, fewer than the 7 of the three columns"
   foreach {index quarter} {0 northwest 1 northwest 2 northwest 3 southwest 4 southwest 5 southeast 6 southeast 7 southeast} {
     if {![dict exists $slices $index] || ![info exists notch_x]} {
       continue

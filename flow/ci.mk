@@ -52,8 +52,14 @@ ci-early: ci-views $(TOP_DIR)/1_synth.v
 	$(SIGNOFF) run signoff/crx_slice.toml --early $(SLICE_CI_DIR)/3_1_global_place.odb --out $(CI_DIR)/crx_slice_early
 	$(SIGNOFF) run signoff/thurso_crx.toml --early $(TOP_DIR)/1_synth.v -D slice_views=$(CI_VIEWS) --out $(CI_DIR)/thurso_crx_early
 
-ci-floorplan: $(SLICE_CI_DIR)/3_1_global_place.odb
+# The top's floorplan, pins and grid are built on the CI views in a folder of
+# their own, so that a layout build beside it keeps its stages.
+CI_TOP_DIR := $(CI_DIR)/thurso_crx
+
+ci-floorplan: $(SLICE_CI_DIR)/3_1_global_place.odb ci-views $(TOP_DIR)/1_synth.v
 	$(MAKE) --no-print-directory check-floorplan-slice
+	$(MAKE) --no-print-directory check-floorplan-top TOP_DIR=$(CI_TOP_DIR) TOP_NETLIST=$(TOP_DIR)/1_synth.v \
+	  SLICE_VIEWS=$(CI_VIEWS) TOP_CHECK_DB=$(CI_TOP_DIR)/2_3_pdn.odb TOP_CHECK_STAGE=floorplan
 
 # four-state reset simulation
 # Each run must end in RESET PASS. The run with the core reset left out must

@@ -28,6 +28,8 @@ west strip         10.8       one M7 strap pitch, for the hxx gradients and
                               decision output registers further south
 input strip        13.5       input registers of symbols 0 to 5 beside their
                               pins and the sample pins of slices 0 to 2
+southern channel   11.664     at most 12 um, between the southwest and southeast
+                              columns, on the 0.432 um grid
 southeast strip    45.9       horizontal tracks for the partial sum, the
                               broadcast and the samples of slices 3 and 4
                               (see below)
@@ -44,7 +46,10 @@ site and of the M5 pitch) and to 0.54 um up (two rows)::
 The die is 349.056 by 609.12 um, 159,460 um2 as an L. The northwest column
 hangs from the north edge, so the band between slice 2 and the quarter line is
 as tall as the southeast strip and joins the elbow. Slices 3 and 4 and slices
-5 to 7 stand on the south edge. The elbow is then one slice height, one channel
+5 to 7 stand on the south edge. The southeast column stands one west strip
+east of the quarter line (x = 185.328 um), and the southwest column one
+southern channel west of it (x = 23.76 um), so its west strip is 23.76 um
+wide. The elbow is then one slice height, one channel
 and the southeast strip tall (133.9 um) and holds the engine, phase loop, lock
 detector, configuration decoder and the history.
 
@@ -103,8 +108,8 @@ dec_valid, dec_data[63:0]       west               M4    centred on the southwes
 scan_in, scan_out               south              M5    under slice 4 (chains 0 to 19
                                                          and 32 to 39) and slice 7
                                                          (chains 20 to 31)
-resets, test_mode, scan_en,     south              M5    centred between the southern
-scan_clk, cfg_*                                          columns, 0.192 um pitch
+resets, test_mode, scan_en,     south              M5    centred in the southern
+scan_clk, cfg_*                                          channel, 0.144 um pitch
 =============================== ================== ===== ==============================
 
 Every DFFHQN of the netlist is rebuilt as an SDFH of the same drive at the
@@ -155,8 +160,8 @@ over slice 7 (M7)           scan of slices 5 to 7                             24
 northwest west strip        hxx gradients and decisions of slices 0 to 2      171     674      25%
 input strip                 wrap symbol, valid and index, and the symbols     100     867      12%
                             shared by neighbouring slices
-strip between the southern  hxx gradients and decisions of slices 5 to 7,     397     1,539    26%
-columns                     configuration, resets and test from the south
+southern channel            hxx gradients and decisions of slices 5 to 7,     397     708      56%
+                            configuration, resets and test from the south
                             edge, samples of slices 3 and 4
 east strip                  samples of slices 6 and 7                         150     867      17%
 southeast strip (M4, M6)    partial sum 224, statistics and valid of slices   608     1,069    57%
@@ -167,8 +172,11 @@ slice edge escape (M7)      375 south pins on 150 um, against 15.6 tracks     2.
                             per um
 =========================== ================================================= ======= ======== =====
 
-The southeast strip is the only region near the limit, and its height is set
-by it: at 40.5 um it would carry 64% of its horizontal tracks. Over the
+The southeast strip and the southern channel are the regions near the limit.
+The strip's height is set by it: at 40.5 um it would carry 64% of its
+horizontal tracks. The channel was first drawn 24.6 um wide, the input strip
+and a west strip together, and carried 26% of its tracks; held to 12 um it
+carries 56%. Over the
 slices the demand stays well below the limit, because NUM_TAPS = 2 narrows
 the buses and every slice sends its hxx gradients out on its west edge, so no
 footprint carries two full gradient buses and the broadcast.

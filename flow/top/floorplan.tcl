@@ -62,14 +62,19 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set pitch [expr {$slice_height + $channel}]
 set west_column_x $west_strip
 set east_column_x [expr {$quarter_width + $west_strip}]
+
+# The southwest column stands as close to the southeast column as the 12 um
+# channel limit and the 0.432 um grid allow, so the strip between them is a
+# channel. Its wider west strip takes the decision registers.
+set southwest_column_x [snap [expr {$east_column_x - $slice_width - 12.0}] 0.432]
 set north_column_top [expr {$die_height - $edge_margin}]
 
 set slice_places [dict create \
   0 [list $west_column_x [expr {$north_column_top - $slice_height}] R0] \
   1 [list $west_column_x [expr {$north_column_top - $slice_height - $pitch}] R0] \
   2 [list $west_column_x [expr {$north_column_top - $slice_height - 2 * $pitch}] R0] \
-  3 [list $west_column_x [expr {$edge_margin + $pitch}] MX] \
-  4 [list $west_column_x $edge_margin MX] \
+  3 [list $southwest_column_x [expr {$edge_margin + $pitch}] MX] \
+  4 [list $southwest_column_x $edge_margin MX] \
   5 [list $east_column_x [expr {$edge_margin + 2 * $pitch}] MX] \
   6 [list $east_column_x [expr {$edge_margin + $pitch}] MX] \
   7 [list $east_column_x $edge_margin MX]]
