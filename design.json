@@ -75,7 +75,8 @@
       "+test=config",
       "+test=history",
       "+test=restore_load",
-      "+test=div2_reset"
+      "+test=div2_reset",
+      "+test=reset_history"
     ]
   },
   "spec": "doc/specification.rst",

@@ -410,7 +410,9 @@ module crx_config
     assign load_taps[ENGINE_BITS*i +: ENGINE_BITS] = phase_load_q ? {snapshot_q[COEF_BITS*i +: COEF_BITS], 8'd0} : tap_q[i];
   end
 
-  assign load_req = load_req_q;
+  // The engine is outside this domain's reset, so a load still requested at
+  // the edge where the reset is applied is dropped there.
+  assign load_req = load_req_q & div4_rst_n;
   assign phase_load = phase_load_q;
   assign phase_value = snapshot_q[255:240];
 

@@ -37,8 +37,10 @@ module crx_tap_history
   assign due_mask = ~(16'hffff << snap_interval);
   assign due = (cycle_count_q & due_mask) == 16'd0;
 
-  // a write displaced by a configuration access is made at the next edge
-  assign snapshot_write = (due | pending_q) & locked & !frozen_q & !hist_req;
+  // A write displaced by a configuration access is made at the next edge.
+  // The lock and freeze state still hold their old values at the edge where
+  // this domain's reset is applied, so the reset itself blocks that write.
+  assign snapshot_write = (due | pending_q) & locked & !frozen_q & !hist_req & div4_rst_n;
 
   always_ff @(posedge clk_div4) begin
     if (!div4_rst_n) begin

@@ -2043,6 +2043,120 @@ module thurso_crx_tb;
     check_level = 0;
   endtask
 
+  // writes and loads at the reset edge
+
+  // With adaptation and tracking off, every snapshot holds exactly the loaded set. A window of one
+  // word locks the lane at once, and S = 0 makes a snapshot due at every clk_div4 edge.
+  task automatic lock_with_taps(output coef_set_t taps);
+    logic [31:0] engine [$];
+    near_identity_taps(12, taps, engine);
+    reg_write(REG_LOCK_THRESH, {32'hFFFF, 32'd1, 32'd0});
+    load_taps(engine);
+    wait_locked(1, 400, "snapshots at every edge");
+    wait_core(4 * 4);
+  endtask
+
+  task automatic reset_at_pointer(bit core, int offset);
+    string what = $sformatf("%s at clk_core offset %0d", core ? "rst_core_n" : "rst_div4_n", offset);
+    coef_set_t taps;
+    logic [255:0] held;
+    int locked, frozen, div2_reset, pointer, pointer_2;
+    int target;
+    longint edge_number;
+
+    // entry ahead of the pointer
+    lock_with_taps(taps);
+    read_status(locked, frozen, div2_reset, pointer);
+    target = (pointer + 24) & 255;
+    snap_read(target, held);
+    if (held === snapshot_of(taps, 0)) fail($sformatf("%s: snapshot %0d already holds the taps in use", what, target));
+
+    // The STATUS word is loaded one clk_div4 edge before the master takes it, and a snapshot is
+    // written at that edge and at every later one, which gives the edge that leaves the pointer
+    // at the target.
+    read_status(locked, frozen, div2_reset, pointer_2);
+    edge_number = core_edge + 4 * (ring_distance(pointer_2, target) - 2);
+    if (ring_distance(pointer, pointer_2) >= 24 || edge_number < core_edge) begin
+      fail($sformatf("%s: pointer %0d is already close to %0d", what, pointer_2, target));
+      return;
+    end
+
+    // reset before the next edge
+    wait_edge(edge_number + offset);
+    if (core) pulse_resets(1, 0, 0, 4 * period_ns, 0.0, 0.0);
+    else pulse_resets(0, 0, 1, 0.0, 0.0, 8 * period_ns);
+    wait_cfg_ready(400, what);
+
+    read_status(locked, frozen, div2_reset, pointer);
+    check_field({what, ": pointer"}, pointer, 0);
+    expect_snapshot((target - 1) & 255, snapshot_of(taps, 0), '1, {what, ": last before the reset"});
+    expect_snapshot(target, held, '1, {what, ": entry at the pointer"});
+  endtask
+
+  task automatic reset_at_load(bit restore, int offset);
+    string what = $sformatf("%s with rst_div4_n at clk_core offset %0d",
+                            restore ? string'("restore") : string'("tap load"), offset);
+    coef_set_t taps_a;
+    coef_set_t taps_b;
+    coef_set_t taps_c;
+    coef_set_t expected;
+    logic [31:0] engine_b [$];
+    logic [31:0] engine_c [$];
+    int locked, frozen, div2_reset, pointer;
+    int index_a;
+    longint accepted;
+    longint take_edge;
+
+    // A in a snapshot, B in use, C in the tap registers
+    lock_with_taps(taps_a);
+    read_status(locked, frozen, div2_reset, pointer);
+    index_a = (pointer - 1) & 255;
+    near_identity_taps(12, taps_b, engine_b);
+    load_taps(engine_b);
+    near_identity_taps(12, taps_c, engine_c);
+    reg_write(REG_TAP0, engine_c);
+
+    // The engine takes a tap load at the clk_div4 edge after the one that accepts its data word,
+    // and a restore at the fourth edge after the one that accepts its header.
+    accepted = tx_accepted;
+    if (restore) cfg_send(make_header(OP_RESTORE, 0, index_a), no_data);
+    else cfg_send(make_header(OP_WRITE, 1, REG_TAP_LOAD), {32'd1});
+    while (tx_accepted < accepted + (restore ? 1 : 2)) @(negedge clk_core);
+    take_edge = accept_edge + (restore ? 16 : 4);
+    wait_edge(take_edge - 4 + offset);
+    pulse_resets(0, 0, 1, 0.0, 0.0, 8 * period_ns);
+    wait_cfg_ready(400, what);
+
+    // taps in use after the reset
+    expected = offset < 4 ? taps_b : restore ? taps_a : taps_c;
+    reg_write(REG_LOCK_THRESH, {32'hFFFF, 32'd1, 32'd0});
+    wait_locked(1, 400, what);
+    wait_core(4 * 4);
+    read_status(locked, frozen, div2_reset, pointer);
+    expect_snapshot((pointer - 1) & 255, snapshot_of(expected, 0), '1, what);
+  endtask
+
+  task automatic run_reset_history();
+    clean_amp = 16;
+    gap_percent = 0;
+    check_level = 1;
+    traffic = TRAFFIC_CLEAN;
+
+    // every phase before the write
+    for (int core = 0; core < 2; core++) begin
+      for (int offset = 0; offset < 4; offset++) reset_at_pointer(core == 1, offset);
+    end
+
+    // Offset 4 follows the take, so that load must be made.
+    for (int restore = 0; restore < 2; restore++) begin
+      for (int offset = 0; offset <= 4; offset++) reset_at_load(restore == 1, offset);
+    end
+
+    traffic = TRAFFIC_IDLE;
+    wait_core(16);
+    check_level = 0;
+  endtask
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -2077,6 +2191,7 @@ module thurso_crx_tb;
       "history": run_history();
       "restore_load": run_restore_load();
       "div2_reset": run_div2_reset();
+      "reset_history": run_reset_history();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
