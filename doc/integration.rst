@@ -9,6 +9,17 @@ SPEF, the SDC of each mode and the notch pin order. The Liberty views are
 written one corner a session from the functional SDC without its driving
 cell, so their arcs hold no input driver delay.
 
+History macros
+--------------
+
+The kit has only a typical Liberty view of ``fakeram_256x64``. That view is
+read at the SS and FF corners, and the constraints of both modes derate its
+delays by 10% at every corner. The GDS is streamed with an empty
+``fakeram_256x64`` cell. The block's timing, DRC and LVS results are therefore
+estimates where they involve the history macros. The paths to and from the
+history macros must be timed again, and DRC and LVS run again, with the views
+of the real SRAM.
+
 Power and bumps
 ---------------
 
@@ -72,8 +83,10 @@ cfg_in_ready, cfg_out_data,     valid at least 1.70 ns before the next edge, hel
 cfg_out_valid                   0 ns after it
 =============================== =============================================================
 
-cfg_clk stops low while rst_core_n is asserted and runs again with the
-divided clocks. The master must not count edges while cfg_clk is stopped.
+cfg_clk stops low within one clk_core period after rst_core_n is asserted, with
+at most one more pulse, at which cfg_in_ready and cfg_out_valid are already 0,
+so nothing is transferred. It runs again with the divided clocks. The master
+must not count edges while cfg_clk is stopped.
 
 ADC and decision ports
 ~~~~~~~~~~~~~~~~~~~~~~

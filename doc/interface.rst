@@ -57,14 +57,15 @@ response of the last one has been transferred.
 
 Header word to the block:
 
-========= =============================================================
+========= ==================================================================
 bits      field
-========= =============================================================
+========= ==================================================================
 31:28     opcode
 27:24     reserved, must be 0
 23:16     count: data words of a write, registers of a read
-15:0      register address, or snapshot index for snapshot opcodes
-========= =============================================================
+15:0      register address, or snapshot index for opcodes 3 and 4, ignored by
+          opcode 5
+========= ==================================================================
 
 ======= ================== ==========================================================
 opcode  name               action
@@ -96,6 +97,7 @@ status  name          cause
 3       malformed     reserved bits set, or a count other than 0 on opcodes 3 to 5
 ======= ============= ===================================================================
 
+Where several causes apply, the first of unknown, malformed and range is given.
 A packet with a status other than 0 has no effect, and its response has no data
 words. A register write always takes exactly count data words, whatever its
 status, so the framing of the following packets is kept. All other opcodes,
@@ -105,7 +107,12 @@ writes nothing. Snapshot read data word w is bits ``[32*w +: 32]`` of the
 snapshot.
 
 The response of a write is sent after its last data word is accepted. A
-snapshot restore is answered once the taps and phase are loaded.
+register read returns each register as it stands at the clk_div4 edge at which
+the word before it in the response is transferred. A snapshot read or restore
+reads the macros at the second clk_div4 edge after the edge that takes its
+header, and a restore loads the taps and theta two clk_div4 edges after that
+and is answered from that edge. A history resume unfreezes the ring at the
+second clk_div4 edge after the edge that takes its header.
 
 cfg_out_valid stays 1 and cfg_out_data stays unchanged while cfg_out_ready is 0,
 for as long as the master holds it low. A response is never dropped, and no
@@ -154,11 +161,14 @@ tap load or restore at the same clk_div2 edge as an     the load wins, and the u
 update                                                  then suppressed for 11 clk_div2 edges
 update due during the suppression                       not made, and its gradient is dropped
 snapshot read or restore and a snapshot write due in    the configuration access takes the macros, and the
-the same clk_div4 cycle                                 write follows at the next edge with the values then
+the same clk_div4 cycle                                 write is deferred to the next edge (see Tap history in
+                                                        :doc:`specification`)
 loss of lock during a snapshot read                     the read completes with the stored data, and the ring
                                                         freezes
 loss of lock during a restore                           the restore completes, and the ring freezes
 restore while the ring is not frozen                    the restore is made, and snapshots go on while locked
+history resume at the clk_div4 edge at which a freeze   the ring stays frozen
+lands (a loss of lock, or the freeze of rst_div2_n)
 rst_div2_n during locked traffic                        the ring freezes before the taps are cleared, lock drops,
                                                         and STATUS bit 2 is 1 until the clk_div2 domain leaves
                                                         reset
@@ -167,8 +177,9 @@ rst_div2_n while a write packet is in progress          cfg_in_ready falls at a 
                                                         after the reset; a tap load or restore already accepted
                                                         completes before the clk_div2 domain is reset
 cfg_out_ready held low in mid-response                  the response waits, words are neither lost nor repeated
-rst_div4_n or rst_core_n in mid-packet                  the packet and any response in progress are dropped;
-                                                        the master starts again with a header after the reset
+rst_div4_n or rst_core_n in mid-packet                  the rest of the packet and any response in progress are
+                                                        dropped, and the master starts again with a header
+                                                        after the reset
 adc_valid low                                           see Ports of the top
 ======================================================= =========================================================
 
@@ -178,12 +189,16 @@ Resets alone and together
 =============== ============================================================================
 reset           effect
 =============== ============================================================================
-rst_core_n      the whole block, as after power-up; the divided clocks stop low, and cfg_clk
-                with them; dec_valid, cfg_in_ready and cfg_out_valid are 0 at once; ADC
-                words are dropped until the 14th clk_core edge after the release
+rst_core_n      the whole block, as after power-up. The divided clocks and cfg_clk stop low
+                within one clk_core period after rst_core_n is asserted, with at most one
+                more pulse. dec_valid, cfg_in_ready and cfg_out_valid are 0 at once. ADC
+                words are dropped until the 14th clk_core edge after the release.
 rst_div4_n      the decoder, the registers, the history controller, the phase loop and the
-                lock detector; cfg_in_ready and cfg_out_valid are 0 at once; the taps, the
-                slices and the decision path run on
+                lock detector. cfg_in_ready and cfg_out_valid are 0 at once, and the taps,
+                the slices and the decision path run on. A tap load or restore whose request
+                the engine would take at the first clk_div4 edge after rst_div4_n is
+                asserted is dropped there. The engine keeps its taps, and the phase loop,
+                which is in that reset, clears theta.
 rst_div2_n      the engine (taps back to the identity), the phase sums and the slices'
                 gradient path, after the sequence of :doc:`specification`; decisions continue
                 with the identity taps; the ring freezes and lock drops
