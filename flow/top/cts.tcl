@@ -351,11 +351,22 @@ foreach clock {clk_core clk_div2} {
   set rx [ord::dbu_to_microns $rx]
   set ry [ord::dbu_to_microns $ry]
   # rows of mouths north and south of the root, nearest first
-  set rows {}
+  # Mouths within 2 um in y form one row. Legalization can put the two mouths
+  # of one channel a row or two apart, and rows rounded apart gave clk_core
+  # two more chain buffers on the south side (slice pins 52 ps later).
+  set placed_mouths {}
   foreach mouth [dict get $slice_mouths $clock] {
     lassign [[$block findInst $mouth] getLocation] mx my
-    set my [expr {round([ord::dbu_to_microns $my])}]
-    dict lappend rows $my [list $mouth [ord::dbu_to_microns $mx]]
+    lappend placed_mouths [list $mouth [ord::dbu_to_microns $mx] [ord::dbu_to_microns $my]]
+  }
+  set rows {}
+  set row_start {}
+  foreach entry [lsort -real -index 2 $placed_mouths] {
+    lassign $entry mouth mx my
+    if {$row_start eq {} || $my - $row_start > 2.0} {
+      set row_start $my
+    }
+    dict lappend rows [expr {round($row_start)}] [list $mouth $mx]
   }
   foreach side {north south} {
     set side_rows [lsort -real [lmap row [dict keys $rows] {
