@@ -108,8 +108,9 @@ dec_valid, dec_data[63:0]       west               M4    centred on the southwes
 scan_in, scan_out               south              M5    under slice 4 (chains 0 to 19
                                                          and 32 to 39) and slice 7
                                                          (chains 20 to 31)
-resets, test_mode, scan_en,     south              M5    centred in the southern
-scan_clk, cfg_*                                          channel, 0.144 um pitch
+resets, test_mode, scan_en,     south              M5    centred under the southwest
+scan_clk, cfg_*                                          column's west strip, 0.192 um
+                                                         pitch
 =============================== ================== ===== ==============================
 
 Every DFFHQN of the netlist is rebuilt as an SDFH of the same drive at the
@@ -160,9 +161,10 @@ over slice 7 (M7)           scan of slices 5 to 7                             24
 northwest west strip        hxx gradients and decisions of slices 0 to 2      171     674      25%
 input strip                 wrap symbol, valid and index, and the symbols     100     867      12%
                             shared by neighbouring slices
-southern channel            hxx gradients and decisions of slices 5 to 7,     397     708      56%
-                            configuration, resets and test from the south
-                            edge, samples of slices 3 and 4
+southern channel            hxx gradients and decisions of slices 5 to 7,     322     708      45%
+                            samples of slices 3 and 4
+southwest west strip        decisions, configuration, resets and test from    140     1,440    10%
+                            the south edge
 east strip                  samples of slices 6 and 7                         150     867      17%
 southeast strip (M4, M6)    partial sum 224, statistics and valid of slices   608     1,069    57%
                             5 to 7, broadcast and resets, samples of slices
@@ -175,8 +177,13 @@ slice edge escape (M7)      375 south pins on 150 um, against 15.6 tracks     2.
 The southeast strip and the southern channel are the regions near the limit.
 The strip's height is set by it: at 40.5 um it would carry 64% of its
 horizontal tracks. The channel was first drawn 24.6 um wide, the input strip
-and a west strip together, and carried 26% of its tracks; held to 12 um it
-carries 56%. Over the
+and a west strip together, and carried 26% of its tracks. Held to 12 um with
+the configuration, reset and test pins still at its foot, it would carry 56%,
+and the global route of the top ended its first ten congestion iterations
+with 143 gcells over capacity along the channel's two edges, 121 of them over
+the slices beside it, where horizontal capacity is zero. Those 75 pins moved
+under the southwest column's west strip, which the move of that column made
+23.76 um wide. Over the
 slices the demand stays well below the limit, because NUM_TAPS = 2 narrows
 the buses and every slice sends its hxx gradients out on its west edge, so no
 footprint carries two full gradient buses and the broadcast.

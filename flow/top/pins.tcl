@@ -117,8 +117,6 @@ for {set slice 0} {$slice < 3} {incr slice} {
 
 # south edge
 # Scan pins of the other slices and of the top sit under the southern slices.
-# Configuration, resets and clocks share the channel between the two southern
-# columns, which leads to the elbow without crossing a slice.
 set south_pitch 0.192
 lassign [slice_box 4] x0 y0 x1 y1
 set west_scan {}
@@ -137,19 +135,19 @@ for {set chain 20} {$chain < 32} {incr chain} {
 }
 place_row $east_scan south M5 [expr {$x1 - 10.0 - [llength $east_scan] * $south_pitch}] $south_pitch
 
-# The control pins go three M5 tracks apart so that the row fits within the
-# channel, whose width is held under 12 um.
+# The control pins lie under the southwest column's west strip, which leads
+# to the elbow without crossing a slice. In the channel between the southern
+# columns their 75 wires left the global route with overflow at the channel's
+# edges (143 gcells over 10 congestion iterations).
 set control [concat rst_core_n rst_div2_n rst_div4_n test_mode scan_en scan_clk \
   cfg_in_valid cfg_in_ready [bits cfg_in_data 0 31] cfg_clk \
   cfg_out_valid cfg_out_ready [bits cfg_out_data 0 31]]
-set control_pitch 0.144
-lassign [slice_box 4] x0 y0 channel_west y1
-lassign [slice_box 7] channel_east y0 x1 y1
-set span [expr {([llength $control] - 1) * $control_pitch}]
-if {$span > $channel_east - $channel_west - 0.5} {
-  error [format "control pins span %.2f um, more than the %.2f um channel" $span [expr {$channel_east - $channel_west}]]
+lassign [slice_box 4] strip_east y0 x1 y1
+set span [expr {([llength $control] - 1) * $south_pitch}]
+if {$span > $strip_east - 4.0} {
+  error [format "control pins span %.2f um, more than the %.2f um west strip" $span $strip_east]
 }
-place_row $control south M5 [expr {($channel_west + $channel_east - $span) / 2}] $control_pitch
+place_row $control south M5 [expr {($strip_east - $span) / 2}] $south_pitch
 
 # every port placed
 set missing {}
