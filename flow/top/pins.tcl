@@ -135,19 +135,27 @@ for {set chain 20} {$chain < 32} {incr chain} {
 }
 place_row $east_scan south M5 [expr {$x1 - 10.0 - [llength $east_scan] * $south_pitch}] $south_pitch
 
-# The control pins lie under the southwest column's west strip, which leads
-# to the elbow without crossing a slice. In the channel between the southern
-# columns their 75 wires left the global route with overflow at the channel's
-# edges (143 gcells over 10 congestion iterations).
-set control [concat rst_core_n rst_div2_n rst_div4_n test_mode scan_en scan_clk \
-  cfg_in_valid cfg_in_ready [bits cfg_in_data 0 31] cfg_clk \
+# Resets, test and the clocks sit at the foot of the channel between the
+# southern columns, the shortest way to the elbow and to the clock generator.
+# The configuration data and handshake lie under the southwest column's west
+# strip instead: in the channel their wires left the global route with
+# overflow along its edges. cfg_clk, a sink of the clk_div4 tree, stays in the
+# channel, because at the die's southwest corner it made that tree 360 ps
+# later.
+set control {rst_core_n rst_div2_n rst_div4_n test_mode scan_en scan_clk cfg_clk}
+lassign [slice_box 4] x0 y0 channel_west y1
+lassign [slice_box 7] channel_east y0 x1 y1
+set span [expr {([llength $control] - 1) * $south_pitch}]
+place_row $control south M5 [expr {($channel_west + $channel_east - $span) / 2}] $south_pitch
+
+set configuration [concat cfg_in_valid cfg_in_ready [bits cfg_in_data 0 31] \
   cfg_out_valid cfg_out_ready [bits cfg_out_data 0 31]]
 lassign [slice_box 4] strip_east y0 x1 y1
-set span [expr {([llength $control] - 1) * $south_pitch}]
+set span [expr {([llength $configuration] - 1) * $south_pitch}]
 if {$span > $strip_east - 4.0} {
-  error [format "control pins span %.2f um, more than the %.2f um west strip" $span $strip_east]
+  error [format "configuration pins span %.2f um, more than the %.2f um west strip" $span $strip_east]
 }
-place_row $control south M5 [expr {($strip_east - $span) / 2}] $south_pitch
+place_row $configuration south M5 [expr {($strip_east - $span) / 2}] $south_pitch
 
 # every port placed
 set missing {}
