@@ -108,8 +108,10 @@ dec_valid, dec_data[63:0]       west               M4    centred on the southwes
 scan_in, scan_out               south              M5    under slice 4 (chains 0 to 19
                                                          and 32 to 39) and slice 7
                                                          (chains 20 to 31)
-resets, test_mode, scan_en,     south              M5    centred under the southwest
-scan_clk, cfg_*                                          column's west strip, 0.192 um
+resets, test_mode, scan_en,     south              M5    centred at the foot of the
+scan_clk, cfg_clk                                        southern channel, 0.192 um pitch
+cfg_in_*, cfg_out_*             south              M5    centred under the southwest
+                                                         column's west strip, 0.192 um
                                                          pitch
 =============================== ================== ===== ==============================
 
@@ -161,10 +163,11 @@ over slice 7 (M7)           scan of slices 5 to 7                             24
 northwest west strip        hxx gradients and decisions of slices 0 to 2      171     674      25%
 input strip                 wrap symbol, valid and index, and the symbols     100     867      12%
                             shared by neighbouring slices
-southern channel            hxx gradients and decisions of slices 5 to 7,     322     708      45%
-                            samples of slices 3 and 4
-southwest west strip        decisions, configuration, resets and test from    140     1,440    10%
-                            the south edge
+southern channel            hxx gradients and decisions of slices 5 to 7,     329     708      46%
+                            samples of slices 3 and 4, resets, test and
+                            clocks from the south edge
+southwest west strip        decisions, and the configuration data and         133     1,440    9%
+                            handshake from the south edge
 east strip                  samples of slices 6 and 7                         150     867      17%
 southeast strip (M4, M6)    partial sum 224, statistics and valid of slices   608     1,069    57%
                             5 to 7, broadcast and resets, samples of slices
@@ -181,9 +184,12 @@ and a west strip together, and carried 26% of its tracks. Held to 12 um with
 the configuration, reset and test pins still at its foot, it would carry 56%,
 and the global route of the top ended its first ten congestion iterations
 with 143 gcells over capacity along the channel's two edges, 121 of them over
-the slices beside it, where horizontal capacity is zero. Those 75 pins moved
-under the southwest column's west strip, which the move of that column made
-23.76 um wide. Over the
+the slices beside it, where horizontal capacity is zero. The 68 pins of the
+configuration data and handshake moved under the southwest column's west
+strip, which the move of that column made 23.76 um wide, and the global
+route converged (26 congestion iterations, no overflow). Resets, test and
+cfg_clk stay at the channel's foot: cfg_clk is a sink of the clk_div4 tree,
+which at the die's southwest corner came out 360 ps later. Over the
 slices the demand stays well below the limit, because NUM_TAPS = 2 narrows
 the buses and every slice sends its hxx gradients out on its west edge, so no
 footprint carries two full gradient buses and the broadcast.
