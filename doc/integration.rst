@@ -115,7 +115,8 @@ FF     261.5              261.6             267.2 (256.2 to 281.1)  271.0 (260.4
 ====== ================== ================= ======================= =======================
 
 The reference registers are u_input_dist.extended_word[220] (SS), [278] (TT)
-and [362] (FF). These figures change with every layout of the top.
+and [362] (FF). These figures change with every layout of the top. Run 13's
+layout predates the present floorplan, whose top has not been measured yet.
 
 Resets
 ------

@@ -81,6 +81,15 @@ top sign-off run 10          GDS          c777a9f        +3.0 / 0               
 top sign-off run 11          GDS          c777a9f        +3.0 / 0                     +7.2   0        0   5,227      top_route.rst
 top sign-off run 12          GDS          bb960ca        +28.3 / 0                    -1.9   0        0   5,231      top_route.rst
 top sign-off run 13          GDS          2943281        +28.3 / 0                    +8.0   0        0   5,232      top_route.rst
+slice run 11, rebuilt, PASS  GDS          83a7983        +18.8 / 0                    +12.0  0        0   6,813      top_route.rst
+top floorplan, facing check  floorplan    4940856        see record                                                  top_route.rst
+top tree, mouth rows split   tree         4940856        see record                                                  top_route.rst
+top global route, stopped    global route 618d1b7        not converged                       143                     top_route.rst
+top tree, cfg_clk at corner  tree         efc0bd9        -177.7                       +13.0                          top_route.rst
+top placement, new channel   placement    83a7983        +3.0 / 0          +23.0      +19.3                          top_route.rst
+top tree, new channel        tree         83a7983        +24.3                        +12.9                          top_route.rst
+top global route, same       global route 83a7983        -9.2 / -21.4                 +12.0  0                       top_route.rst
+top route, stopped           route        83a7983        see record                                                  top_route.rst
 ============================ ============ ============== ================= ========== ====== ======== === ========== ============
 
 Area is cell area, without taps and fill, except for the die area of the floorplan row.
