@@ -89,7 +89,7 @@ top tree, cfg_clk at corner  tree         efc0bd9        -177.7                 
 top placement, new channel   placement    83a7983        +3.0 / 0          +23.0      +19.3                          top_route.rst
 top tree, new channel        tree         83a7983        +24.3                        +12.9                          top_route.rst
 top global route, same       global route 83a7983        -9.2 / -21.4                 +12.0  0                       top_route.rst
-top route, stopped           route        83a7983        see record                                                  top_route.rst
+top route, new channel       route        83a7983                                            0        0              top_route.rst
 ============================ ============ ============== ================= ========== ====== ======== === ========== ============
 
 Area is cell area, without taps and fill, except for the die area of the floorplan row.

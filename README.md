@@ -37,8 +37,8 @@ runs 10 and 11.
 
 The slice is signed off (SIGNOFF PASS in its runs 10 and 11, one layout).
 The top is not. Its RTL of 41016bf and floorplan of 4940856 to 83a7983 are
-laid out to the global route, and the detailed route was started and stopped
-unfinished, so that top has not been signed off. The last top sign-off,
+laid out to the detailed route, which ends with no marker, and that top has
+not been repaired or signed off. The last top sign-off,
 run 13, was of an earlier layout (2943281). Its RTL wrote a snapshot over the
 ring entry at the pointer when a clk_div4 or core reset was applied, and its
 southern columns stood 24.62 um apart, against 12 um. Rows marked "run 13"
@@ -75,7 +75,7 @@ macros). Each figure names its run and the commit whose files made it.
 | top setup at placement, SS | within 47 ps (clk_core), 94 ps (clk_div2) | +3.0 ps, +23.0 ps | top placement, 83a7983 |
 | top tree stage (SS, FF, placement wires) | 0 ps | setup +24.3 ps, hold +12.9 ps; slice clock pins 344.6 to 368.2 ps; generator outputs 2.4 ps apart | top tree stage, 83a7983 |
 | top global route | no overflow | 0, 17.35% of tracks, after 26 congestion iterations; setup -9.15 ps (SS) in the tap update engine, hold +12.0 ps | top global route, 83a7983 |
-| top detailed route | no violation | started, not finished: 8,194 markers after the first of seven iterations (53 min at 12 threads, beside a CI run), about 6,000 a third of the way into the second, where it was stopped | top route, 83a7983 |
+| top detailed route | no violation | 0 markers after five iterations (8,194, 741, 425, 21, 14, 0), 135 min at 12 threads, the first two 53 min each (beside a CI run for the first) | top route, 83a7983 |
 | routing demand | under 60% of tracks | 57% at most (southeast strip), the southern channel 46% | `runs/routing_demand.rst`, pin counts |
 | top sign-off | SIGNOFF PASS | not run on the layout of 41016bf and 83a7983; run 13 (the earlier layout): SIGNOFF OPEN, 28 checks pass, open only on lvs wells (tool row) | `signoff run signoff/thurso_crx.toml --out build/so_top13 -j 12 --record`, 2943281 |
 | top setup and hold, both modes, SS, TT and FF (estimate) | 0 ps | run 13: setup +28.3 ps (SS, func), hold +8.0 ps (func and shift, FF) | top sign-off run 13, 2943281 |
@@ -140,11 +140,10 @@ and the configuration data and handshake pins under the southwest column's
 west strip) was built from synthesis in a new build. Its placement, tree
 stage and global route are done, with no overflow and with setup -9.15 ps at
 SS on global-route parasitics in the tap update engine, which is left to the
-ECO. Its detailed route was started and stopped unfinished, 8,194 markers
-after its first iteration, which took 53 min at 12 threads (whole routes of
-the earlier floorplan took 35 to 42 min at 12 threads). Its ECO, last repair
-stage, hold stage, final stage and sign-off have not been run, so none of
-the top's sign-off figures describe it. The narrow channel needed two flow
+ECO. Its detailed route ends with no marker after five iterations, but took
+135 min at 12 threads, where whole routes of the earlier floorplan took 35
+to 42 min. Its ECO, last repair stage, hold stage, final stage and sign-off
+have not been run, so none of the top's sign-off figures describe it. The narrow channel needed two flow
 changes on the way. Mouths of one channel a row apart now form one row of
 the slice chains (618d1b7), and the configuration pins left the channel's
 foot, where their wires kept the global route from converging, while cfg_clk
@@ -160,10 +159,10 @@ at TT, no slew pin over the limit (the worst 310 ps), IR drop 1.87% and
 failed hold at one endpoint at FF (-0.7 ps into slice 3).
 
 Open, each listed in `signoff/pending` where sign-off sees it:
-- The top of the present RTL and floorplan: its detailed route, ECO, last
-  repair stage, hold stage, final stage and sign-off are still to run. The
-  first iteration of its detailed route was slower than on the earlier
-  floorplan, and the cause has not been looked into.
+- The top of the present RTL and floorplan: its ECO, last repair stage,
+  hold stage, final stage and sign-off are still to run. Its detailed route
+  took 135 min, against 35 to 42 min on the earlier floorplan, and the cause
+  has not been looked into.
 - The figures of run 13 in `signoff/pending` (flat timing) and in the
   integration notes (the clk_core phase at the ADC and decision ports)
   describe the layout of 2943281 and are replaced when the new top is
