@@ -28,6 +28,22 @@ check_name_clashes
 source [file dirname [info script]]/groups.tcl
 source [file dirname [info script]]/parasitics.tcl
 
+# A feed left without a load goes: while a net's only pin is the output of a
+# buffer, that buffer and the net go, and then the net of its input. A net
+# with a driver and no load kept its old guides and stopped the ECO's route
+# on DRT-0222 (the scan chains' end registers moved to leaf nets, below).
+proc drop_unloaded_feed {net label} {
+  while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} break
+    set upper [[$driver findITerm A] getNet]
+    puts "$label: [$driver getName] drives nothing and goes"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upper
+  }
+}
+
 # insert_buffer legalises the cell that it adds, which needs the legaliser's
 # grid: without it the session stopped on SIGFPE in pointOffMacro. A
 # legalisation with every cell locked makes the grid and moves nothing.
@@ -173,17 +189,7 @@ if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"} {
     disconnect_pin $own_name [get_pins $tap/A]
     connect_pin $best [get_pins $tap/A]
 
-    # the old feed, while it drives nothing
-    set net $own
-    while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-      set driver [[lindex [$net getITerms] 0] getInst]
-      if {![string match BUF* [[$driver getMaster] getName]]} break
-      set upper [[$driver findITerm A] getNet]
-      puts "eco port groups: [$driver getName] drives nothing and goes"
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $net
-      set net $upper
-    }
+    drop_unloaded_feed $own "eco port groups"
   }
   reset_parasitics
 
@@ -313,6 +319,7 @@ if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"} {
       lassign $item pin arrival
       lassign [pin_location $pin] x y
       set own [get_full_name [get_nets -of_objects $pin]]
+      set own_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
       set best ""
       set best_arrival $arrival
       dict for {net leaf} $leaves {
@@ -335,6 +342,7 @@ if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"} {
       if {$best ne ""} {
         disconnect_pin $own $pin
         connect_pin $best $pin
+        drop_unloaded_feed $own_net "eco port register"
         puts [format "eco port register: %s from %s (%.1f ps) to %s (%.1f ps)" \
           [get_full_name $pin] $own $arrival $best $best_arrival]
         incr moved
@@ -348,6 +356,7 @@ if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"} {
         set upper [get_nets -of_objects [get_pins [get_full_name $leaf]/A]]
         disconnect_pin [get_full_name $leaf_net] [get_pins $buffer/A]
         connect_pin [get_full_name $upper] [get_pins $buffer/A]
+        drop_unloaded_feed [sta::sta_to_db_net $leaf_net] "eco port register"
         dict set fed $buffer 1
         puts [format "eco port register: %s late (%.1f ps), %s fed from %s" \
           [get_full_name $pin] $arrival $buffer [get_full_name $upper]]
