@@ -28,7 +28,11 @@
 # for the route of the nets that change here
 set fix_tree_target [expr {595.0 - 30.0}]
 # a level further than this from the branch's head is not taken
-set fix_tree_reach 120.0
+# On the layout of 83a7983 the input distribution registers at the south end
+# of the east strip hang from a long-wire buffer (wire18551) whose path's
+# earlier levels stand 163 to 177 um away, in the central channel; with
+# 120 um none was in reach and 108 registers stayed at 564.7 to 647.4 ps.
+set fix_tree_reach 180.0
 # wire delay per micron of a new branch wire, for the choice of the level;
 # the placement estimate then times it (0.16 to 0.28 ps/um on the routed
 # tree of run 10)
@@ -147,6 +151,19 @@ foreach head [dict keys $heads] {
     lassign [fix_tree_location $block $level] x y
     set distance [expr {abs($x - $hx) + abs($y - $hy)}]
     if {$distance > $fix_tree_reach} continue
+    # A level whose net also feeds the slices' chains (the root buffer) is
+    # not taken: a new branch there moved every slice pin by about 20 ps
+    # (trial on the layout of 83a7983, slice pin target 347.6 to 367.1 ps).
+    set feeds_slice 0
+    foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $level/Y]] -filter "direction==input"] {
+      if {[dict exists $slice_feeds [get_full_name [get_cells -of_objects $load]]]} {
+        set feeds_slice 1
+      }
+    }
+    if {$feeds_slice} {
+      puts "fix tree: $level also feeds the slices' chains, not taken"
+      continue
+    }
     set predicted [expr {[get_property [get_pins $level/Y] arrival_max_rise] + $fix_tree_wire_ps * $distance}]
     puts [format "fix tree: %s could feed %s, %.0f um away, %.1f ps predicted" $level $head $distance $predicted]
     if {$predicted <= $needed && ($best eq "" || $predicted > $best_predicted)} {
