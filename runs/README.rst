@@ -90,6 +90,10 @@ top placement, new channel   placement    83a7983        +3.0 / 0          +23.0
 top tree, new channel        tree         83a7983        +24.3                        +12.9                          top_route.rst
 top global route, same       global route 83a7983        -9.2 / -21.4                 +12.0  0                       top_route.rst
 top route, new channel       route        83a7983                                            0        0              top_route.rst
+top ECO, route stopped       ECO          83a7983        DRT-0222                                                    top_route.rst
+top ECO, chain ends dropped  ECO          abe2c17        +12.1 est.                   +25.0  0        0              top_route.rst
+top last repair, 120 um      ECO          abe2c17        +15.0 est.                   +10.2           5k             top_route.rst
+top last repair, 180 um      ECO          fd4166b        +15.0 est.                   +10.2           DRT            top_route.rst
 ============================ ============ ============== ================= ========== ====== ======== === ========== ============
 
 Area is cell area, without taps and fill, except for the die area of the floorplan row.

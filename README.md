@@ -37,8 +37,9 @@ runs 10 and 11.
 
 The slice is signed off (SIGNOFF PASS in its runs 10 and 11, one layout).
 The top is not. Its RTL of 41016bf and floorplan of 4940856 to 83a7983 are
-laid out to the detailed route, which ends with no marker, and that top has
-not been repaired or signed off. The last top sign-off,
+laid out through the ECO (flow of abe2c17); its last repair stage (fd4166b)
+stopped in its route, and its hold stage, final stage and sign-off have not
+run. The last top sign-off,
 run 13, was of an earlier layout (2943281). Its RTL wrote a snapshot over the
 ring entry at the pointer when a clk_div4 or core reset was applied, and its
 southern columns stood 24.62 um apart, against 12 um. Rows marked "run 13"
@@ -76,6 +77,9 @@ macros). Each figure names its run and the commit whose files made it.
 | top tree stage (SS, FF, placement wires) | 0 ps | setup +24.3 ps, hold +12.9 ps; slice clock pins 344.6 to 368.2 ps; generator outputs 2.4 ps apart | top tree stage, 83a7983 |
 | top global route | no overflow | 0, 17.35% of tracks, after 26 congestion iterations; setup -9.15 ps (SS) in the tap update engine, hold +12.0 ps | top global route, 83a7983 |
 | top detailed route | no violation | 0 markers after five iterations (8,194, 741, 425, 21, 14, 0), 135 min at 12 threads, the first two 53 min each (beside a CI run for the first) | top route, 83a7983 |
+| top ECO | no marker | setup +12.12 ps (SS), hold +25.01 ps (FF) estimated after its sessions; route: markers 8,767, 729, 274, 7, 6, 6, 0 by iteration, 108 min at 12 threads | `make THREADS=12 top-eco`, abe2c17 |
+| clk_core registers of the top over the insertion limit before the last repair stage (SS) | none over 595 ps | 100 of 1,156, up to 660.5 ps on the route stage's extraction and 667.6 ps on the ECO's (84 input distribution registers in the east strip, 16 decision collection registers) | own reading of the routed databases, `runs/top_route.rst`, last section |
+| top last repair stage | late branches within 595 ps | late branches fed again: the east strip's 477.7 to 560.2 ps, the decision branch 499.9 to 598.4 ps (first session, placement estimates for the new wires); setup +14.96 ps (SS), hold +10.21 ps (FF) and +10.56 ps (shift, FF) estimated after its sessions, 76 cells added or resized; its route stopped in its fourth iteration on DRT-0206 (checkConnectivity: net _12805_, 1 pin not visited; markers 4,888, 366, 296 before it), so the stage has no database | `make THREADS=14 top-fix`, fd4166b |
 | routing demand | under 60% of tracks | 57% at most (southeast strip), the southern channel 46% | `runs/routing_demand.rst`, pin counts |
 | top sign-off | SIGNOFF PASS | not run on the layout of 41016bf and 83a7983; run 13 (the earlier layout): SIGNOFF OPEN, 28 checks pass, open only on lvs wells (tool row) | `signoff run signoff/thurso_crx.toml --out build/so_top13 -j 12 --record`, 2943281 |
 | top setup and hold, both modes, SS, TT and FF (estimate) | 0 ps | run 13: setup +28.3 ps (SS, func), hold +8.0 ps (func and shift, FF) | top sign-off run 13, 2943281 |
@@ -95,7 +99,7 @@ macros). Each figure names its run and the commit whose files made it.
 | clk_core phase at the ADC and decision ports (SS, TT, FF) | given to integration | run 13: mean over the top's clk_core registers 423.9, 320.1, 261.5 ps (`doc/integration.rst`) | `make measure-port-phase` on the final top of run 13, 2943281 |
 | slew at the slices' clock pins (TT, own extraction) | none set | 31.3 to 146.6 ps (final top of run 10) | final top of run 10, c777a9f |
 | scan shift on the final netlists | every chain flushes | 4 slice chains; 40 top chains on the final top of run 13 | `make scan-sim-slice` on run 7's netlist, 3169d91; `scan-sim-top` on the final top of run 13, 2943281 |
-| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | passes, 6 passed, 0 failed, 38 min beside a 12-thread route (the top floorplan check adds about 6 min) | clean clone of bd05348 |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | passes, 6 passed, 0 failed: 32 min on f4e3fe2 beside the ECO's sessions, 86 min on fd4166b at low priority beside a 14-thread route (the top floorplan check adds about 6 min) | clean clones of f4e3fe2 and fd4166b |
 
 ## Status
 
@@ -124,7 +128,8 @@ feeds a port group from another tree net through a buffer of its own, leaves
 the slices' chains alone, and gives new guides to nets with moved pins. A
 last repair stage (`make top-fix`) repairs the ECO's routed database on its
 own extraction: it feeds each late branch of the tree builder's register
-tree from an earlier level of the branch's own path and takes match buffers
+tree from an earlier level of the branch's own path, within 180 um and not
+from a net that also feeds the slices' chains, and takes match buffers
 off slice clock pins that came out late on the routed wires
 (`flow/top/fix_tree.tcl`), takes out an ECO delay buffer of a port group
 that came out late, puts a buffer ahead of a single port register that came
@@ -142,8 +147,11 @@ stage and global route are done, with no overflow and with setup -9.15 ps at
 SS on global-route parasitics in the tap update engine, which is left to the
 ECO. Its detailed route ends with no marker after five iterations, but took
 135 min at 12 threads, where whole routes of the earlier floorplan took 35
-to 42 min. Its ECO, last repair stage, hold stage, final stage and sign-off
-have not been run, so none of the top's sign-off figures describe it. The narrow channel needed two flow
+to 42 min. The ECO's route ends with no marker after seven iterations (108
+min). The last repair stage (fd4166b) fed the two late register branches from earlier levels, but its route stopped in its fourth iteration on a
+connectivity error of the router (DRT-0206, net `_12805_`), and the stage
+wrote no database. Its hold stage, final stage and sign-off have not been run,
+so none of the top's sign-off figures describe it. The narrow channel needed two flow
 changes on the way. Mouths of one channel a row apart now form one row of
 the slice chains (618d1b7), and the configuration pins left the channel's
 foot, where their wires kept the global route from converging, while cfg_clk
@@ -159,10 +167,26 @@ at TT, no slew pin over the limit (the worst 310 ps), IR drop 1.87% and
 failed hold at one endpoint at FF (-0.7 ps into slice 3).
 
 Open, each listed in `signoff/pending` where sign-off sees it:
-- The top of the present RTL and floorplan: its ECO, last repair stage,
-  hold stage, final stage and sign-off are still to run. Its detailed route
-  took 135 min, against 35 to 42 min on the earlier floorplan, and the cause
-  has not been looked into.
+- The top of the present RTL and floorplan: its last repair stage, hold
+  stage, final stage, sign-off and own measurements (flat timing, insertion, port phase, scan
+  shift on the final netlist) are still to run. Its detailed route took 135
+  min and the ECO's 108 min, against 35 to 42 min on the earlier floorplan;
+  the first two iterations take about 45 to 53 min each, and the last
+  repair stage's incremental route (under 2,000 nets without wires) took as
+  long in its first iteration as a whole route does. The cause has not
+  been found; the slice's route on this machine takes as long as it did
+  before (45 min at 8 threads).
+- The last repair stage's route (fd4166b) stops on DRT-0206 in its fourth
+  iteration: the router's connectivity check finds one pin of net
+  `_12805_` (`_32906_/Y` to `_32911_/A1`, two unchanged cells at x = 150.3
+  um, y = 270.5 to 273.2 um, whose wire the stage removed as lying within
+  2 um of a changed cell) not visited by its route. Not yet examined.
+- Insertion: on the routed database before the last repair stage, 100 of
+  the top's clk_core registers came after 595 ps at SS (up to 667.6 ps).
+  The last repair stage now feeds both late branches from earlier levels
+  up to 180 um away (fd4166b); its first session predicts the latest at
+  598.4 ps, on placement estimates for the new branch wires, so the limit
+  is not yet shown to be met.
 - The figures of run 13 in `signoff/pending` (flat timing) and in the
   integration notes (the clk_core phase at the ADC and decision ports)
   describe the layout of 2943281 and are replaced when the new top is
@@ -240,7 +264,7 @@ with a kept `build/` reruns nothing that is unchanged.
 
 The thread count is make's `THREADS` (4 unless given). Results repeat at a
 given count. In the present build the slice ran at 8 throughout (its layout
-came out as run 10's), the top's placement, tree and global route at 8 and
-its detailed route at 12. The top of sign-off runs 10 to 13
+came out as run 10's), the top's placement, tree and global route at 8,
+its detailed route and ECO at 12 and its last repair stage at 14. The top of sign-off runs 10 to 13
 was an earlier build (placement, tree and routes at 8, the ECO, last repair
 stage and final stage at 14, the hold stage at 8).
