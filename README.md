@@ -179,8 +179,8 @@ Open, each listed in `signoff/pending` where sign-off sees it:
 - The last repair stage's route (fd4166b) stops on DRT-0206 in its fourth
   iteration: the router's connectivity check finds one pin of net
   `_12805_` (`_32906_/Y` to `_32911_/A1`, two unchanged cells at x = 150.3
-  um, y = 270.5 to 273.2 um, whose wire the stage removed as lying within
-  2 um of a changed cell) not visited by its route. Not yet examined.
+  um, y = 270.5 to 273.2 um, about 2.3 um from a resized cell) not
+  visited by its route. Not yet examined.
 - Insertion: on the routed database before the last repair stage, 100 of
   the top's clk_core registers came after 595 ps at SS (up to 667.6 ps).
   The last repair stage now feeds both late branches from earlier levels
