@@ -93,6 +93,7 @@ top route, new channel       route        83a7983                               
 top ECO, route stopped       ECO          83a7983        DRT-0222                                                    top_route.rst
 top ECO, chain ends dropped  ECO          abe2c17        +12.1 est.                   +25.0  0        0              top_route.rst
 top last repair, 120 um      ECO          abe2c17        +15.0 est.                   +10.2           5k             top_route.rst
+top last repair, 2 trials    ECO          working tree   see record                                                  top_route.rst
 top last repair, 180 um      ECO          fd4166b        +15.0 est.                   +10.2           DRT            top_route.rst
 ============================ ============ ============== ================= ========== ====== ======== === ========== ============
 

@@ -186,7 +186,7 @@ Open, each listed in `signoff/pending` where sign-off sees it:
   The last repair stage now feeds both late branches from earlier levels
   up to 180 um away (fd4166b); its first session predicts the latest at
   598.4 ps, on placement estimates for the new branch wires, so the limit
-  is not yet shown to be met.
+  is not yet shown to be met (`signoff/pending`, clock_insertion).
 - The figures of run 13 in `signoff/pending` (flat timing) and in the
   integration notes (the clk_core phase at the ADC and decision ports)
   describe the layout of 2943281 and are replaced when the new top is
