@@ -1,10 +1,12 @@
-# route of the last repairs
+# route of the last repairs, first part
 # The repair sessions of this stage ran on the ECO's routed database with its
 # own extraction (see flow/top.mk). Here only their cells move and only the
-# nets around them are routed again, so that the other wires and their
+# nets around them lose their wires, so that the other wires and their
 # parasitics stay as sign-off reads them. The ECO's route, which routes every
 # net again, moved hold slack by up to 60 ps at FF from what its repairs had
-# read.
+# read. This session legalizes, takes the wires off and makes the guides; the
+# nets without a wire are then routed with every other wire held
+# (flow/held_route.py) and their wiring is copied back (flow/splice_route.py).
 source $::env(LEVEL_KIT)
 read_db $::env(FIX_DB_IN)
 apply_kit_settings
@@ -117,9 +119,19 @@ puts "fix route: [remake_unguided_nets $block] nets with no guide made again"
 global_connect
 global_route -end_incremental -congestion_report_file $reports/5_4_fix_congestion.rpt
 
-source [file dirname $::env(LEVEL_KIT)]/layers.tcl
-detailed_route \
-  -output_drc $reports/5_4_fix_drc.rpt \
-  -verbose 1 \
-  -droute_end_iter $::env(DROUTE_END_ITER)
-write_db $::env(FIX_DB_OUT)
+# what the held route reads: the design as DEF with its guides, the nets to
+# route (signal nets with two pins or more and no wire) and this database
+set file [open $::env(FIX_ROUTE_DIR)/route_nets.txt w]
+set count 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    puts $file [$net getName]
+    incr count
+  }
+}
+close $file
+puts "fix route: $count nets to route"
+write_def $::env(FIX_ROUTE_DIR)/route_in.def
+write_guides $::env(FIX_ROUTE_DIR)/route_in.guide
+write_db $::env(FIX_ROUTE_DIR)/route_in.odb
