@@ -2,9 +2,11 @@
 #
 # Runs under `openroad -python`. SPLICE_DB_IN is the design's database as it
 # was written for flow/held_route.py, whose result SPLICE_ROUTED holds the new
-# wires of the nets in SPLICE_NETS. Each such net gets its wire copied op by
-# op; the copy is then decoded again and compared with its source op by op. Every other
-# net is left as it is. Writes SPLICE_DB_OUT.
+# wires of the nets in SPLICE_NETS (which have no wire in SPLICE_DB_IN) and
+# of the nets in SPLICE_KEPT (which the router kept as they were and could
+# route again). Each such net gets its wire copied op by op, in place of its
+# old one; the copy is then decoded again and compared with its source op by
+# op. Every other net is left as it is. Writes SPLICE_DB_OUT.
 import os
 import sys
 
@@ -80,6 +82,8 @@ with open(env["SPLICE_NETS"]) as file:
     names = file.read().split()
 if not names:
     fail(f"{env['SPLICE_NETS']} lists no net")
+with open(env["SPLICE_KEPT"]) as file:
+    kept = file.read().split()
 
 copied_vias = 0
 
@@ -109,7 +113,7 @@ def dst_via(via):
     return found
 
 
-for name in names:
+for name in names + kept:
     src_net = source.findNet(name)
     net = block.findNet(name)
     if src_net is None or net is None:
@@ -118,7 +122,11 @@ for name in names:
     if src_wire is None:
         fail(f"net {name} has no wire in the routed design")
     if net.getWire() is not None:
-        fail(f"net {name} already has a wire in the database")
+        if name in names:
+            fail(f"net {name} already has a wire in the database")
+        odb.dbWire_destroy(net.getWire())
+    elif name not in names:
+        fail(f"net {name}, kept by the router, has no wire in the database")
     wire = odb.dbWire_create(net)
     encoder = odb.dbWireEncoder()
     encoder.begin(wire)
@@ -180,4 +188,5 @@ bare = [net.getName() for net in block.getNets()
 if bare:
     fail(f"{len(bare)} nets have no wire: {bare[:10]}")
 design.writeDb(env["SPLICE_DB_OUT"])
-print(f"splice route: {len(names)} wires copied, {copied_vias} vias copied, wrote {env['SPLICE_DB_OUT']}")
+print(f"splice route: {len(names)} new wires and {len(kept)} kept ones copied, {copied_vias} vias copied,"
+      f" wrote {env['SPLICE_DB_OUT']}")

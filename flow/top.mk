@@ -172,18 +172,24 @@ TOP_FIX_SESSION = $(call top_repair_session,$(TOP_FIX_DIR))
 # (flow/held_route.py); their wiring is then copied into the stage's
 # database $(2) of top_splice_route (flow/splice_route.py)
 top_held_route = HOLD_LEFS="$(RAM_LEF) $(SLICE_DIR)/crx_slice.lef" HOLD_DEF=$(1)/route_in.def \
-	HOLD_GUIDES=$(1)/route_in.guide HOLD_NETS=$(1)/route_nets.txt HOLD_LAYERS=flow/top/layers.tcl \
+	HOLD_GUIDES=$(1)/route_in.guide HOLD_NETS=$(1)/route_nets.txt HOLD_NEAR=$(TOP_HOLD_NEAR) \
+	HOLD_NEAR_OUT=$(1)/route_kept.txt HOLD_LAYERS=flow/top/layers.tcl \
 	HOLD_DRC=$(2) HOLD_DB_OUT=$(1)/route_held.odb DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) HOLD_THREADS=$(THREADS) \
 	$(OPENROAD_RUN) -log $(1)/route.log -python flow/held_route.py
 top_splice_route = SPLICE_DB_IN=$(1)/route_in.odb SPLICE_ROUTED=$(1)/route_held.odb SPLICE_NETS=$(1)/route_nets.txt \
+	SPLICE_KEPT=$(1)/route_kept.txt \
 	SPLICE_DB_OUT=$(2) $(OPENROAD_RUN) -log $(1)/splice.log -python flow/splice_route.py
 HELD_ROUTE_SCRIPTS := flow/held_route.py flow/splice_route.py
+# nets with a shape this near (um) a guide of a net to route stay as they are
+TOP_HOLD_NEAR := 1.0
 
 $(TOP_DIR)/5_4_fix.stamp: $(TOP_DIR)/5_3_eco_route.odb $(SLICE_FINAL_VIEWS) FORCE
-	$(call write_stamp,$< $(TOP_REPORTS)/5_3_eco_drc.rpt $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl flow/top/fix_clock.tcl flow/top/fix_tree.tcl flow/top/feeds.tcl flow/top/groups.tcl flow/top/parasitics.tcl flow/top/ports.tcl flow/top/fix_route.tcl flow/top/guides.tcl $(HELD_ROUTE_SCRIPTS) flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) $(TOP_FIX_MARGINS) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(TOOL_VERSIONS))
+	$(call write_stamp,$< $(TOP_REPORTS)/5_3_eco_drc.rpt $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl flow/top/fix_clock.tcl flow/top/fix_tree.tcl flow/top/feeds.tcl flow/top/groups.tcl flow/top/parasitics.tcl flow/top/ports.tcl flow/top/fix_route.tcl flow/top/pin_map.tcl flow/top/guides.tcl $(HELD_ROUTE_SCRIPTS) flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) $(TOP_FIX_MARGINS) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) HOLD_NEAR=$(TOP_HOLD_NEAR) $(TOOL_VERSIONS))
 
 $(TOP_FIX_DIR)/fix.odb: $(TOP_DIR)/5_4_fix.stamp
 	mkdir -p $(TOP_FIX_DIR)/reports
+	PIN_MAP_DB=$(TOP_DIR)/5_3_eco_route.odb PIN_MAP_OUT=$(TOP_FIX_DIR)/pins_before.tcl \
+	$(OPENROAD_RUN) -log $(TOP_FIX_DIR)/pin_map.log flow/top/pin_map.tcl
 	$(TOP_LEVEL) SLICE_VIEWS=$(SLICE_DIR) EXTRACT_DB=$(TOP_DIR)/5_3_eco_route.odb EXTRACT_SPEF=$(TOP_FIX_DIR)/5_3_eco_in.spef \
 	$(OPENROAD_RUN) -log $(TOP_FIX_DIR)/extract.log flow/extract.tcl
 	STA_CORNERS=SS $(TOP_FIX_SESSION) ECO_PRE_REPAIR=flow/top/fix_clock.tcl \
@@ -199,7 +205,7 @@ $(TOP_FIX_DIR)/fix.odb: $(TOP_DIR)/5_4_fix.stamp
 	ECO_DB_IN=$(TOP_FIX_DIR)/shift_ff.odb ECO_DB_OUT=$(TOP_FIX_DIR)/ff.odb \
 	$(OPENROAD_RUN) -log $(TOP_FIX_DIR)/ff.log flow/eco.tcl
 	$(TOP_LEVEL) LEVEL_DIR=$(TOP_FIX_DIR) SLICE_VIEWS=$(SLICE_DIR) FIX_DB_IN=$(TOP_FIX_DIR)/ff.odb FIX_ROUTE_DIR=$(TOP_FIX_DIR) \
-	ECO_BEFORE_IN=$(TOP_FIX_DIR)/before.tcl FIX_DRC_IN=$(TOP_REPORTS)/5_3_eco_drc.rpt \
+	ECO_BEFORE_IN=$(TOP_FIX_DIR)/before.tcl FIX_PINS_BEFORE=$(TOP_FIX_DIR)/pins_before.tcl FIX_DRC_IN=$(TOP_REPORTS)/5_3_eco_drc.rpt \
 	$(OPENROAD_RUN) -log $(TOP_FIX_DIR)/route_in.log flow/top/fix_route.tcl
 	$(call top_held_route,$(TOP_FIX_DIR),$(TOP_FIX_DIR)/reports/5_4_fix_drc.rpt)
 	$(call top_splice_route,$(TOP_FIX_DIR),$@)
@@ -220,10 +226,12 @@ TOP_TOUCH_DIR := $(TOP_DIR)/touch
 TOP_TOUCH_SESSION = $(call top_repair_session,$(TOP_TOUCH_DIR))
 
 $(TOP_DIR)/5_5_touch.stamp: $(TOP_FIX_DIR)/fix.odb $(SLICE_FINAL_VIEWS) FORCE
-	$(call write_stamp,$< $(TOP_FIX_DIR)/reports/5_4_fix_drc.rpt $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl flow/top/fix_route.tcl flow/top/guides.tcl $(HELD_ROUTE_SCRIPTS) flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) $(TOP_FIX_MARGINS) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(TOOL_VERSIONS))
+	$(call write_stamp,$< $(TOP_FIX_DIR)/reports/5_4_fix_drc.rpt $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl flow/top/fix_route.tcl flow/top/pin_map.tcl flow/top/guides.tcl $(HELD_ROUTE_SCRIPTS) flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) $(TOP_FIX_MARGINS) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) HOLD_NEAR=$(TOP_HOLD_NEAR) $(TOOL_VERSIONS))
 
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_5_touch.stamp
 	mkdir -p $(TOP_TOUCH_DIR)/reports
+	PIN_MAP_DB=$(TOP_FIX_DIR)/fix.odb PIN_MAP_OUT=$(TOP_TOUCH_DIR)/pins_before.tcl \
+	$(OPENROAD_RUN) -log $(TOP_TOUCH_DIR)/pin_map.log flow/top/pin_map.tcl
 	$(TOP_LEVEL) SLICE_VIEWS=$(SLICE_DIR) EXTRACT_DB=$(TOP_FIX_DIR)/fix.odb EXTRACT_SPEF=$(TOP_TOUCH_DIR)/5_3_eco_in.spef \
 	$(OPENROAD_RUN) -log $(TOP_TOUCH_DIR)/extract.log flow/extract.tcl
 	STA_CORNERS=FF $(TOP_TOUCH_SESSION) $(TOP_ECO_SHIFT) \
@@ -233,7 +241,7 @@ $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_5_touch.stamp
 	ECO_DB_IN=$(TOP_TOUCH_DIR)/shift_ff.odb ECO_DB_OUT=$(TOP_TOUCH_DIR)/ff.odb \
 	$(OPENROAD_RUN) -log $(TOP_TOUCH_DIR)/ff.log flow/eco.tcl
 	$(TOP_LEVEL) LEVEL_DIR=$(TOP_TOUCH_DIR) SLICE_VIEWS=$(SLICE_DIR) FIX_DB_IN=$(TOP_TOUCH_DIR)/ff.odb FIX_ROUTE_DIR=$(TOP_TOUCH_DIR) \
-	ECO_BEFORE_IN=$(TOP_TOUCH_DIR)/before.tcl FIX_DRC_IN=$(TOP_FIX_DIR)/reports/5_4_fix_drc.rpt \
+	ECO_BEFORE_IN=$(TOP_TOUCH_DIR)/before.tcl FIX_PINS_BEFORE=$(TOP_TOUCH_DIR)/pins_before.tcl FIX_DRC_IN=$(TOP_FIX_DIR)/reports/5_4_fix_drc.rpt \
 	$(OPENROAD_RUN) -log $(TOP_TOUCH_DIR)/route_in.log flow/top/fix_route.tcl
 	$(call top_held_route,$(TOP_TOUCH_DIR),$(TOP_TOUCH_DIR)/reports/5_5_touch_drc.rpt)
 	$(call top_splice_route,$(TOP_TOUCH_DIR),$@)

@@ -408,7 +408,42 @@ for {set round 0} {$round < 4} {incr round} {
       }
     }
     if {$next eq ""} {
-      puts [format "fix slew: %s %.1f ps, driver %s is the strongest %s" $pin $slew $name $base]
+      # The strongest driver, with loads over the limit among others: those
+      # loads get a repeater of the driver's cell, halfway between the
+      # driver and the nearest of them. (Halfway along the routed wire was
+      # not found for the two loads of clknet_2_2_1_clk_core_gated_regs
+      # that read 430.7 and 442.1 ps: route_midpoint's graph does not join
+      # them to the driver.)
+      set far {}
+      set nearest ""
+      lassign [[sta::sta_to_db_inst $cell] getLocation] dx dy
+      foreach load $loads {
+        if {[get_property $load slew_max] <= $limit} continue
+        lappend far $load
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] lx ly
+        set length [expr {abs($lx - $dx) + abs($ly - $dy)}]
+        if {$nearest eq "" || $length < [lindex $nearest 2]} {
+          set dbu [$block getDbUnitsPerMicron]
+          set nearest [list [expr {($dx + $lx) / 2.0 / $dbu}] [expr {($dy + $ly) / 2.0 / $dbu}] $length]
+        }
+      }
+      if {[llength $far] == 0 || [llength $far] == [llength $loads] || $nearest eq ""} {
+        puts [format "fix slew: %s %.1f ps, driver %s is the strongest %s" $pin $slew $name $base]
+        continue
+      }
+      if {$dirty} {
+        reset_parasitics
+        set dirty 0
+      }
+      lassign $nearest x y
+      insert_buffer -buffer_cell $ref -load_pins $far -location [list $x $y] \
+        -buffer_name slew_repeater_$repeaters -net_name slew_repeater_${repeaters}_net
+      puts [format "fix slew: %s %.1f ps, driver %s is the strongest %s; slew_repeater_%d (%s) at (%.1f, %.1f) drives %s" \
+        $pin $slew $name $base $repeaters $ref $x $y [join [lmap load $far {get_full_name $load}] ", "]]
+      incr repeaters
+      dict set buffered $net_name 1
+      dict set resized $net_name 1
+      set resized_any 1
       continue
     }
     replace_cell $cell $next
@@ -419,6 +454,248 @@ for {set round 0} {$round < 4} {incr round} {
   }
   if {[dict size $resized] == 0} break
 }
+# clk_div2 registers on port paths
+# Sign-off holds them too within 5% of the period (94.1 ps) of their clock's
+# register mean. In sign-off run 14 of the top, u_tap_update.gather_grad_q
+# [4][180] read 561.3 ps at SS against a mean of 438.3 ps, at the end of a
+# branch that runs through two wire buffers over 149 and 122 um (wire18563,
+# wire18562). Such a register more than 10 ps inside the limit from the mean
+# takes its clock from the clk_div2 leaf net within 40 um whose registers'
+# mean arrival is nearest the clock's mean, if that is 10 ps nearer, as the
+# ECO does for clk_core (flow/top/eco_clock.tcl). Failing that, a late one
+# has its leaf buffer and the buffers above it that drive a single load
+# resized to the strongest of their kind, which moves only the registers of
+# its leaf net. On the ECO's route of the present layout the register has no
+# nearer leaf net, and one step up, as first written, took wire18562 only
+# from BUFx6f to BUFx8.
+proc port_clock_pins_of {clock inputs outputs} {
+  set points [concat [get_fanout -from [get_ports $inputs] -endpoints_only -flat] \
+    [get_fanin -to [get_ports $outputs] -startpoints_only -flat]]
+  set pins {}
+  foreach point $points {
+    set cell [get_cells -quiet -of_objects $point]
+    if {$cell eq ""} continue
+    set pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$pin eq "" || [dict exists $pins [get_full_name $pin]]} continue
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name $clocks] ne $clock} continue
+    dict set pins [get_full_name $pin] $pin
+  }
+  return [dict values $pins]
+}
+
+set div2_ports [port_clock_pins_of clk_div2 {adc_data[*] adc_valid scan_in[*]} {dec_data[*] dec_valid scan_out[*]}]
+set div2_limit [expr {0.05 * [get_property [get_clocks clk_div2] period]}]
+lassign [::clock_arrival::measure clk_div2] name div2_measured div2_means
+set div2_mean [sta::time_sta_ui [lindex [dict values $div2_means] 0]]
+set div2_names [lmap pin $div2_ports {get_full_name $pin}]
+puts [format "fix clk_div2 port registers: %d, register mean %.1f ps, limit %.1f ps" [llength $div2_ports] $div2_mean $div2_limit]
+set div2_changed 0
+foreach pin $div2_ports {
+  set arrival [mid_arrival $pin]
+  if {abs($arrival - $div2_mean) <= $div2_limit - 10.0} continue
+  # leaf nets of clk_div2 near the register
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+  set own [get_full_name [get_nets -of_objects $pin]]
+  set leaves {}
+  foreach sink [all_registers -clock_pins -edge_triggered] {
+    set clocks [get_property $sink clocks]
+    if {[llength $clocks] != 1 || [get_name $clocks] ne "clk_div2"} continue
+    if {[get_full_name $sink] in $div2_names} continue
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $sink]] getLocation] sx sy
+    if {abs($sx - $x) + abs($sy - $y) > 40.0 * [$block getDbUnitsPerMicron]} continue
+    dict lappend leaves [get_full_name [get_nets -of_objects $sink]] [mid_arrival $sink]
+  }
+  set best ""
+  set best_arrival $arrival
+  dict for {net arrivals} $leaves {
+    if {$net eq $own} continue
+    set leaf_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {abs($leaf_arrival - $div2_mean) < abs($best_arrival - $div2_mean) - 10.0} {
+      set best $net
+      set best_arrival $leaf_arrival
+    }
+  }
+  if {$best ne "" && [llength [get_pins -of_objects [get_nets $own] -filter "direction==input"]] > 1} {
+    disconnect_pin $own $pin
+    connect_pin $best $pin
+    puts [format "fix clk_div2 port register: %s %.1f ps, from %s to %s (%.1f ps)" [get_full_name $pin] $arrival $own $best $best_arrival]
+    incr div2_changed
+    continue
+  }
+  if {$arrival < $div2_mean} {
+    puts [format "fix clk_div2 port register: %s %.1f ps, early, no nearer leaf net" [get_full_name $pin] $arrival]
+    continue
+  }
+  # up from the register's leaf net, the nets of a single load
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  set resized {}
+  set leaf 1
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || (!$leaf && [llength [$net getITerms]] > 2)} break
+    set inst [$driver getInst]
+    set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    if {$input eq "" || ![string match BUF* [[$inst getMaster] getName]]} break
+    set cell [get_cells [$inst getName]]
+    set lib [get_lib_cells -of_objects $cell]
+    set next ""
+    regexp {^([A-Za-z0-9]+?)x[0-9p]+f?(_ASAP7_75t_[A-Z]+)$} [get_name $lib] -> base suffix
+    foreach candidate [get_lib_cells */${base}x*$suffix] {
+      if {[get_property $candidate area] <= [get_property $lib area] || ![sta::equiv_cells $lib $candidate]} continue
+      if {$next eq "" || [get_property $candidate area] > [get_property $next area]} {
+        set next $candidate
+      }
+    }
+    if {$next ne ""} {
+      lappend resized "[$inst getName] [get_name $lib] to [get_name $next]"
+      replace_cell $cell $next
+    }
+    set leaf 0
+    set net [$input getNet]
+  }
+  puts [format "fix clk_div2 port register: %s %.1f ps, late, no nearer leaf net; %s" [get_full_name $pin] $arrival \
+    [expr {[llength $resized] ? "resized: [join $resized {, }]" : "no single-load buffer to resize"}]]
+  incr div2_changed [llength $resized]
+}
+if {$div2_changed} {
+  set resized_any 1
+}
+
+# the root registers' inputs off the hold chains
+# The clock generator's registers and the divider's counter take clk_core at
+# the root, some 550 ps ahead of the registers that they feed, so the nets
+# from them carry long chains of hold buffers (named hold*). Where such a
+# chain also feeds the input cone of a root register, its delay lands on a
+# path of one period between two root registers: div_count[1] read
+# -28.1 ps at SS in sign-off run 14 of the top, behind 28 hold buffers from
+# u_clock_gen.div2_enable that the earlier sessions had added for
+# u_input_dist.input_index_q[0]. For every register clocked from the
+# clk_core port's own net or its buffer's, each input that sits behind four
+# hold buffers or more, up to three gates back from its D pin, takes the net
+# ahead of the chain instead: the buffers only delay, so the logic stays the
+# same. A gate that drives other loads as well gets a copy of its own
+# (root_copy_N), placed on it, which drives only the next gate toward the
+# register. The repairs that follow time the result, hold included.
+proc hold_chain_start {net} {
+  set length 0
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match hold* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm A] getNet]
+    incr length
+  }
+  return [list $net $length]
+}
+
+proc root_registers {block} {
+  set net [[$block findBTerm clk_core] getNet]
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+  set registers {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential] && [$inst findITerm D] ne "NULL"} {
+        lappend registers $inst
+      }
+    }
+  }
+  return $registers
+}
+
+# the inputs behind a hold chain in the cone of input pin $iterm, $depth
+# gates from the register, as lists {depth pin start_net toward}, where
+# toward is the pin that the pin's cell drives on the way to the register
+# (none for the register's own D pin)
+proc chain_inputs {iterm depth toward} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  lassign [hold_chain_start $net] start length
+  if {$length >= 4} {
+    return [list [list $depth $iterm $start $toward]]
+  }
+  set driver [$net getFirstOutput]
+  if {$depth >= 3 || $driver eq "NULL"} {
+    return {}
+  }
+  set gate [$driver getInst]
+  set master [$gate getMaster]
+  if {[$master isSequential] || [$master isBlock]} {
+    return {}
+  }
+  set found {}
+  foreach input [$gate getITerms] {
+    if {[$input isInputSignal]} {
+      lappend found {*}[chain_inputs $input [expr {$depth + 1}] $iterm]
+    }
+  }
+  return $found
+}
+
+set root_copies 0
+foreach register [root_registers $block] {
+  # the changes of each cell, grouped by the pin that it drives toward the
+  # register, the farthest from the register first, so that a copy made
+  # nearer the register takes the inputs made earlier
+  set groups {}
+  foreach change [lsort -integer -decreasing -index 0 [chain_inputs [$register findITerm D] 0 ""]] {
+    lassign $change depth iterm start toward
+    dict lappend groups [list [$iterm getInst] $toward] [list [[$iterm getMTerm] getName] $start]
+  }
+  dict for {key inputs} $groups {
+    lassign $key inst toward
+    set name [$inst getName]
+    set out [$inst getFirstOutput]
+    if {$inst eq $register || [llength [[$out getNet] getITerms]] <= 2} {
+      foreach input $inputs {
+        lassign $input pin start
+        set iterm [$inst findITerm $pin]
+        set old [[$iterm getNet] getName]
+        $iterm disconnect
+        $iterm connect $start
+        puts "fix root registers: [$register getName]: $name/$pin from $old to [$start getName], ahead of its hold buffers"
+      }
+      continue
+    }
+    # edited in the database, which the timer follows, so that names with
+    # escaped brackets need no pattern
+    set copy [odb::dbInst_create $block [$inst getMaster] root_copy_$root_copies]
+    lassign [$inst getLocation] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    foreach input [$inst getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+      set pin [[$input getMTerm] getName]
+      set net [$input getNet]
+      foreach entry $inputs {
+        if {[lindex $entry 0] eq $pin} {
+          set net [lindex $entry 1]
+        }
+      }
+      [$copy findITerm $pin] connect $net
+    }
+    set copy_net [odb::dbNet_create $block root_copy_${root_copies}_net]
+    [$copy findITerm [[$out getMTerm] getName]] connect $copy_net
+    $toward disconnect
+    $toward connect $copy_net
+    puts "fix root registers: [$register getName]: [$copy getName] copies $name with [join [lmap i $inputs {lindex $i 0}] {, }] ahead of the hold buffers, for [[$toward getInst] getName]/[[$toward getMTerm] getName]"
+    incr root_copies
+  }
+  if {[dict size $groups]} {
+    set resized_any 1
+  }
+}
+
 dict for {pin slew} [slew_candidates $limit $slew_margin] {
   if {[dict exists $buffered [get_full_name [get_nets -of_objects [get_pins $pin]]]]} {
     puts [format "fix slew: %s at %.1f ps on the old extraction, on a net now buffered" $pin $slew]

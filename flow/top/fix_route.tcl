@@ -80,6 +80,47 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Nets on the pins of cells that the repairs did not change but connected
+# otherwise (commutative inputs swapped, loads moved to another net) lose
+# their wires and guides: such a wire still ends on the pin's old place or
+# on a pin that is now another net's. Kept, one ended on an input that the
+# repairs had swapped (_12805_ of the top of 83a7983), which sign-off read as
+# an open and a short, and which stopped a detailed route on the routed
+# database at its connectivity check (DRT-0206).
+source $::env(FIX_PINS_BEFORE)
+if {![info exists pins_before] || [dict size $pins_before] == 0} {
+  error "fix route: no pins read from $::env(FIX_PINS_BEFORE)"
+}
+set moved_cells 0
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $pins_before $name] || $inst in $changed} continue
+  set old [dict get $pins_before $name]
+  set differs 0
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    set now [expr {$net ne "NULL" && ![$net isSpecial] ? [$net getName] : ""}]
+    set was [expr {[dict exists $old $pin] ? [dict get $old $pin] : ""}]
+    if {$now eq $was} continue
+    set differs 1
+    foreach net_name [list $now $was] {
+      if {$net_name eq ""} continue
+      set net [$block findNet $net_name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set moved $net_name $net
+      }
+    }
+  }
+  incr moved_cells $differs
+}
+foreach net [dict values $moved] {
+  dict set nets [$net getName] $net
+  $net clearGuides
+}
+puts "fix route: $moved_cells unchanged cells have pins on other nets, [dict size $moved] nets lose wires and guides"
+
 set destroyed 0
 foreach net [dict values $nets] {
   if {[$net getWire] ne "NULL"} {
