@@ -100,7 +100,7 @@ decisions captured, by a clock that is delayed by this arrival, for example a
 tree of the deserializer and the decoder matched to it. The block forwards no
 clock for these buses.
 
-The arrivals on the final top of sign-off run 13 (``make measure-port-phase``,
+The arrivals on the final top of sign-off run 15 (``make measure-port-phase``,
 one corner a session, the top's own extraction, the slice's view of each
 corner), in ps after the clk_core pin, each register taken midway between
 early and late:
@@ -109,14 +109,15 @@ early and late:
 corner mean, clk_core     reference         ADC port registers,     decision port registers,
        registers          register          mean (min to max)       mean (min to max)
 ====== ================== ================= ======================= =======================
-SS     423.9              423.9             436.4 (413.4 to 464.3)  430.2 (427.9 to 430.8)
-TT     320.1              320.1             328.3 (313.5 to 346.5)  328.3 (320.6 to 329.0)
-FF     261.5              261.6             267.2 (256.2 to 281.1)  271.0 (260.4 to 271.7)
+SS     479.4              479.4             507.3 (466.5 to 538.0)  507.5 (478.6 to 508.5)
+TT     366.0              366.0             384.2 (357.9 to 405.2)  383.2 (356.2 to 384.0)
+FF     302.2              302.3             315.3 (296.9 to 330.9)  311.8 (287.2 to 312.7)
 ====== ================== ================= ======================= =======================
 
-The reference registers are u_input_dist.extended_word[220] (SS), [278] (TT)
-and [362] (FF). These figures change with every layout of the top. Run 13's
-layout predates the present floorplan, whose top has not been measured yet.
+The reference registers are u_decision_out.collect_bits_q[60] (SS), [56]
+(TT) and u_input_dist.extended_word[45] (FF). These figures change with
+every layout of the top; they are those of the layout of 41016bf and
+83a7983, routed with the flow of 13370ce.
 
 Resets
 ------

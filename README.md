@@ -18,9 +18,8 @@ The placed top, an L of 349.1 by 609.1 um with the eight slices in three
 columns, 11.664 um between the two southern columns, and the four history
 SRAMs at the elbow, as placed by the flow of 83a7983 (`runs/top_route.rst`,
 last section). `runs/thurso_crx_route.png` is the final top of sign-off run
-13, an earlier layout with 24.62 um between the southern columns, and
-`runs/crx_slice_route.png` the routed slice, 149.9 by 79.9 um, of sign-off
-runs 10 and 11.
+15 on this layout (flow of 13370ce), and `runs/crx_slice_route.png` the
+routed slice, 149.9 by 79.9 um, of sign-off runs 10 and 11.
 
 ## Documents
 
@@ -37,13 +36,18 @@ runs 10 and 11.
 
 The slice is signed off (SIGNOFF PASS in its runs 10 and 11, one layout).
 The top is not. Its RTL of 41016bf and floorplan of 4940856 to 83a7983 are
-laid out through the ECO (flow of abe2c17); its last repair stage (fd4166b)
-stopped in its route, and its hold stage, final stage and sign-off have not
-run. The last top sign-off,
-run 13, was of an earlier layout (2943281). Its RTL wrote a snapshot over the
-ring entry at the pointer when a clk_div4 or core reset was applied, and its
-southern columns stood 24.62 um apart, against 12 um. Rows marked "run 13"
-describe that layout only. The top's timing, DRC, LVS and IR figures rest on
+laid out to GDS: through the ECO with the flow of abe2c17, through the last
+repair and hold stages and the final stage with the flow of 13370ce.
+Sign-off run 15 on it (`signoff run signoff/thurso_crx.toml --out
+build/so_top15 -j 12 --record`, 13370ce) had not ended when this was
+written: of the checks that had ended, 21 pass, lvs is open only on the
+wells tool row, and drc, electrical and clocks fail (below); its ir and
+routing checks were still running, so the run has no verdict, and
+`runs/signoff.csv` still holds the figures that run 14 recorded.
+Sign-off run 14 (flow of 9205f6e) and run 13 (an earlier layout, 2943281,
+whose RTL wrote a snapshot over the ring entry at the pointer when a clk_div4
+or core reset was applied and whose southern columns stood 24.62 um apart)
+are in `runs/top_route.rst`. The top's timing, DRC, LVS and IR figures rest on
 the typical-only Liberty view and the empty GDS cell of the history SRAM
 (`fakeram_256x64`), so they are estimates (`doc/integration.rst`, History
 macros). Each figure names its run and the commit whose files made it.
@@ -79,27 +83,28 @@ macros). Each figure names its run and the commit whose files made it.
 | top detailed route | no violation | 0 markers after five iterations (8,194, 741, 425, 21, 14, 0), 135 min at 12 threads, the first two 53 min each (beside a CI run for the first) | top route, 83a7983 |
 | top ECO | no marker | setup +12.12 ps (SS), hold +25.01 ps (FF) estimated after its sessions; route: markers 8,767, 729, 274, 7, 6, 6, 0 by iteration, 108 min at 12 threads | `make THREADS=12 top-eco`, abe2c17 |
 | clk_core registers of the top over the insertion limit before the last repair stage (SS) | none over 595 ps | 100 of 1,156, up to 660.5 ps on the route stage's extraction and 667.6 ps on the ECO's (84 input distribution registers in the east strip, 16 decision collection registers) | own reading of the routed databases, `runs/top_route.rst`, last section |
-| top last repair stage | late branches within 595 ps | late branches fed again: the east strip's 477.7 to 560.2 ps, the decision branch 499.9 to 598.4 ps (first session, placement estimates for the new wires); setup +14.96 ps (SS), hold +10.21 ps (FF) and +10.56 ps (shift, FF) estimated after its sessions, 76 cells added or resized; its route stopped in its fourth iteration on DRT-0206 (checkConnectivity: net _12805_, 1 pin not visited; markers 4,888, 366, 296 before it), so the stage has no database | `make THREADS=14 top-fix`, fd4166b |
+| top last repair stage | late branches within 595 ps, no router marker | late branches fed again as before; a repeater for two clock loads at 430.7 and 442.1 ps; a late clk_div2 port register's leaf buffer and wire buffer made BUFx24; div_count[1]'s XOR copied ahead of 28 hold buffers; setup +14.96 ps (SS), hold +10.21 ps (FF) and +10.56 ps (shift, FF) estimated, 79 cells; route of 1,737 nets with 29,392 nearby nets kept: markers 5,424, 464, 384, 39, 1, 1, 0, 95 min | `make THREADS=14 top-fix`, 13370ce |
+| top hold stage | no router marker | hold -35.31 to +10.39 ps (shift, FF), +7.60 to +10.21 ps (FF) estimated, 66 cells; route of 1,260 nets with 9,736 nearby nets kept: markers 1,485, 767, 747, 11, 0, 74 min | `make THREADS=14 top-touch`, 13370ce |
 | routing demand | under 60% of tracks | 57% at most (southeast strip), the southern channel 46% | `runs/routing_demand.rst`, pin counts |
-| top sign-off | SIGNOFF PASS | not run on the layout of 41016bf and 83a7983; run 13 (the earlier layout): SIGNOFF OPEN, 28 checks pass, open only on lvs wells (tool row) | `signoff run signoff/thurso_crx.toml --out build/so_top13 -j 12 --record`, 2943281 |
-| top setup and hold, both modes, SS, TT and FF (estimate) | 0 ps | run 13: setup +28.3 ps (SS, func), hold +8.0 ps (func and shift, FF) | top sign-off run 13, 2943281 |
-| slew pins over the limit, top | none | run 13: none at SS, TT or FF, the worst 310 ps at SS | top sign-off run 13, 2943281 |
-| port skew, clk_core (SS, TT, FF) | 47.1 ps (5% of the period) | run 13: 39.6, 25.7, 19.1 ps, none of 455 port registers over | top sign-off run 13, 2943281 |
-| clock slew at register pins, top (TT) | 60 ps | run 13: 53.6 ps, none over | top sign-off run 13, 2943281 |
-| top IR drop (estimate) | 2.5% | run 13: 1.87% VDD, 1.98% VSS | top sign-off run 13, 2943281 |
-| top routing, DRC, LVS (estimate) | clean | run 13: 0 markers, no open, no lvs short; lvs open on the wells tool row | top sign-off run 13, 2943281 |
-| top power (TT, workload) | none | run 13: 222.6 mW, 201.4 mW of it in the slices and SRAMs | top sign-off run 13, 2943281 |
-| top equivalence to the RTL (rtl) | every register | run 13: 14,470 of 14,775 compare points proved; the other 305 rest on 20,000 random cycles, which are not a proof | top sign-off run 13, 2943281 |
-| generator outputs aligned | 15 ps at SS and FF | run 13, routed: 3.6 ps apart at SS, 1.4 ps at FF | `make measure-flat` on the final top of run 13, 2943281 |
-| insertion at the latest register (SS) | 595 ps (clk_core), 714 ps (divided) | run 13: 574.5 ps at the latest clk_core register, in the top; in the slices 544.2 to 563.8 ps (clk_core) and 538.4 to 565.4 ps (clk_div2) | `make measure-flat` on the final top of run 13, 2943281 |
-| clk_core against the divided clocks at the top's registers (SS, FF) | 60 ps | run 13: clk_div2 13.6 ps and clk_div4 5.0 ps before clk_core at SS, 16.7 and 2.1 ps at FF | `make measure-flat` on the final top of run 13, 2943281 |
-| clk_core against clk_div2 in each slice instance (SS, FF) | 60 ps | run 13: -10.0 to 9.3 ps at SS, -6.3 to 12.4 ps at FF | `make measure-flat` on the final top of run 13, 2943281 |
-| flat timing, func and shift (SS / FF) | 0 ps | run 13: func setup +22.8 ps, hold +18.1 ps (SS), hold -0.7 ps at FF at one endpoint (slice_in_index[6] into slice 3); shift hold -33.4 / -29.7 ps at scan_clk against flat timing's own port reference | `make measure-flat` on the final top of run 13, 2943281 |
-| skew across the hierarchy, clk_core / clk_div2 (SS) | 100 ps | run 13: 539.8 / 178.9 ps (clk_core with the generator's three registers at 34.7 ps; 215.9 ps without them, not judged) | `make measure-flat` on the final top of run 13, 2943281 |
-| clk_core phase at the ADC and decision ports (SS, TT, FF) | given to integration | run 13: mean over the top's clk_core registers 423.9, 320.1, 261.5 ps (`doc/integration.rst`) | `make measure-port-phase` on the final top of run 13, 2943281 |
+| top sign-off | SIGNOFF PASS | run 15, not ended when this was written: 21 checks pass, lvs open only on the wells tool row, drc, electrical and clocks fail; ir and routing still running, no verdict | `signoff run signoff/thurso_crx.toml --out build/so_top15 -j 12 --record`, 13370ce |
+| top setup and hold, both modes, SS, TT and FF (estimate) | 0 ps | run 15: setup +14.5 ps (SS, func; shift +284.2 ps), hold +8.0 ps (FF, func and shift); slack, parasitics and corners pass | top sign-off run 15, 13370ce |
+| slew pins over the limit, top | none | run 15: `wire18551/A` 358.9 ps (SS), 352.4 ps (TT), 351.6 ps (FF), and `output573/Y` 325.4 ps (SS), against 320 ps | top sign-off run 15, 13370ce |
+| port skew, clk_core and clk_div2 (SS, TT, FF) | 47.1 / 94.1 ps (5% of the period) | run 15: clk_core 57.5 ps at SS (149 of 455 port registers over, `u_input_dist.extended_word[300]` at 538.0 ps against a mean of 480.5 ps), within the limit at TT and FF; clk_div2 127.3, 111.6 and 101.0 ps at SS, TT and FF (`u_tap_update.gather_grad_q[4][180]`, 1 of 8) | top sign-off run 15, 13370ce |
+| clock slew at register pins, top (TT) | 60 ps | run 15: passes | top sign-off run 15, 13370ce |
+| top IR drop (estimate) | 2.5% | run 15: still running when this was written; run 14 (same floorplan and grid): passed | top sign-off run 15, 13370ce |
+| top routing, DRC, LVS (estimate) | clean | run 15: lvs no open and no short (open on the wells tool row); drc 78 markers, 75 of them M3 corner-to-corner, all between x = 65 and 88 um and y = 262 and 271 um, where run 14 had markers too; the routing check was still running when this was written | top sign-off run 15, 13370ce |
+| top power (TT, workload) | none | run 15: passes; its figure is written when the run ends | top sign-off run 15, 13370ce |
+| top equivalence to the RTL (rtl) | every register | run 15: passes (6 of 6) | top sign-off run 15, 13370ce |
+| generator outputs aligned | 15 ps at SS and FF | run 15, routed: 1.8 ps apart at SS, 0.9 ps at FF | `make measure-flat` on the final top of run 15, 13370ce |
+| insertion at the latest register (SS) | 595 ps (clk_core), 714 ps (divided) | run 15: 654.9 ps at the latest clk_core register, in the top (84 of 1,156 after 595 ps, all at the south end of the east strip); in the slices 539.3 to 581.2 ps (clk_core) and 527.4 to 588.4 ps (clk_div2) | `make measure-flat` on the final top of run 15, 13370ce |
+| clk_core against the divided clocks at the top's registers (SS, FF) | 60 ps | run 15: clk_div2 42.1 ps and clk_div4 61.7 ps before clk_core at SS (clk_div4 over), 38.0 and 49.6 ps at FF | `make measure-flat` on the final top of run 15, 13370ce |
+| clk_core against clk_div2 in each slice instance (SS, FF) | 60 ps | run 15: -18.8 to 7.8 ps at SS, -11.4 to 9.1 ps at FF | `make measure-flat` on the final top of run 15, 13370ce |
+| flat timing, func and shift (SS / FF) | 0 ps | run 15: func setup -311.8 ps (clk_div2) and -165.9 ps (clk_core) at SS, on paths into the slices whose first cell the flat session reads at 1,761 and 403 ps, which sign-off does not see; hold -8.7 ps (SS) and -4.0 ps (FF) at clk_core; shift hold -8.7 ps at scan_clk (SS) | `make measure-flat` on the final top of run 15, 13370ce |
+| skew across the hierarchy, clk_core / clk_div2 (SS) | 100 ps | run 15: 620.1 / 176.4 ps (clk_core with the generator's three registers at 34.8 ps; 289.8 ps without them, not judged) | `make measure-flat` on the final top of run 15, 13370ce |
+| clk_core phase at the ADC and decision ports (SS, TT, FF) | given to integration | run 15: mean over the top's clk_core registers 479.4, 366.0, 302.2 ps (`doc/integration.rst`) | `make measure-port-phase` on the final top of run 15, 13370ce |
 | slew at the slices' clock pins (TT, own extraction) | none set | 31.3 to 146.6 ps (final top of run 10) | final top of run 10, c777a9f |
-| scan shift on the final netlists | every chain flushes | 4 slice chains; 40 top chains on the final top of run 13 | `make scan-sim-slice` on run 7's netlist, 3169d91; `scan-sim-top` on the final top of run 13, 2943281 |
-| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | passes, 6 passed, 0 failed: 32 min on f4e3fe2 beside the ECO's sessions, 86 min on fd4166b at low priority beside a 14-thread route (the top floorplan check adds about 6 min) | clean clones of f4e3fe2 and fd4166b |
+| scan shift on the final netlists | every chain flushes | 4 slice chains; 40 top chains on the final top of run 15 | `make scan-sim-slice` on run 7's netlist, 3169d91; `scan-sim-top` on the final top of run 15, 13370ce |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | passes, 6 passed, 0 failed: 32 min on f4e3fe2 beside the ECO's sessions, 92 min on 13370ce at low priority beside a 14-thread route (the top floorplan check adds about 6 min) | clean clones of f4e3fe2 and 13370ce |
 
 ## Status
 
@@ -134,80 +139,99 @@ off slice clock pins that came out late on the routed wires
 (`flow/top/fix_tree.tcl`), takes out an ECO delay buffer of a port group
 that came out late, puts a buffer ahead of a single port register that came
 out early, buffers long nets near the slew limit halfway along their routed
-wire, resizes other drivers, and routes only the nets around its changes. A
-hold stage (`make top-touch`) then extracts that route again, repairs hold
-at FF in both modes, and routes only the nets around its cells.
+wire, gives the far loads of a clock net whose driver is already the
+strongest a repeater, makes the clock buffers of a late clk_div2 port
+register stronger, feeds the input cone of a register clocked at the root
+from ahead of long hold-buffer chains (`flow/top/fix_clock.tcl`), and
+resizes other drivers. A hold stage (`make top-touch`) then extracts that
+route again and repairs hold at FF in both modes. Each of the two routes
+only the nets around its changed cells and the nets on pins that its repairs
+moved (`flow/top/fix_route.tcl`, `flow/top/pin_map.tcl`), in a session of
+their own, with every net within 1 um of their guides kept as it is and
+every other net held as special shapes (`flow/held_route.py`); the new and
+kept wires are then copied back op by op (`flow/splice_route.py`).
 
 The top of the present RTL (41016bf, which writes no snapshot and takes no
 tap load at the clk_div4 edge where that domain's reset is applied) and
 floorplan (4940856 to 83a7983, with 11.664 um between the southern columns
 and the configuration data and handshake pins under the southwest column's
-west strip) was built from synthesis in a new build. Its placement, tree
-stage and global route are done, with no overflow and with setup -9.15 ps at
-SS on global-route parasitics in the tap update engine, which is left to the
-ECO. Its detailed route ends with no marker after five iterations, but took
-135 min at 12 threads, where whole routes of the earlier floorplan took 35
-to 42 min. The ECO's route ends with no marker after seven iterations (108
-min). The last repair stage (fd4166b) fed the two late register branches from earlier levels, but its route stopped in its fourth iteration on a
-connectivity error of the router (DRT-0206, net `_12805_`), and the stage
-wrote no database. Its hold stage, final stage and sign-off have not been run,
-so none of the top's sign-off figures describe it. The narrow channel needed two flow
+west strip) was built from synthesis in a new build. Its detailed route
+ends with no marker after five iterations in 135 min at 12 threads, the
+ECO's route after seven in 108 min, where whole routes of the earlier
+floorplan took 35 to 42 min. The last repair stage's route (1,737 nets, with
+29,392 nets kept near them) took 95 min and the hold stage's (1,260 nets)
+74 min, both ending with no marker. The narrow channel needed two flow
 changes on the way. Mouths of one channel a row apart now form one row of
 the slice chains (618d1b7), and the configuration pins left the channel's
 foot, where their wires kept the global route from converging, while cfg_clk
 stayed there, because at the die's corner it made the clk_div4 tree 360 ps
-later (`runs/top_route.rst`, last section).
+later (`runs/top_route.rst`).
 
-Sign-off run 13, on the earlier layout of 2943281, read SIGNOFF OPEN with 28
-checks passing, open only on the lvs wells tool row: setup +28.3 ps at SS,
-hold +8.0 ps at FF, port skew of clk_core 39.6 ps at SS, clock slew 53.6 ps
-at TT, no slew pin over the limit (the worst 310 ps), IR drop 1.87% and
-1.98%, no router marker, open or lvs short. Its flat timing
-(`make measure-flat`) had every register within the insertion limit and
-failed hold at one endpoint at FF (-0.7 ps into slice 3).
+On run 15's final top, sign-off reads setup +14.5 ps at SS and hold
++8.0 ps at FF in both modes, no open or short, and passes its parasitics,
+corners, constrained, exceptions, sdc, macros, power and simulation checks.
+It fails electrical on two pins over the slew limit (`wire18551/A`, the head
+of the east strip's late branch, which the last repair stage feeds over 163
+um of unbuffered wire, and the output buffer `output573`), clocks on port
+skew (clk_core 57.5 ps at SS, the east group late against a mean 10.5 ps
+earlier than run 14's, likely from the decision branch's repeater; clk_div2
+127.3 ps at SS at
+`gather_grad_q[4][180]`, which the stronger clock buffers made later rather
+than earlier), and drc on 78 corner and spacing markers in one area at x =
+65 to 88 um, y = 262 to 271 um, which the flow's router did not report. Its
+own measurements (`make measure-flat`) find 84 clk_core registers of the
+top after 595 ps (up to 654.9 ps) and flat timing failing
+(`signoff/pending`).
+
+Sign-off run 14, on this layout with the flow of 9205f6e, read SIGNOFF FAIL:
+an input swap by the repairs left a wire on the wrong pin (one open and one
+short), the router did not check corner and end-of-line rules against the
+nets it held as special shapes (150 markers), a hold-buffer chain cost
+`div_count[1]` 28.1 ps of setup, two clock loads read 442 ps of slew, and
+one clk_div2 port register stood 123.0 ps from its clock's mean. Each has a
+change in 13370ce (`runs/top_route.rst`, the two last sections).
 
 Open, each listed in `signoff/pending` where sign-off sees it:
-- The top of the present RTL and floorplan: its last repair stage, hold
-  stage, final stage, sign-off and own measurements (flat timing, insertion, port phase, scan
-  shift on the final netlist) are still to run. Its detailed route took 135
-  min and the ECO's 108 min, against 35 to 42 min on the earlier floorplan;
-  the first two iterations take about 45 to 53 min each, and the last
-  repair stage's incremental route (under 2,000 nets without wires) took as
-  long in its first iteration as a whole route does. The cause has not
-  been found; the slice's route on this machine takes as long as it did
-  before (45 min at 8 threads).
-- The last repair stage's route (fd4166b) stops on DRT-0206 in its fourth
-  iteration: the router's connectivity check finds one pin of net
-  `_12805_` (`_32906_/Y` to `_32911_/A1`, two unchanged cells at x = 150.3
-  um, y = 270.5 to 273.2 um, about 2.3 um from a resized cell) not
-  visited by its route. Not yet examined.
-- Insertion: on the routed database before the last repair stage, 100 of
-  the top's clk_core registers came after 595 ps at SS (up to 667.6 ps).
-  The last repair stage now feeds both late branches from earlier levels
-  up to 180 um away (fd4166b); its first session predicts the latest at
-  598.4 ps, on placement estimates for the new branch wires, so the limit
-  is not yet shown to be met (`signoff/pending`, clock_insertion).
-- The figures of run 13 in `signoff/pending` (flat timing) and in the
-  integration notes (the clk_core phase at the ADC and decision ports)
-  describe the layout of 2943281 and are replaced when the new top is
-  measured.
-- Flat timing of run 13's layout: one functional hold endpoint fails at FF,
-  -0.7 ps from slice_in_index[6] into u_slice_3/u_mimo_eq.index_q[0], which
-  sign-off, with the slice's view, read at +8.0 ps or better; the cause was
-  not traced. scan_clk's shift hold fails in flat timing only (-33.4 ps at
-  SS, -29.7 ps at FF): the scan ports' budgets count there from the mean
-  over the slices' registers as well, while sign-off, which sees the slices
-  as blocks, passes them.
-- Skew across the hierarchy (run 13): 539.8 ps for clk_core with the
-  generator's three registers (34.7 ps at SS), 215.9 ps without them, and
-  178.9 ps for clk_div2, against 100 ps. The generator's registers are
+- Sign-off run 15 of the present top had no verdict when this was written
+  (ir and routing running). Its failures: electrical (`wire18551/A` 358.9
+  ps, `output573/Y` 325.4 ps), clocks (port skew clk_core 57.5 ps,
+  clk_div2 127.3 ps), drc (78 markers at x = 65 to 88 um, y = 262 to 271
+  um, not traced to their nets; run 14's routing check named nets there
+  such as `net12597`, `net12493` and `net12606`). None of them has been
+  repaired; the slew and the clk_core late registers share one cause, the
+  unbuffered 163 um feed of `wire18551`.
+- Route time: the top's detailed route took 135 min and the ECO's 108 min,
+  against 35 to 42 min on the earlier floorplan; the first two iterations
+  take about 41 to 53 min each, and the last repair stage's route, with
+  about 31,000 nets not held, takes as long in its first iteration as a
+  whole route. The cause has not been found; the slice's route on this
+  machine takes as long as it did before (45 min at 8 threads).
+- The held route checks the nets it holds as special shapes only for plain
+  spacing, as sign-off run 14 showed; nets within 1 um of a guide of a net
+  to route are kept for a full check, and a rule violation against a held
+  net farther away would go unseen by the router (sign-off's routing and
+  drc checks read every net).
+- Flat timing and skew across the hierarchy: on run 15's final top, flat
+  setup fails at SS by 311.8 ps (clk_div2, taps[99] into slice 5) and 165.9
+  ps (clk_core), on paths whose first cell inside a slice the flat session
+  reads at 1,761 and 403 ps, which sign-off with the slice's
+  view does not see; the cause was not traced, and flat timing on run 13's
+  layout had no such path. Hold fails at clk_core (-8.7 ps at SS, -4.0 ps at
+  FF) and at scan_clk in the shift mode (-8.7 ps, against flat timing's own
+  port reference). Skew across the hierarchy is 620.1 ps for clk_core with
+  the generator's three registers (34.8 ps at SS), 289.8 ps without them,
+  and 176.4 ps for clk_div2, against 100 ps; the generator's registers are
   clocked ahead of its gates by design, and the core reset synchronizer,
-  matched to the top's register mean, reaches one of them, so the top's
-  tree cannot simply be made later.
+  matched to the top's register mean, reaches one of them. clk_div4 comes
+  61.7 ps before clk_core at the top's registers at SS (limit 60).
+- Insertion: 84 of the top's clk_core registers come after 595 ps at SS
+  (607.1 to 654.9 ps), all input distribution registers at the south end of
+  the east strip, whose branch the last repair stage feeds from
+  `clkbuf_2_1_0` over 163 um of unbuffered wire; that wire's load reads
+  358.9 ps of slew in flat timing (`signoff/pending`, clock_insertion).
 - lvs at the top lists the n-wells inside the slices as untapped. The slice
   is checked there only to its pins, and the slice's own lvs finds every
-  n-well tapped; this is listed as a limit of the check (tried again in runs
-  10 to 13, unchanged).
+  n-well tapped; this is listed as a limit of the check (tried again in runs 10 to 15, unchanged).
 - The history SRAM has only a typical Liberty view and an empty GDS cell, so
   the top's timing, DRC, LVS and IR figures are estimates.
 - rst_div4_n is asynchronous. Asserted within the setup window of the
@@ -229,8 +253,8 @@ Open, each listed in `signoff/pending` where sign-off sees it:
   rule changed within an interval could, and neither is specified.
 - The sign-off command accepts at most twelve bench runs, and the top's
   bench now has twelve.
-- The hand-off views of the top were last built from the final top of run
-  13 and were not checked against the flat design.
+- The hand-off views of the top were built from the final top of run 15
+  and were not checked against the flat design.
 
 ## Building and testing
 
@@ -265,6 +289,7 @@ with a kept `build/` reruns nothing that is unchanged.
 The thread count is make's `THREADS` (4 unless given). Results repeat at a
 given count. In the present build the slice ran at 8 throughout (its layout
 came out as run 10's), the top's placement, tree and global route at 8,
-its detailed route and ECO at 12 and its last repair stage at 14. The top of sign-off runs 10 to 13
+its detailed route and ECO at 12, and its last repair, hold and final
+stages at 14. The top of sign-off runs 10 to 13
 was an earlier build (placement, tree and routes at 8, the ECO, last repair
 stage and final stage at 14, the hold stage at 8).
