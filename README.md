@@ -40,9 +40,9 @@ laid out to GDS: through the ECO with the flow of abe2c17, through the last
 repair and hold stages and the final stage with the flow of 13370ce.
 Sign-off run 15 on it (`signoff run signoff/thurso_crx.toml --out
 build/so_top15 -j 12 --record`, 13370ce) had not ended when this was
-written: of the checks that had ended, 21 pass, lvs is open only on the
-wells tool row, and drc, electrical and clocks fail (below); its ir and
-routing checks were still running, so the run has no verdict, and
+written: of the checks that had ended, 22 pass, lvs is open only on the
+wells tool row, and drc, electrical and clocks fail (below); its routing
+check was still running, so the run has no verdict, and
 `runs/signoff.csv` still holds the figures that run 14 recorded.
 Sign-off run 14 (flow of 9205f6e) and run 13 (an earlier layout, 2943281,
 whose RTL wrote a snapshot over the ring entry at the pointer when a clk_div4
@@ -86,12 +86,12 @@ macros). Each figure names its run and the commit whose files made it.
 | top last repair stage | late branches within 595 ps, no router marker | late branches fed again as before; a repeater for two clock loads at 430.7 and 442.1 ps; a late clk_div2 port register's leaf buffer and wire buffer made BUFx24; div_count[1]'s XOR copied ahead of 28 hold buffers; setup +14.96 ps (SS), hold +10.21 ps (FF) and +10.56 ps (shift, FF) estimated, 79 cells; route of 1,737 nets with 29,392 nearby nets kept: markers 5,424, 464, 384, 39, 1, 1, 0, 95 min | `make THREADS=14 top-fix`, 13370ce |
 | top hold stage | no router marker | hold -35.31 to +10.39 ps (shift, FF), +7.60 to +10.21 ps (FF) estimated, 66 cells; route of 1,260 nets with 9,736 nearby nets kept: markers 1,485, 767, 747, 11, 0, 74 min | `make THREADS=14 top-touch`, 13370ce |
 | routing demand | under 60% of tracks | 57% at most (southeast strip), the southern channel 46% | `runs/routing_demand.rst`, pin counts |
-| top sign-off | SIGNOFF PASS | run 15, not ended when this was written: 21 checks pass, lvs open only on the wells tool row, drc, electrical and clocks fail; ir and routing still running, no verdict | `signoff run signoff/thurso_crx.toml --out build/so_top15 -j 12 --record`, 13370ce |
+| top sign-off | SIGNOFF PASS | run 15, not ended when this was written: 22 checks pass, lvs open only on the wells tool row, drc, electrical and clocks fail; routing still running, no verdict | `signoff run signoff/thurso_crx.toml --out build/so_top15 -j 12 --record`, 13370ce |
 | top setup and hold, both modes, SS, TT and FF (estimate) | 0 ps | run 15: setup +14.5 ps (SS, func; shift +284.2 ps), hold +8.0 ps (FF, func and shift); slack, parasitics and corners pass | top sign-off run 15, 13370ce |
 | slew pins over the limit, top | none | run 15: `wire18551/A` 358.9 ps (SS), 352.4 ps (TT), 351.6 ps (FF), and `output573/Y` 325.4 ps (SS), against 320 ps | top sign-off run 15, 13370ce |
 | port skew, clk_core and clk_div2 (SS, TT, FF) | 47.1 / 94.1 ps (5% of the period) | run 15: clk_core 57.5 ps at SS (149 of 455 port registers over, `u_input_dist.extended_word[300]` at 538.0 ps against a mean of 480.5 ps), within the limit at TT and FF; clk_div2 127.3, 111.6 and 101.0 ps at SS, TT and FF (`u_tap_update.gather_grad_q[4][180]`, 1 of 8) | top sign-off run 15, 13370ce |
 | clock slew at register pins, top (TT) | 60 ps | run 15: passes | top sign-off run 15, 13370ce |
-| top IR drop (estimate) | 2.5% | run 15: still running when this was written; run 14 (same floorplan and grid): passed | top sign-off run 15, 13370ce |
+| top IR drop (estimate) | 2.5% | run 15: 1.99% VDD, 1.98% VSS (static) | top sign-off run 15, 13370ce |
 | top routing, DRC, LVS (estimate) | clean | run 15: lvs no open and no short (open on the wells tool row); drc 78 markers, 75 of them M3 corner-to-corner, all between x = 65 and 88 um and y = 262 and 271 um, where run 14 had markers too; the routing check was still running when this was written | top sign-off run 15, 13370ce |
 | top power (TT, workload) | none | run 15: passes; its figure is written when the run ends | top sign-off run 15, 13370ce |
 | top equivalence to the RTL (rtl) | every register | run 15: passes (6 of 6) | top sign-off run 15, 13370ce |
@@ -193,7 +193,7 @@ change in 13370ce (`runs/top_route.rst`, the two last sections).
 
 Open, each listed in `signoff/pending` where sign-off sees it:
 - Sign-off run 15 of the present top had no verdict when this was written
-  (ir and routing running). Its failures: electrical (`wire18551/A` 358.9
+  (routing running). Its failures: electrical (`wire18551/A` 358.9
   ps, `output573/Y` 325.4 ps), clocks (port skew clk_core 57.5 ps,
   clk_div2 127.3 ps), drc (78 markers at x = 65 to 88 um, y = 262 to 271
   um, not traced to their nets; run 14's routing check named nets there
