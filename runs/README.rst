@@ -100,7 +100,7 @@ top hold stage, held route   ECO          9205f6e                               
 top sign-off run 14          GDS          9205f6e        -28.1 / 1 ep.                -7.0   0        150 5,413      top_route.rst
 top last repair, nets kept   ECO          13370ce        +15.0 est.                   +10.2           0              top_route.rst
 top hold stage, nets kept    ECO          13370ce                                     +10.2           0              top_route.rst
-top sign-off run 15          GDS          13370ce        +14.5 / 0                    +8.0   0        78             top_route.rst
+top sign-off run 15          GDS          13370ce        +14.5 / 0                    +8.0   0        83             top_route.rst
 ============================ ============ ============== ================= ========== ====== ======== === ========== ============
 
 Area is cell area, without taps and fill, except for the die area of the floorplan row.

@@ -39,11 +39,9 @@ The top is not. Its RTL of 41016bf and floorplan of 4940856 to 83a7983 are
 laid out to GDS: through the ECO with the flow of abe2c17, through the last
 repair and hold stages and the final stage with the flow of 13370ce.
 Sign-off run 15 on it (`signoff run signoff/thurso_crx.toml --out
-build/so_top15 -j 12 --record`, 13370ce) had not ended when this was
-written: of the checks that had ended, 22 pass, lvs is open only on the
-wells tool row, and drc, electrical and clocks fail (below); its routing
-check was still running, so the run has no verdict, and
-`runs/signoff.csv` still holds the figures that run 14 recorded.
+build/so_top15 -j 12 --record`, 13370ce) read SIGNOFF FAIL: 24 checks
+pass, lvs is open only on the wells tool row, and routing, drc, electrical
+and clocks fail (below); `runs/signoff.csv` holds its figures.
 Sign-off run 14 (flow of 9205f6e) and run 13 (an earlier layout, 2943281,
 whose RTL wrote a snapshot over the ring entry at the pointer when a clk_div4
 or core reset was applied and whose southern columns stood 24.62 um apart)
@@ -86,14 +84,14 @@ macros). Each figure names its run and the commit whose files made it.
 | top last repair stage | late branches within 595 ps, no router marker | late branches fed again as before; a repeater for two clock loads at 430.7 and 442.1 ps; a late clk_div2 port register's leaf buffer and wire buffer made BUFx24; div_count[1]'s XOR copied ahead of 28 hold buffers; setup +14.96 ps (SS), hold +10.21 ps (FF) and +10.56 ps (shift, FF) estimated, 79 cells; route of 1,737 nets with 29,392 nearby nets kept: markers 5,424, 464, 384, 39, 1, 1, 0, 95 min | `make THREADS=14 top-fix`, 13370ce |
 | top hold stage | no router marker | hold -35.31 to +10.39 ps (shift, FF), +7.60 to +10.21 ps (FF) estimated, 66 cells; route of 1,260 nets with 9,736 nearby nets kept: markers 1,485, 767, 747, 11, 0, 74 min | `make THREADS=14 top-touch`, 13370ce |
 | routing demand | under 60% of tracks | 57% at most (southeast strip), the southern channel 46% | `runs/routing_demand.rst`, pin counts |
-| top sign-off | SIGNOFF PASS | run 15, not ended when this was written: 22 checks pass, lvs open only on the wells tool row, drc, electrical and clocks fail; routing still running, no verdict | `signoff run signoff/thurso_crx.toml --out build/so_top15 -j 12 --record`, 13370ce |
+| top sign-off | SIGNOFF PASS | run 15: SIGNOFF FAIL, 24 checks pass, lvs open only on the wells tool row, routing, drc, electrical and clocks fail | `signoff run signoff/thurso_crx.toml --out build/so_top15 -j 12 --record`, 13370ce |
 | top setup and hold, both modes, SS, TT and FF (estimate) | 0 ps | run 15: setup +14.5 ps (SS, func; shift +284.2 ps), hold +8.0 ps (FF, func and shift); slack, parasitics and corners pass | top sign-off run 15, 13370ce |
 | slew pins over the limit, top | none | run 15: `wire18551/A` 358.9 ps (SS), 352.4 ps (TT), 351.6 ps (FF), and `output573/Y` 325.4 ps (SS), against 320 ps | top sign-off run 15, 13370ce |
 | port skew, clk_core and clk_div2 (SS, TT, FF) | 47.1 / 94.1 ps (5% of the period) | run 15: clk_core 57.5 ps at SS (149 of 455 port registers over, `u_input_dist.extended_word[300]` at 538.0 ps against a mean of 480.5 ps), within the limit at TT and FF; clk_div2 127.3, 111.6 and 101.0 ps at SS, TT and FF (`u_tap_update.gather_grad_q[4][180]`, 1 of 8) | top sign-off run 15, 13370ce |
 | clock slew at register pins, top (TT) | 60 ps | run 15: passes | top sign-off run 15, 13370ce |
 | top IR drop (estimate) | 2.5% | run 15: 1.99% VDD, 1.98% VSS (static) | top sign-off run 15, 13370ce |
-| top routing, DRC, LVS (estimate) | clean | run 15: lvs no open and no short (open on the wells tool row); drc 78 markers, 75 of them M3 corner-to-corner, all between x = 65 and 88 um and y = 262 and 271 um, where run 14 had markers too; the routing check was still running when this was written | top sign-off run 15, 13370ce |
-| top power (TT, workload) | none | run 15: passes; its figure is written when the run ends | top sign-off run 15, 13370ce |
+| top routing, DRC, LVS (estimate) | clean | run 15: lvs no open and no short (open on the wells tool row); drc 78 markers, 75 of them M3 corner-to-corner, all between x = 65 and 88 um and y = 262 and 271 um, where run 14 had markers too; routing 83 rule markers (77 M3 corner spacing, 5 M4 between `net12493` and `net12606` at (70.45, 266.80 um), 1 M2), most in that area, some near x = 108 um, y = 200 um | top sign-off run 15, 13370ce |
+| top power (TT, workload) | none | run 15: 223.9 mW | top sign-off run 15, 13370ce |
 | top equivalence to the RTL (rtl) | every register | run 15: passes (6 of 6) | top sign-off run 15, 13370ce |
 | generator outputs aligned | 15 ps at SS and FF | run 15, routed: 1.8 ps apart at SS, 0.9 ps at FF | `make measure-flat` on the final top of run 15, 13370ce |
 | insertion at the latest register (SS) | 595 ps (clk_core), 714 ps (divided) | run 15: 654.9 ps at the latest clk_core register, in the top (84 of 1,156 after 595 ps, all at the south end of the east strip); in the slices 539.3 to 581.2 ps (clk_core) and 527.4 to 588.4 ps (clk_div2) | `make measure-flat` on the final top of run 15, 13370ce |
@@ -192,8 +190,8 @@ one clk_div2 port register stood 123.0 ps from its clock's mean. Each has a
 change in 13370ce (`runs/top_route.rst`, the two last sections).
 
 Open, each listed in `signoff/pending` where sign-off sees it:
-- Sign-off run 15 of the present top had no verdict when this was written
-  (routing running). Its failures: electrical (`wire18551/A` 358.9
+- Sign-off run 15 of the present top read SIGNOFF FAIL. Its failures:
+  routing (83 rule markers, mostly in the drc area below), electrical (`wire18551/A` 358.9
   ps, `output573/Y` 325.4 ps), clocks (port skew clk_core 57.5 ps,
   clk_div2 127.3 ps), drc (78 markers at x = 65 to 88 um, y = 262 to 271
   um, not traced to their nets; run 14's routing check named nets there
