@@ -17,7 +17,7 @@ OpenROAD flow, as the slice `crx_slice` (placed eight times) and the top
 The placed top, an L of 349.1 by 609.1 um with the eight slices in three
 columns, 11.664 um between the two southern columns, and the four history
 SRAMs at the elbow, as placed by the flow of 83a7983 (`runs/top_route.rst`,
-last section). `runs/thurso_crx_route.png` is the final top of sign-off run
+"The southern channel and the history write at reset, a new build"). `runs/thurso_crx_route.png` is the final top of sign-off run
 15 on this layout (flow of 13370ce), and `runs/crx_slice_route.png` the
 routed slice, 149.9 by 79.9 um, of sign-off runs 10 and 11.
 
@@ -80,7 +80,7 @@ macros). Each figure names its run and the commit whose files made it.
 | top global route | no overflow | 0, 17.35% of tracks, after 26 congestion iterations; setup -9.15 ps (SS) in the tap update engine, hold +12.0 ps | top global route, 83a7983 |
 | top detailed route | no violation | 0 markers after five iterations (8,194, 741, 425, 21, 14, 0), 135 min at 12 threads, the first two 53 min each (beside a CI run for the first) | top route, 83a7983 |
 | top ECO | no marker | setup +12.12 ps (SS), hold +25.01 ps (FF) estimated after its sessions; route: markers 8,767, 729, 274, 7, 6, 6, 0 by iteration, 108 min at 12 threads | `make THREADS=12 top-eco`, abe2c17 |
-| clk_core registers of the top over the insertion limit before the last repair stage (SS) | none over 595 ps | 100 of 1,156, up to 660.5 ps on the route stage's extraction and 667.6 ps on the ECO's (84 input distribution registers in the east strip, 16 decision collection registers) | own reading of the routed databases, `runs/top_route.rst`, last section |
+| clk_core registers of the top over the insertion limit before the last repair stage (SS) | none over 595 ps | 100 of 1,156, up to 660.5 ps on the route stage's extraction and 667.6 ps on the ECO's (84 input distribution registers in the east strip, 16 decision collection registers) | own reading of the routed databases, abe2c17, `runs/top_route.rst`, "The ECO and the last repair stage on the new channel" |
 | top last repair stage | late branches within 595 ps, no router marker | late branches fed again as before; a repeater for two clock loads at 430.7 and 442.1 ps; a late clk_div2 port register's leaf buffer and wire buffer made BUFx24; div_count[1]'s XOR copied ahead of 28 hold buffers; setup +14.96 ps (SS), hold +10.21 ps (FF) and +10.56 ps (shift, FF) estimated, 79 cells; route of 1,737 nets with 29,392 nearby nets kept: markers 5,424, 464, 384, 39, 1, 1, 0, 95 min | `make THREADS=14 top-fix`, 13370ce |
 | top hold stage | no router marker | hold -35.31 to +10.39 ps (shift, FF), +7.60 to +10.21 ps (FF) estimated, 66 cells; route of 1,260 nets with 9,736 nearby nets kept: markers 1,485, 767, 747, 11, 0, 74 min | `make THREADS=14 top-touch`, 13370ce |
 | routing demand | under 60% of tracks | 57% at most (southeast strip), the southern channel 46% | `runs/routing_demand.rst`, pin counts |
