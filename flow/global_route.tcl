@@ -13,6 +13,12 @@ read_sdc $::env(LEVEL_SDC)
 set reports $::env(LEVEL_DIR)/reports
 global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
+# a level's own clock changes on the global route (GRT_CLOCK), ahead of the
+# repairs, which route the nets that they change again incrementally
+if {[info exists ::env(GRT_CLOCK)] && $::env(GRT_CLOCK) ne ""} {
+  source $::env(GRT_CLOCK)
+}
+
 # repair on routed parasitics
 estimate_parasitics -global_routing
 repair_design

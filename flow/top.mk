@@ -96,11 +96,14 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.stamp
 top-cts: $(TOP_DIR)/4_cts.odb
 
 $(TOP_DIR)/5_1_grt.stamp: $(TOP_DIR)/4_cts.odb FORCE
-	$(call write_stamp,$< $(SLICE_VIEW_FILES) flow/global_route.tcl flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) STA_CORNERS=SS $(TOOL_VERSIONS))
+	$(call write_stamp,$< $(SLICE_VIEW_FILES) flow/global_route.tcl $(TOP_GRT_CLOCK_SCRIPTS) flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) STA_CORNERS=SS $(TOOL_VERSIONS))
 
 # repair at SS alone; the tree stage repaired hold at FF with a margin
+# Late branches of the top's trees are fed again first, on the global
+# route's wires (flow/top/grt_clock.tcl).
+TOP_GRT_CLOCK_SCRIPTS := flow/top/grt_clock.tcl flow/top/late_branches.tcl flow/top/feeds.tcl flow/top/ports.tcl
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_1_grt.stamp
-	STA_CORNERS=SS $(TOP_LEVEL) $(OPENROAD_RUN) -log $(TOP_DIR)/5_1_grt.log flow/global_route.tcl
+	STA_CORNERS=SS GRT_CLOCK=flow/top/grt_clock.tcl $(TOP_LEVEL) $(OPENROAD_RUN) -log $(TOP_DIR)/5_1_grt.log flow/global_route.tcl
 
 top-grt: $(TOP_DIR)/5_1_grt.odb
 
@@ -129,7 +132,7 @@ top-route: $(TOP_DIR)/5_2_route.odb
 # database, see flow/top/eco_route.tcl; ECO_ROUTE_FRESH=1 routes it afresh.
 # The last repairs follow in a stage of their own (5_4_fix).
 $(TOP_DIR)/5_3_eco.stamp: $(TOP_DIR)/5_2_route.odb $(SLICE_FINAL_VIEWS) FORCE
-	$(call write_stamp,$< $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl flow/top/eco_clock.tcl flow/top/feeds.tcl flow/top/groups.tcl flow/top/parasitics.tcl flow/top/ports.tcl flow/top/names.tcl flow/top/eco_route.tcl flow/top/guides.tcl flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) ECO_SESSIONS=SS,shift_SS,shift_FF,FF $(TOP_ECO_MARGINS) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) ECO_ROUTE_FRESH=$(ECO_ROUTE_FRESH) $(TOOL_VERSIONS))
+	$(call write_stamp,$< $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl flow/top/eco_clock.tcl flow/top/late_branches.tcl flow/top/feeds.tcl flow/top/groups.tcl flow/top/parasitics.tcl flow/top/ports.tcl flow/top/names.tcl flow/top/eco_route.tcl flow/top/guides.tcl flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) ECO_SESSIONS=SS,shift_SS,shift_FF,FF $(TOP_ECO_MARGINS) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) ECO_ROUTE_FRESH=$(ECO_ROUTE_FRESH) $(TOOL_VERSIONS))
 
 $(TOP_DIR)/5_3_eco_route.odb: $(TOP_DIR)/5_3_eco.stamp
 	$(TOP_LEVEL) SLICE_VIEWS=$(SLICE_DIR) EXTRACT_DB=$(TOP_DIR)/5_2_route.odb EXTRACT_SPEF=$(TOP_DIR)/5_3_eco_in.spef \
@@ -179,12 +182,17 @@ top_held_route = HOLD_LEFS="$(RAM_LEF) $(SLICE_DIR)/crx_slice.lef" HOLD_DEF=$(1)
 top_splice_route = SPLICE_DB_IN=$(1)/route_in.odb SPLICE_ROUTED=$(1)/route_held.odb SPLICE_NETS=$(1)/route_nets.txt \
 	SPLICE_KEPT=$(1)/route_kept.txt \
 	SPLICE_DB_OUT=$(2) $(OPENROAD_RUN) -log $(1)/splice.log -python flow/splice_route.py
-HELD_ROUTE_SCRIPTS := flow/held_route.py flow/splice_route.py
+# the result is then checked in full, every net, against the same check of
+# the stage's input, report $(3) (flow/route_check.tcl); with $(3) empty,
+# database $(2) is checked into the input report of folder $(1)
+top_route_check = CHECK_DB=$(2) CHECK_DRC=$(1)/reports/route_check$(if $(3),,_in).rpt CHECK_BASE_DRC=$(3) \
+	CHECK_LAYERS=flow/top/layers.tcl $(OPENROAD_RUN) -log $(1)/route_check$(if $(3),,_in).log flow/route_check.tcl
+HELD_ROUTE_SCRIPTS := flow/held_route.py flow/splice_route.py flow/route_check.tcl
 # nets with a shape this near (um) a guide of a net to route stay as they are
 TOP_HOLD_NEAR := 1.0
 
 $(TOP_DIR)/5_4_fix.stamp: $(TOP_DIR)/5_3_eco_route.odb $(SLICE_FINAL_VIEWS) FORCE
-	$(call write_stamp,$< $(TOP_REPORTS)/5_3_eco_drc.rpt $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl flow/top/fix_clock.tcl flow/top/fix_tree.tcl flow/top/feeds.tcl flow/top/groups.tcl flow/top/parasitics.tcl flow/top/ports.tcl flow/top/fix_route.tcl flow/top/pin_map.tcl flow/top/guides.tcl $(HELD_ROUTE_SCRIPTS) flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) $(TOP_FIX_MARGINS) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) HOLD_NEAR=$(TOP_HOLD_NEAR) $(TOOL_VERSIONS))
+	$(call write_stamp,$< $(TOP_REPORTS)/5_3_eco_drc.rpt $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl flow/top/fix_clock.tcl flow/top/fix_tree.tcl flow/top/late_branches.tcl flow/top/feeds.tcl flow/top/groups.tcl flow/top/parasitics.tcl flow/top/ports.tcl flow/top/fix_route.tcl flow/top/pin_map.tcl flow/top/guides.tcl $(HELD_ROUTE_SCRIPTS) flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) $(TOP_FIX_MARGINS) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) HOLD_NEAR=$(TOP_HOLD_NEAR) $(TOOL_VERSIONS))
 
 $(TOP_FIX_DIR)/fix.odb: $(TOP_DIR)/5_4_fix.stamp
 	mkdir -p $(TOP_FIX_DIR)/reports
@@ -209,6 +217,8 @@ $(TOP_FIX_DIR)/fix.odb: $(TOP_DIR)/5_4_fix.stamp
 	$(OPENROAD_RUN) -log $(TOP_FIX_DIR)/route_in.log flow/top/fix_route.tcl
 	$(call top_held_route,$(TOP_FIX_DIR),$(TOP_FIX_DIR)/reports/5_4_fix_drc.rpt)
 	$(call top_splice_route,$(TOP_FIX_DIR),$@)
+	$(call top_route_check,$(TOP_FIX_DIR),$(TOP_DIR)/5_3_eco_route.odb,)
+	$(call top_route_check,$(TOP_FIX_DIR),$@,$(TOP_FIX_DIR)/reports/route_check_in.rpt)
 
 top-fix: $(TOP_FIX_DIR)/fix.odb
 
@@ -226,7 +236,7 @@ TOP_TOUCH_DIR := $(TOP_DIR)/touch
 TOP_TOUCH_SESSION = $(call top_repair_session,$(TOP_TOUCH_DIR))
 
 $(TOP_DIR)/5_5_touch.stamp: $(TOP_FIX_DIR)/fix.odb $(SLICE_FINAL_VIEWS) FORCE
-	$(call write_stamp,$< $(TOP_FIX_DIR)/reports/5_4_fix_drc.rpt $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl flow/top/fix_route.tcl flow/top/pin_map.tcl flow/top/guides.tcl $(HELD_ROUTE_SCRIPTS) flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) $(TOP_FIX_MARGINS) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) HOLD_NEAR=$(TOP_HOLD_NEAR) $(TOOL_VERSIONS))
+	$(call write_stamp,$< $(TOP_FIX_DIR)/reports/5_4_fix_drc.rpt $(TOP_FIX_DIR)/reports/route_check.rpt $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl flow/top/fix_route.tcl flow/top/pin_map.tcl flow/top/guides.tcl $(HELD_ROUTE_SCRIPTS) flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) $(TOP_FIX_MARGINS) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) HOLD_NEAR=$(TOP_HOLD_NEAR) $(TOOL_VERSIONS))
 
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_5_touch.stamp
 	mkdir -p $(TOP_TOUCH_DIR)/reports
@@ -245,6 +255,7 @@ $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_5_touch.stamp
 	$(OPENROAD_RUN) -log $(TOP_TOUCH_DIR)/route_in.log flow/top/fix_route.tcl
 	$(call top_held_route,$(TOP_TOUCH_DIR),$(TOP_TOUCH_DIR)/reports/5_5_touch_drc.rpt)
 	$(call top_splice_route,$(TOP_TOUCH_DIR),$@)
+	$(call top_route_check,$(TOP_TOUCH_DIR),$@,$(TOP_FIX_DIR)/reports/route_check.rpt)
 
 top-touch: $(TOP_DIR)/5_3_eco.odb
 

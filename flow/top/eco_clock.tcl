@@ -78,6 +78,23 @@ if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"} {
       -buffer_name cfg_clk_eco_delay_$round -net_name cfg_clk_eco_delay_${round}_net
   }
 } elseif {$corners eq "SS"} {
+  # late branches of the register tree
+  # On the route stage's extraction of the layout of 83a7983, 100 of the
+  # top's 1,156 clk_core registers came after the 595 ps insertion limit at
+  # SS (up to 660.5 ps), and the ECO left them to the last repair stage,
+  # whose feeds were then routed with the other wires held. Here each late
+  # branch is fed from an earlier level of its own path, with repeaters
+  # along a long feed (flow/top/late_branches.tcl), ahead of the port group
+  # steps, which then see the new register mean, and the ECO's route routes
+  # the new nets with the rest. The global route stage does the same on its
+  # wires (flow/top/grt_clock.tcl), so here it repairs only what the
+  # detailed route made late.
+  source [file dirname [info script]]/feeds.tcl
+  source [file dirname [info script]]/ports.tcl
+  source [file dirname [info script]]/late_branches.tcl
+  late_branch_repair_routed $block "eco late branches" eco_late_branch [expr {595.0 - 30.0}] 180.0 0.25 \
+    70.0 BUFx12f_ASAP7_75t_L
+
   set groups [port_groups $block]
 
   # port register groups against the register mean

@@ -342,6 +342,8 @@ set limit [slew_limit]
 set resized_any 0
 set dirty 0
 set buffered {}
+# loads that a repeater of the strongest driver took over
+set repeated {}
 set repeaters 0
 for {set round 0} {$round < 4} {incr round} {
   set resized {}
@@ -442,6 +444,9 @@ for {set round 0} {$round < 4} {incr round} {
         $pin $slew $name $base $repeaters $ref $x $y [join [lmap load $far {get_full_name $load}] ", "]]
       incr repeaters
       dict set buffered $net_name 1
+      foreach load $far {
+        dict set repeated [get_full_name $load] 1
+      }
       dict set resized $net_name 1
       set resized_any 1
       continue
@@ -465,26 +470,11 @@ for {set round 0} {$round < 4} {incr round} {
 # ECO does for clk_core (flow/top/eco_clock.tcl). Failing that, a late one
 # has its leaf buffer and the buffers above it that drive a single load
 # resized to the strongest of their kind, which moves only the registers of
-# its leaf net. On the ECO's route of the present layout the register has no
+# its leaf net, and the resizes stay only where the register then comes at
+# least 2 ps earlier. On the ECO's route of 83a7983 the register had no
 # nearer leaf net, and one step up, as first written, took wire18562 only
 # from BUFx6f to BUFx8.
-proc port_clock_pins_of {clock inputs outputs} {
-  set points [concat [get_fanout -from [get_ports $inputs] -endpoints_only -flat] \
-    [get_fanin -to [get_ports $outputs] -startpoints_only -flat]]
-  set pins {}
-  foreach point $points {
-    set cell [get_cells -quiet -of_objects $point]
-    if {$cell eq ""} continue
-    set pin [get_pins -quiet [get_full_name $cell]/CLK]
-    if {$pin eq "" || [dict exists $pins [get_full_name $pin]]} continue
-    set clocks [get_property $pin clocks]
-    if {[llength $clocks] != 1 || [get_name $clocks] ne $clock} continue
-    dict set pins [get_full_name $pin] $pin
-  }
-  return [dict values $pins]
-}
-
-set div2_ports [port_clock_pins_of clk_div2 {adc_data[*] adc_valid scan_in[*]} {dec_data[*] dec_valid scan_out[*]}]
+set div2_ports [port_clock_pins clk_div2 {adc_data[*] adc_valid scan_in[*]} {dec_data[*] dec_valid scan_out[*]}]
 set div2_limit [expr {0.05 * [get_property [get_clocks clk_div2] period]}]
 lassign [::clock_arrival::measure clk_div2] name div2_measured div2_means
 set div2_mean [sta::time_sta_ui [lindex [dict values $div2_means] 0]]
@@ -548,14 +538,36 @@ foreach pin $div2_ports {
       }
     }
     if {$next ne ""} {
-      lappend resized "[$inst getName] [get_name $lib] to [get_name $next]"
+      lappend resized [list [$inst getName] [get_name $lib] [get_name $next]]
       replace_cell $cell $next
     }
     set leaf 0
     set net [$input getNet]
   }
-  puts [format "fix clk_div2 port register: %s %.1f ps, late, no nearer leaf net; %s" [get_full_name $pin] $arrival \
-    [expr {[llength $resized] ? "resized: [join $resized {, }]" : "no single-load buffer to resize"}]]
+  if {[llength $resized] == 0} {
+    puts [format "fix clk_div2 port register: %s %.1f ps, late, no nearer leaf net; no single-load buffer to resize" \
+      [get_full_name $pin] $arrival]
+    continue
+  }
+  # The resized buffers are timed at once, and put back unless the register
+  # comes at least 2 ps earlier: a stronger buffer loads the net above it
+  # with a larger input, and in sign-off run 15 the resizes of this step
+  # made gather_grad_q[4][180] later (561.3 to 566.6 ps at SS).
+  reset_parasitics
+  set after [mid_arrival $pin]
+  set text [join [lmap r $resized {format "%s %s to %s" {*}$r}] {, }]
+  if {$after > $arrival - 2.0} {
+    foreach r $resized {
+      lassign $r name old new
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$old] 0]
+    }
+    reset_parasitics
+    puts [format "fix clk_div2 port register: %s %.1f ps, late, no nearer leaf net; resized (%s) it read %.1f ps, so the cells are put back (%.1f ps)" \
+      [get_full_name $pin] $arrival $text $after [mid_arrival $pin]]
+    continue
+  }
+  puts [format "fix clk_div2 port register: %s %.1f ps, late, no nearer leaf net; resized: %s, now %.1f ps" \
+    [get_full_name $pin] $arrival $text $after]
   incr div2_changed [llength $resized]
 }
 if {$div2_changed} {
@@ -697,6 +709,10 @@ foreach register [root_registers $block] {
 }
 
 dict for {pin slew} [slew_candidates $limit $slew_margin] {
+  if {[dict exists $repeated $pin]} {
+    puts [format "fix slew: %s at %.1f ps on the old extraction, now driven by a repeater" $pin $slew]
+    continue
+  }
   if {[dict exists $buffered [get_full_name [get_nets -of_objects [get_pins $pin]]]]} {
     puts [format "fix slew: %s at %.1f ps on the old extraction, on a net now buffered" $pin $slew]
     continue

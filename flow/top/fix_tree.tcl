@@ -37,184 +37,19 @@ set fix_tree_reach 180.0
 # the placement estimate then times it (0.16 to 0.28 ps/um on the routed
 # tree of run 10)
 set fix_tree_wire_ps 0.25
+# one repeater every so many microns of a new feed, as in the global route
+# stage (flow/top/grt_clock.tcl)
+set fix_tree_span 70.0
+set fix_tree_repeater BUFx12f_ASAP7_75t_L
+source [file dirname [info script]]/late_branches.tcl
 
-proc fix_tree_location {block name} {
-  lassign [[$block findInst $name] getLocation] x y
-  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-}
-
-# A net whose pins change here gets a new name: it then has no extracted
-# parasitics, so the sessions time it on placement estimates, and no wire or
-# guide, so the stage's route gives it new ones (flow/top/fix_route.tcl).
-# The pins of old_name but the skipped ones move to new_name, and old_name
-# goes with its wire.
 proc fix_tree_renew_net {block old_name new_name skip} {
-  set old [$block findNet $old_name]
-  set net [odb::dbNet_create $block $new_name]
-  $net setSigType CLOCK
-  foreach iterm [$old getITerms] {
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    if {[get_full_name $pin] in $skip} continue
-    disconnect_pin $old_name $pin
-    connect_pin $new_name $pin
-  }
-  if {[llength [$old getBTerms]]} {
-    error "net $old_name reaches a port"
-  }
-  odb::dbNet_destroy $old
-  return $new_name
+  return [late_branch_renew_net $block $old_name $new_name $skip]
 }
 
-# The top's clk_core registers and the buffers above each: {pin arrival path},
-# the path from the register's driver up through buffers to the first cell
-# that is not one.
-proc fix_tree_registers {} {
-  set registers {}
-  foreach pin [all_registers -clock_pins] {
-    set clocks [get_property $pin clocks]
-    if {[llength $clocks] != 1 || [get_name $clocks] ne "clk_core"} continue
-    if {[get_property [get_cells -of_objects $pin] is_hierarchical]} continue
-    set path {}
-    set load $pin
-    while {1} {
-      set driver [get_pins -quiet -of_objects [get_nets -of_objects $load] -filter "direction==output"]
-      if {$driver eq ""} break
-      set cell [get_cells -of_objects $driver]
-      if {![string match BUF* [get_property $cell ref_name]]} break
-      lappend path [get_full_name $cell]
-      set load [get_pins [get_full_name $cell]/A]
-    }
-    lappend registers [list $pin [get_property $pin arrival_max_rise] $path]
-  }
-  return $registers
-}
-
-# {min max count} of the register arrivals below each buffer
-proc fix_tree_spans {registers} {
-  set spans {}
-  foreach register $registers {
-    lassign $register pin arrival path
-    foreach buffer $path {
-      if {[dict exists $spans $buffer]} {
-        lassign [dict get $spans $buffer] low high count
-        dict set spans $buffer [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}] [incr count]]
-      } else {
-        dict set spans $buffer [list $arrival $arrival 1]
-      }
-    }
-  }
-  return $spans
-}
-
-# late branches
-# A register later than the target marks its branch: the highest buffer on its
-# path below which every register comes after the register mean, so that the
-# branch, moved as a whole, ends no register early. The branch's head is then
-# fed from the level of its own path, above its present driver and within
-# reach, whose predicted arrival at the head comes latest without being
-# later than the head needs; delay buffers beside the head then bring the
-# branch's latest register up to within 25 ps of the target.
-set fix_tree_mean [clk_core_register_mean]
-set registers [fix_tree_registers]
-set spans [fix_tree_spans $registers]
-set slice_feeds [slice_feed_buffers $block]
-set heads {}
-foreach register $registers {
-  lassign $register pin arrival path
-  if {$arrival <= $fix_tree_target} continue
-  set head ""
-  foreach buffer $path {
-    if {[dict exists $slice_feeds $buffer]} break
-    if {[lindex [dict get $spans $buffer] 0] <= $fix_tree_mean} break
-    set head $buffer
-  }
-  if {$head eq ""} {
-    puts [format "fix tree: %s at %.1f ps is late, and no branch above it lies wholly after the mean" \
-      [get_full_name $pin] $arrival]
-    continue
-  }
-  dict set heads $head [lrange $path [expr {[lsearch -exact $path $head] + 1}] end]
-}
-puts [format "fix tree: register mean %.1f ps, %d late branches" $fix_tree_mean [dict size $heads]]
-
-set branch 0
-foreach head [dict keys $heads] {
-  set above [dict get $heads $head]
-  lassign [dict get $spans $head] low high count
-  set head_pin [get_pins $head/A]
-  set head_arrival [get_property $head_pin arrival_max_rise]
-  set needed [expr {$head_arrival - ($high - $fix_tree_target)}]
-  lassign [fix_tree_location $block $head] hx hy
-  set best ""
-  set earliest ""
-  foreach level [lrange $above 1 end] {
-    lassign [fix_tree_location $block $level] x y
-    set distance [expr {abs($x - $hx) + abs($y - $hy)}]
-    if {$distance > $fix_tree_reach} continue
-    # A level whose net also feeds the slices' chains (the root buffer) is
-    # not taken: a new branch there moved every slice pin by about 20 ps
-    # (trial on the layout of 83a7983, slice pin target 347.6 to 367.1 ps).
-    set feeds_slice 0
-    foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $level/Y]] -filter "direction==input"] {
-      if {[dict exists $slice_feeds [get_full_name [get_cells -of_objects $load]]]} {
-        set feeds_slice 1
-      }
-    }
-    if {$feeds_slice} {
-      puts "fix tree: $level also feeds the slices' chains, not taken"
-      continue
-    }
-    set predicted [expr {[get_property [get_pins $level/Y] arrival_max_rise] + $fix_tree_wire_ps * $distance}]
-    puts [format "fix tree: %s could feed %s, %.0f um away, %.1f ps predicted" $level $head $distance $predicted]
-    if {$predicted <= $needed && ($best eq "" || $predicted > $best_predicted)} {
-      set best $level
-      set best_predicted $predicted
-    }
-    if {$earliest eq "" || $predicted < $earliest_predicted} {
-      set earliest $level
-      set earliest_predicted $predicted
-    }
-  }
-  if {$best eq "" && $earliest ne "" && $earliest_predicted < $head_arrival - 10.0} {
-    set best $earliest
-    set best_predicted $earliest_predicted
-  }
-  puts [format "fix tree: branch %s, %d registers %.1f to %.1f ps, head at %.1f ps, needs %.1f ps" \
-    $head $count $low $high $head_arrival $needed]
-  if {$best eq ""} {
-    puts "fix tree: no earlier level within [format %.0f $fix_tree_reach] um of $head, left as it is"
-    continue
-  }
-
-  set old_net [get_full_name [get_nets -of_objects $head_pin]]
-  set feed_net [get_full_name [get_nets -of_objects [get_pins $best/Y]]]
-  disconnect_pin $old_net $head_pin
-  connect_pin $feed_net $head_pin
-  set was [fix_tree_renew_net $block $old_net late_branch_${branch}_was_net {}]
-  if {[llength [get_pins -of_objects [get_nets $was] -filter "direction==input"]] == 0} {
-    puts "fix tree: $was drives nothing now"
-  }
-  fix_tree_renew_net $block $feed_net late_branch_${branch}_feed_net {}
-  puts [format "fix tree: %s now fed from %s (%.1f ps predicted)" $head $best $best_predicted]
-
-  set pins [lmap register $registers {
-    expr {[lsearch -exact [lindex $register 2] $head] >= 0 ? [lindex $register 0] : [continue]}
-  }]
-  for {set round 0} {$round <= 8} {incr round} {
-    reset_parasitics
-    set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
-    set latest [tcl::mathfunc::max {*}$arrivals]
-    puts [format "fix tree: branch %s, registers %.1f to %.1f ps" $head \
-      [tcl::mathfunc::min {*}$arrivals] $latest]
-    if {$fix_tree_target - $latest <= 25.0 || $round == 8} {
-      break
-    }
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $head/A] \
-      -location [list $hx $hy] -buffer_name late_branch_${branch}_delay_$round \
-      -net_name late_branch_${branch}_delay_${round}_net
-  }
-  incr branch
-}
+# late branches (flow/top/late_branches.tcl)
+late_branch_repair_routed $block "fix tree" late_branch $fix_tree_target $fix_tree_reach $fix_tree_wire_ps \
+  $fix_tree_span $fix_tree_repeater
 
 # slice clock pins
 # Each pin's match buffers stand between its mouth buffer and the slices'

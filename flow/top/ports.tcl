@@ -1,11 +1,10 @@
-# clk_core registers at the ADC and decision ports
+# registers of one clock at the ADC and decision ports
 # Sign-off holds the registers on port paths within 5% of the period of
-# their mean arrival: the registers that the given input ports reach and
-# those that reach the given output ports, here only those clocked by
-# clk_core alone. The tree stage groups them (flow/top/cts.tcl) and the ECO
-# moves single ones back to the mean (flow/top/eco_clock.tcl). Returns their
-# clock pins, each once, in the order found.
-proc clk_core_port_clock_pins {inputs outputs} {
+# their clock's mean arrival: the registers that the given input ports reach
+# and those that reach the given output ports, here only those clocked by
+# the given clock alone. Returns their clock pins, each once, in the order
+# found.
+proc port_clock_pins {clock inputs outputs} {
   set points {}
   if {[llength $inputs]} {
     set points [get_fanout -from [get_ports $inputs] -endpoints_only -flat]
@@ -20,10 +19,16 @@ proc clk_core_port_clock_pins {inputs outputs} {
     set pin [get_pins -quiet [get_full_name $cell]/CLK]
     if {$pin eq "" || [dict exists $pins [get_full_name $pin]]} continue
     set clocks [get_property $pin clocks]
-    if {[llength $clocks] != 1 || [get_name $clocks] ne "clk_core"} continue
+    if {[llength $clocks] != 1 || [get_name $clocks] ne $clock} continue
     dict set pins [get_full_name $pin] $pin
   }
   return [dict values $pins]
+}
+
+# The clk_core ones: the tree stage groups them (flow/top/cts.tcl) and the
+# ECO moves single ones back to the mean (flow/top/eco_clock.tcl).
+proc clk_core_port_clock_pins {inputs outputs} {
+  return [port_clock_pins clk_core $inputs $outputs]
 }
 
 # mean arrival over every clk_core register of the top, midway between early
