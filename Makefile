@@ -145,7 +145,8 @@ LAYOUT_STAMPS := $(addprefix $(SLICE_DIR)/,3_2_scan.stamp 4_cts.stamp 5_1_grt.st
                    5_3_eco.stamp 6_final.stamp 4_abstract.stamp) $(SLICE_CTS_VIEWS)/views.stamp \
                  $(addprefix $(TOP_DIR)/,2_1_floorplan.stamp 2_2_pins.stamp 2_3_pdn.stamp 3_place.stamp \
                    3_2_scan.stamp 4_cts.stamp 5_1_grt.stamp 5_2_route.stamp 5_3_eco.stamp 5_4_fix.stamp \
-                   5_5_touch.stamp 6_final.stamp) $(TOP_UNREPAIRED)/6_final.stamp $(TOP_VIEWS)/views.stamp
+                   5_5_touch.stamp 6_final.stamp) $(TOP_UNREPAIRED)/6_final.stamp $(TOP_ECO_ONLY)/6_final.stamp \
+                 $(TOP_VIEWS)/views.stamp
 
 $(LAYOUT_STAMPS): | $(SS_LIBS) $(FF_LIBS) $(TT_LIBS)
 -include flow/measure/measure.mk

@@ -316,6 +316,26 @@ top-unrepaired: $(TOP_UNREPAIRED)/6_final.gds $(TOP_UNREPAIRED)/6_final_route.pn
 
 .PHONY: top-unrepaired
 
+# the ECO's route without the last repair stages
+# The same fill, netlist, extraction and stream of the ECO's routed database,
+# in a folder of its own, so that it can be signed off (-D top=...) while
+# the last repair stages run, and compared with their result.
+TOP_ECO_ONLY := $(TOP_DIR)/eco_only
+
+$(TOP_ECO_ONLY)/6_final.stamp: $(TOP_DIR)/5_3_eco_route.odb $(SLICE_FINAL_VIEWS) FORCE
+	$(call write_stamp,$< $(SLICE_FINAL_VIEWS) $(SLICE_DIR)/6_final.gds flow/final.tcl flow/stream_gds.py flow/top/kit.tcl flow/top/layers.tcl,$(TOOL_VERSIONS))
+
+$(TOP_ECO_ONLY)/6_final.gds: $(TOP_ECO_ONLY)/6_final.stamp
+	mkdir -p $(TOP_ECO_ONLY)/reports
+	cp $(TOP_DIR)/5_3_eco_route.odb $(TOP_ECO_ONLY)/5_3_eco.odb
+	cp $(TOP_NETLIST) $(TOP_ECO_ONLY)/1_synth.v
+	$(TOP_LEVEL) LEVEL_DIR=$(TOP_ECO_ONLY) SLICE_VIEWS=$(SLICE_DIR) $(OPENROAD_RUN) -log $(TOP_ECO_ONLY)/6_final.log flow/final.tcl
+	$(call top_stream,$(TOP_ECO_ONLY))
+
+top-eco-only: $(TOP_ECO_ONLY)/6_final.gds
+
+.PHONY: top-eco-only
+
 # hand-off views
 # The Liberty views come one corner a session, from the final database and
 # its extraction. The constraints of both modes go with them as they stand.

@@ -208,7 +208,10 @@ proc slew_limit {} {
 }
 
 # {pin slew}: the input pins of cells other than blocks over the share of
-# the limit
+# the limit, and the output pins of cells that drive an output port. Such a
+# driver has no input pin on its net: the output buffer output573 drove
+# scan_out[31] from 138 um away and read 325.4 ps at SS in sign-off run 15,
+# which this step did not see. Its driver is resized (below).
 proc slew_candidates {limit share} {
   set pins {}
   foreach pin [get_pins -hierarchical * -filter "direction==input"] {
@@ -216,6 +219,14 @@ proc slew_candidates {limit share} {
     set slew [get_property $pin slew_max]
     if {$slew > $share * $limit} {
       dict set pins [get_full_name $pin] $slew
+    }
+  }
+  foreach port [all_outputs] {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction==output"]
+    if {[llength $driver] != 1 || [get_property [get_cells -of_objects $driver] is_macro]} continue
+    set slew [get_property $driver slew_max]
+    if {$slew > $share * $limit} {
+      dict set pins [get_full_name $driver] $slew
     }
   }
   return $pins
