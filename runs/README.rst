@@ -101,6 +101,11 @@ top sign-off run 14          GDS          9205f6e        -28.1 / 1 ep.          
 top last repair, nets kept   ECO          13370ce        +15.0 est.                   +10.2           0              top_route.rst
 top hold stage, nets kept    ECO          13370ce                                     +10.2           0              top_route.rst
 top sign-off run 15          GDS          13370ce        +14.5 / 0                    +8.0   0        83             top_route.rst
+slice, new build             GDS          4cc87a4        +18.8 / 0                           0        0              top_route.rst
+top global route, clocks     global route 4cc87a4        +5.6 / 0                     +12.1  0                       top_route.rst
+top route, new build         route        4cc87a4                                            0        1              top_route.rst
+top ECO, late branches       ECO          4cc87a4        +12.5 est.                   +25.0  0        0              top_route.rst
+top ECO route, final alone   final        after 4cc87a4  -0.7 own / 1 ep.             +24.2  0        0              top_route.rst
 ============================ ============ ============== ================= ========== ====== ======== === ========== ============
 
 Area is cell area, without taps and fill, except for the die area of the floorplan row.

@@ -18,7 +18,9 @@ The placed top, an L of 349.1 by 609.1 um with the eight slices in three
 columns, 11.664 um between the two southern columns, and the four history
 SRAMs at the elbow, as placed by the flow of 83a7983 (`runs/top_route.rst`,
 "The southern channel and the history write at reset, a new build"). `runs/thurso_crx_route.png` is the final top of sign-off run
-15 on this layout (flow of 13370ce), and `runs/crx_slice_route.png` the
+15 on this layout (flow of 13370ce), `runs/thurso_crx_eco_route.png` the
+ECO's route of the new build with the final stage alone (sign-off run 16),
+and `runs/crx_slice_route.png` the
 routed slice, 149.9 by 79.9 um, of sign-off runs 10 and 11.
 
 ## Documents
@@ -45,7 +47,16 @@ and clocks fail (below); `runs/signoff.csv` holds its figures.
 Sign-off run 14 (flow of 9205f6e) and run 13 (an earlier layout, 2943281,
 whose RTL wrote a snapshot over the ring entry at the pointer when a clk_div4
 or core reset was applied and whose southern columns stood 24.62 um apart)
-are in `runs/top_route.rst`. The top's timing, DRC, LVS and IR figures rest on
+are in `runs/top_route.rst`. The present flow (4cc87a4 and the commit
+that records it) was built again from synthesis, both levels, in a new
+build: the slice came out as run 10's, and the top's placement and tree as
+83a7983's. Its global route stage now feeds the late clock branches on the
+global route's wires, and its ECO those that the route stage's extraction
+reads; the ECO's route ends with no marker. Sign-off run 16 checks the
+ECO's route with the final stage alone (`make top-eco-only`), without the
+last repair and hold stages, which have not run on this build
+(`runs/top_route.rst`, "Late branches fed on the global route, a new
+build"). The top's timing, DRC, LVS and IR figures rest on
 the typical-only Liberty view and the empty GDS cell of the history SRAM
 (`fakeram_256x64`), so they are estimates (`doc/integration.rst`, History
 macros). Each figure names its run and the commit whose files made it.
@@ -80,6 +91,11 @@ macros). Each figure names its run and the commit whose files made it.
 | top global route | no overflow | 0, 17.35% of tracks, after 26 congestion iterations; setup -9.15 ps (SS) in the tap update engine, hold +12.0 ps | top global route, 83a7983 |
 | top detailed route | no violation | 0 markers after five iterations (8,194, 741, 425, 21, 14, 0), 135 min at 12 threads, the first two 53 min each (beside a CI run for the first) | top route, 83a7983 |
 | top ECO | no marker | setup +12.12 ps (SS), hold +25.01 ps (FF) estimated after its sessions; route: markers 8,767, 729, 274, 7, 6, 6, 0 by iteration, 108 min at 12 threads | `make THREADS=12 top-eco`, abe2c17 |
+| top global route, clock step (new build) | latest clk_core register within 595 ps | on the global route's wires, before: 180 of 1,156 clk_core registers after 595 ps (up to 684.4 ps), `gather_grad_q[4][180]` 118.7 ps from clk_div2's mean; after: latest 575.1 ps, none after 595 ps, that register 63.3 ps; setup +5.6 ps, hold +12.1 ps after the stage's repairs, no overflow | `make THREADS=8 top-grt`, 4cc87a4 |
+| top detailed route (new build) | no violation | 1 M4 spacing marker after seven iterations (8,580, 810, 439, 32, 1, 1, 1), 43 min at 14 threads; the ECO routes the whole top again | `make THREADS=14 top-route`, 4cc87a4 |
+| top ECO (new build) | no marker | on the route stage's extraction: latest clk_core register 583.8 ps (mean 443.5 ps), none after 595 ps, the east branch fed again (506.9 to 571.3 ps); port registers none more than 35 ps off the mean; estimated after: setup +12.46 ps (SS), hold +25.01 ps (FF); 5,983 cells; route markers 9,318, 671, 277, 2, 1, 1, 0, 49 min at 14 threads | `make THREADS=14 top-eco`, 4cc87a4 |
+| ECO's route, final stage alone (new build) | 0 ps | setup -0.67 ps (one endpoint), hold +24.2 ps at SS on its own extraction | `make top-eco-only`, recorded at the commit after 4cc87a4 |
+| own measurements of the ECO's route (new build, SS unless given) | 595 ps insertion, 60 ps match, 100 ps skew, 0 ps slack | latest clk_core register 597.8 ps (over by 2.8 ps); no clock pin over 320 ps; clk_div2 11.5 ps and clk_div4 30.8 ps before clk_core at the top's registers; skew across the hierarchy clk_core 562.9 ps (241.9 ps without the generator's three registers), clk_div2 156.1 ps; flat hold +1.7 ps at FF, shift hold -13.1 ps (SS) and -19.7 ps (FF) at scan_clk; flat setup -406.9 ps (clk_div2) and -23.5 ps (clk_core), on the two heavy nets into the slices of run 15 | `make measure-flat` on `build/thurso_crx/eco_only`, recorded at the commit after 4cc87a4 |
 | clk_core registers of the top over the insertion limit before the last repair stage (SS) | none over 595 ps | 100 of 1,156, up to 660.5 ps on the route stage's extraction and 667.6 ps on the ECO's (84 input distribution registers in the east strip, 16 decision collection registers) | own reading of the routed databases, abe2c17, `runs/top_route.rst`, "The ECO and the last repair stage on the new channel" |
 | top last repair stage | late branches within 595 ps, no router marker | late branches fed again as before; a repeater for two clock loads at 430.7 and 442.1 ps; a late clk_div2 port register's leaf buffer and wire buffer made BUFx24; div_count[1]'s XOR copied ahead of 28 hold buffers; setup +14.96 ps (SS), hold +10.21 ps (FF) and +10.56 ps (shift, FF) estimated, 79 cells; route of 1,737 nets with 29,392 nearby nets kept: markers 5,424, 464, 384, 39, 1, 1, 0, 95 min | `make THREADS=14 top-fix`, 13370ce |
 | top hold stage | no router marker | hold -35.31 to +10.39 ps (shift, FF), +7.60 to +10.21 ps (FF) estimated, 66 cells; route of 1,260 nets with 9,736 nearby nets kept: markers 1,485, 767, 747, 11, 0, 74 min | `make THREADS=14 top-touch`, 13370ce |
@@ -190,6 +206,16 @@ one clk_div2 port register stood 123.0 ps from its clock's mean. Each has a
 change in 13370ce (`runs/top_route.rst`, the two last sections).
 
 Open, each listed in `signoff/pending` where sign-off sees it:
+- The new build (present flow) has been laid out through the ECO and
+  signed off only as the ECO's route with the final stage alone (sign-off
+  run 16, below and in `runs/top_route.rst`). Its last repair and hold
+  stages have not run, so their changes in 4cc87a4 and after (repeaters on
+  the late-branch feeds, the clk_div2 resizes put back unless they gain,
+  the drivers of output ports in the slew step, and the check of each
+  stage's route over every net against the same check of its input) have
+  not run on the top. On the ECO's route the latest clk_core register of
+  the top comes at 597.8 ps at SS, 2.8 ps over the limit, and the final
+  stage reads setup -0.67 ps on one endpoint.
 - Sign-off run 15 of the present top read SIGNOFF FAIL. Its failures:
   routing (83 rule markers, mostly in the drc area below), electrical (`wire18551/A` 358.9
   ps, `output573/Y` 325.4 ps), clocks (port skew clk_core 57.5 ps,
@@ -198,12 +224,12 @@ Open, each listed in `signoff/pending` where sign-off sees it:
   such as `net12597`, `net12493` and `net12606`). None of them has been
   repaired; the slew and the clk_core late registers share one cause, the
   unbuffered 163 um feed of `wire18551`.
-- Route time: the top's detailed route took 135 min and the ECO's 108 min,
-  against 35 to 42 min on the earlier floorplan; the first two iterations
-  take about 41 to 53 min each, and the last repair stage's route, with
-  about 31,000 nets not held, takes as long in its first iteration as a
-  whole route. The cause has not been found; the slice's route on this
-  machine takes as long as it did before (45 min at 8 threads).
+- Route time: on the machine of runs 13 to 15 the top's detailed route took
+  135 min and the ECO's 108 min, against 35 to 42 min on the earlier
+  floorplan, and the last repair stage's route, with about 31,000 nets not
+  held, took as long in its first iteration as a whole route; the cause
+  was not found. The new build's machine routes the top in 43 min and the
+  ECO in 49 min at 14 threads; the last repair stages have not run on it.
 - The held route checks the nets it holds as special shapes only for plain
   spacing, as sign-off run 14 showed; nets within 1 um of a guide of a net
   to route are kept for a full check, and a rule violation against a held
@@ -213,8 +239,12 @@ Open, each listed in `signoff/pending` where sign-off sees it:
   setup fails at SS by 311.8 ps (clk_div2, taps[99] into slice 5) and 165.9
   ps (clk_core), on paths whose first cell inside a slice the flat session
   reads at 1,761 and 403 ps, which sign-off with the slice's
-  view does not see; the cause was not traced, and flat timing on run 13's
-  layout had no such path. Hold fails at clk_core (-8.7 ps at SS, -4.0 ps at
+  view does not see; flat timing on run 13's layout had no such path. On
+  the new build's ECO route the same two paths read -406.9 and -23.5 ps:
+  they cross `net14406` (taps[99] to five slices from one BUFx5, 162.6 fF
+  in the top's own extraction, 1,330.8 ps of wire delay in the flat
+  session) and the 84.6 fF net of `place12751`; which reading, flat or
+  sign-off's, is right has not been settled. Hold fails at clk_core (-8.7 ps at SS, -4.0 ps at
   FF) and at scan_clk in the shift mode (-8.7 ps, against flat timing's own
   port reference). Skew across the hierarchy is 620.1 ps for clk_core with
   the generator's three registers (34.8 ps at SS), 289.8 ps without them,
@@ -286,8 +316,10 @@ with a kept `build/` reruns nothing that is unchanged.
 
 The thread count is make's `THREADS` (4 unless given). Results repeat at a
 given count. In the present build the slice ran at 8 throughout (its layout
-came out as run 10's), the top's placement, tree and global route at 8,
-its detailed route and ECO at 12, and its last repair, hold and final
-stages at 14. The top of sign-off runs 10 to 13
+came out as run 10's), the top's placement, tree and global route at 8, and
+its detailed route and ECO at 14; the final stage of the ECO's route
+(`make top-eco-only`) at 8. The build of sign-off run 15 (no longer at
+hand) ran the top's detailed route and ECO at 12, and its last repair, hold
+and final stages at 14. The top of sign-off runs 10 to 13
 was an earlier build (placement, tree and routes at 8, the ECO, last repair
 stage and final stage at 14, the hold stage at 8).
