@@ -221,9 +221,16 @@ proc slew_candidates {limit share} {
       dict set pins [get_full_name $pin] $slew
     }
   }
+  set block [ord::get_db_block]
   foreach port [all_outputs] {
-    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction==output"]
-    if {[llength $driver] != 1 || [get_property [get_cells -of_objects $driver] is_macro]} continue
+    set bterm [$block findBTerm [get_full_name $port]]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
+    set iterm [[$bterm getNet] getFirstOutput]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    set driver [get_pins -quiet [string map {[ \\[ ] \\]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    if {[llength $driver] != 1} {
+      error "fix slew: no single driver pin found for output port [get_full_name $port]"
+    }
     set slew [get_property $driver slew_max]
     if {$slew > $share * $limit} {
       dict set pins [get_full_name $driver] $slew
