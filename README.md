@@ -43,7 +43,9 @@ repair and hold stages and the final stage with the flow of 13370ce.
 Sign-off run 15 on it (`signoff run signoff/thurso_crx.toml --out
 build/so_top15 -j 12 --record`, 13370ce) read SIGNOFF FAIL: 24 checks
 pass, lvs is open only on the wells tool row, and routing, drc, electrical
-and clocks fail (below); `runs/signoff.csv` holds its figures.
+and clocks fail (below); `runs/signoff.csv` held its figures until sign-off run 16
+(below) wrote its own over the top's rows (power 223.9 mW, setup +14.5 ps,
+hold +8.0 ps in run 15).
 Sign-off run 14 (flow of 9205f6e) and run 13 (an earlier layout, 2943281,
 whose RTL wrote a snapshot over the ring entry at the pointer when a clk_div4
 or core reset was applied and whose southern columns stood 24.62 um apart)
@@ -52,11 +54,14 @@ that records it) was built again from synthesis, both levels, in a new
 build: the slice came out as run 10's, and the top's placement and tree as
 83a7983's. Its global route stage now feeds the late clock branches on the
 global route's wires, and its ECO those that the route stage's extraction
-reads; the ECO's route ends with no marker. Sign-off run 16 checks the
+reads; the ECO's route ends with no marker. Sign-off run 16 checked the
 ECO's route with the final stage alone (`make top-eco-only`), without the
-last repair and hold stages, which have not run on this build
-(`runs/top_route.rst`, "Late branches fed on the global route, a new
-build"). The top's timing, DRC, LVS and IR figures rest on
+last repair and hold stages, which have not run to the end on this build:
+SIGNOFF FAIL, 25 checks passing with routing, drc and clocks among them,
+failing slack (-0.97 ps on one endpoint), electrical (34 pins over the
+slew limit) and levels (this build's slice has no sign-off run of its own
+yet) (`runs/top_route.rst`, "Late branches fed on the global route, a new
+build"). The last finished layout of the whole flow is still run 15's. The top's timing, DRC, LVS and IR figures rest on
 the typical-only Liberty view and the empty GDS cell of the history SRAM
 (`fakeram_256x64`), so they are estimates (`doc/integration.rst`, History
 macros). Each figure names its run and the commit whose files made it.
@@ -101,6 +106,7 @@ macros). Each figure names its run and the commit whose files made it.
 | top hold stage | no router marker | hold -35.31 to +10.39 ps (shift, FF), +7.60 to +10.21 ps (FF) estimated, 66 cells; route of 1,260 nets with 9,736 nearby nets kept: markers 1,485, 767, 747, 11, 0, 74 min | `make THREADS=14 top-touch`, 13370ce |
 | routing demand | under 60% of tracks | 57% at most (southeast strip), the southern channel 46% | `runs/routing_demand.rst`, pin counts |
 | top sign-off | SIGNOFF PASS | run 15: SIGNOFF FAIL, 24 checks pass, lvs open only on the wells tool row, routing, drc, electrical and clocks fail | `signoff run signoff/thurso_crx.toml --out build/so_top15 -j 12 --record`, 13370ce |
+| top sign-off of the new build's ECO route, final stage alone | SIGNOFF PASS | run 16: SIGNOFF FAIL, 25 checks pass (routing, drc, clocks, ir 1.86% VDD among them), lvs open only on the wells tool row; slack fails (setup -0.67 ps func, -0.97 ps shift at SS, `div_count[1]`; hold +0.75 ps), electrical fails (34 pins over 320 ps at SS, worst `wire25110/A` 689.8 ps), levels fails (the slice of this build not yet signed off); power 34.8 mW, not comparable while the slice has no run | `signoff run signoff/thurso_crx.toml -D top=build/thurso_crx/eco_only --out build/so_top16 -j 8 --record`, 9dd18d1 |
 | top setup and hold, both modes, SS, TT and FF (estimate) | 0 ps | run 15: setup +14.5 ps (SS, func; shift +284.2 ps), hold +8.0 ps (FF, func and shift); slack, parasitics and corners pass | top sign-off run 15, 13370ce |
 | slew pins over the limit, top | none | run 15: `wire18551/A` 358.9 ps (SS), 352.4 ps (TT), 351.6 ps (FF), and `output573/Y` 325.4 ps (SS), against 320 ps | top sign-off run 15, 13370ce |
 | port skew, clk_core and clk_div2 (SS, TT, FF) | 47.1 / 94.1 ps (5% of the period) | run 15: clk_core 57.5 ps at SS (149 of 455 port registers over, `u_input_dist.extended_word[300]` at 538.0 ps against a mean of 480.5 ps), within the limit at TT and FF; clk_div2 127.3, 111.6 and 101.0 ps at SS, TT and FF (`u_tap_update.gather_grad_q[4][180]`, 1 of 8) | top sign-off run 15, 13370ce |
@@ -208,14 +214,16 @@ change in 13370ce (`runs/top_route.rst`, the two last sections).
 Open, each listed in `signoff/pending` where sign-off sees it:
 - The new build (present flow) has been laid out through the ECO and
   signed off only as the ECO's route with the final stage alone (sign-off
-  run 16, below and in `runs/top_route.rst`). Its last repair and hold
-  stages have not run, so their changes in 4cc87a4 and after (repeaters on
-  the late-branch feeds, the clk_div2 resizes put back unless they gain,
-  the drivers of output ports in the slew step, and the check of each
-  stage's route over every net against the same check of its input) have
-  not run on the top. On the ECO's route the latest clk_core register of
-  the top comes at 597.8 ps at SS, 2.8 ps over the limit, and the final
-  stage reads setup -0.67 ps on one endpoint.
+  run 16: slack -0.97 ps at `div_count[1]`, 34 pins over the slew limit,
+  and no slice run yet on this build's slice GDS). Its last repair stage
+  ran its sessions (they repair both misses on estimates: setup +7.18 ps,
+  the 34 pins buffered or resized) but its held route was stopped in the
+  first iteration, and the hold stage has not run; the stage's route check
+  over every net has therefore not run on the top. On the ECO's route the
+  latest clk_core register of the top comes at 597.8 ps at SS, 2.8 ps over
+  the limit, which the last repair stage's late-branch step brings to
+  546.0 ps on estimates. The slice's sign-off run on this build
+  (`--out build/so_slice12`) was started after run 16.
 - Sign-off run 15 of the present top read SIGNOFF FAIL. Its failures:
   routing (83 rule markers, mostly in the drc area below), electrical (`wire18551/A` 358.9
   ps, `output573/Y` 325.4 ps), clocks (port skew clk_core 57.5 ps,
