@@ -1,27 +1,40 @@
 # detailed route of a few nets, with every other wire held
 #
-# Runs under `openroad -python`. The routed design is read from a DEF with its
-# guides, in a session of its own. It routes the nets listed in HOLD_NETS
-# (nets with no wire). A signal net that keeps its wire and has a shape
-# within HOLD_NEAR um of a guide of those nets stays as it is, so that the
-# router checks it in full and may rip it up and route it again near its
-# markers; every other one is made special, with its shapes as special
-# wires, so that the router takes it as a fixed shape. The router checks
-# special wires only for plain spacing: with every held net special, sign-off
-# found 150 corner spacing and end-of-line markers between routed and held
-# nets (sign-off run 14 of the top), where the router had reported 2. Time
-# goes with the nets that stay: with all of them the first iteration took
-# 46 minutes at the top, with none 15. The nets that stay are written to
-# HOLD_NEAR_OUT, and the result goes back into the design's database by
-# flow/splice_route.py.
+# Runs under `openroad -python`, in two steps, each a session of its own
+# (HOLD_STEP). The routed design is read from a DEF with its guides. It
+# routes the nets listed in HOLD_NETS (nets with no wire). A signal net that
+# keeps its wire and has a shape within HOLD_NEAR um of a guide of those nets
+# stays as it is, so that the router checks it in full and may rip it up and
+# route it again near its markers; every other one is made special, with its
+# shapes as special wires, so that the router takes it as a fixed shape. The
+# router checks special wires only for plain spacing: with every held net
+# special, sign-off found 150 corner spacing and end-of-line markers between
+# routed and held nets (sign-off run 14 of the top), where the router had
+# reported 2. Time goes with the nets that stay: with all of them the first
+# iteration took 46 minutes at the top, with none 15.
 #
-# Environment: TECH_LEF, CELL_LEFS, HOLD_LEFS (further LEFs), HOLD_DEF,
-# HOLD_GUIDES, HOLD_NETS, HOLD_NEAR, HOLD_NEAR_OUT, HOLD_LAYERS (a Tcl file
-# that sets the routing layers), HOLD_DRC (marker report), HOLD_DB_OUT,
-# DROUTE_END_ITER and HOLD_THREADS. The design made here does not take the
-# thread count of openroad's -threads option (its router ran on one thread),
-# so it is set again.
+# Step "access" reads the DEF, makes the held nets special, writes the nets
+# that stay to HOLD_NEAR_OUT and the design to HOLD_DB_MID. Step "route"
+# reads HOLD_DB_MID, computes the pin access points and checks that every
+# pin of a net to route or kept has a preferred one (a port, an access
+# point), so that a pin the router could not reach stops the stage before
+# the route with every such pin named; it then routes with those access
+# points (detailed_route -no_pin_access). Should the router stop on a pin of
+# a kept net (DRT-1231, "does not have access point"), the route step takes
+# that net's wire off, so that it is routed from its guide like the nets to
+# route, writes HOLD_DB_MID again and exits with status 3, and the caller
+# runs the step again, a bounded number of times. Any other error of the
+# router, or that one on a pin of a net to route, stops the stage. The result goes back into the
+# design's database by flow/splice_route.py.
+#
+# Environment: HOLD_STEP (access or route); TECH_LEF, CELL_LEFS, HOLD_LEFS
+# (further LEFs), HOLD_DEF, HOLD_GUIDES, HOLD_NETS, HOLD_NEAR, HOLD_NEAR_OUT,
+# HOLD_LAYERS (a Tcl file that sets the routing layers), HOLD_DB_MID,
+# HOLD_DRC (marker report), HOLD_DB_OUT, DROUTE_END_ITER and HOLD_THREADS.
+# The design made here does not take the thread count of openroad's -threads
+# option (its router ran on one thread), so it is set again.
 import os
+import re
 import sys
 import time
 
@@ -36,7 +49,114 @@ def fail(message):
     sys.exit(1)
 
 
+def tcl_error(design, command):
+    """Runs a Tcl command in the design's session; returns its error or None."""
+    design.evalTclString(f"set held_route_failed [catch {{{command}}} held_route_message]")
+    if design.evalTclString("set held_route_failed") != "0":
+        return design.evalTclString("set held_route_message")
+    return None
+
+
+def tcl(design, command):
+    """Runs a Tcl command in the design's session; an error stops the step."""
+    error = tcl_error(design, command)
+    if error is not None:
+        fail(f"'{command}' failed: {error}")
+
+
+def check_access(block, names):
+    """Every pin of the named nets has a preferred access point."""
+    no_access = []
+    pins = 0
+    for name in names:
+        net = block.findNet(name)
+        if net is None:
+            fail(f"net {name} is not in the design")
+        for iterm in net.getITerms():
+            pins += 1
+            if not iterm.getPrefAccessPoints():
+                no_access.append(f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}")
+        for bterm in net.getBTerms():
+            pins += 1
+            if sum(len(bpin.getAccessPoints()) for bpin in bterm.getBPins()) == 0:
+                no_access.append(f"PIN/{bterm.getName()}")
+    if no_access:
+        fail(f"{len(no_access)} of {pins} pins of the nets to route or kept have no preferred"
+             f" access point: {no_access[:10]}")
+    return pins
+
+
 start = time.time()
+step = env.get("HOLD_STEP", "")
+if step not in ("access", "route"):
+    fail(f"HOLD_STEP is '{step}', not access or route")
+
+with open(env["HOLD_NETS"]) as file:
+    to_route = set(file.read().split())
+if not to_route:
+    fail(f"{env['HOLD_NETS']} lists no net")
+
+if step == "route":
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(env["HOLD_DB_MID"])
+    block = design.getBlock()
+    if block is None:
+        fail(f"no block read from {env['HOLD_DB_MID']}")
+    with open(env["HOLD_NEAR_OUT"]) as file:
+        kept = file.read().split()
+    tcl(design, f"set_thread_count {int(env['HOLD_THREADS'])}")
+    tcl(design, f"read_guides {env['HOLD_GUIDES']}")
+    tcl(design, f"source {env['HOLD_LAYERS']}")
+    tcl(design, "pin_access")
+    pins = check_access(block, sorted(to_route) + kept)
+    print(f"held route: every one of {pins} pins of the nets to route or kept has a preferred"
+          f" access point ({time.time() - start:.0f} s)")
+    # the router's messages are kept, so that its error names the pin
+    route = (f"detailed_route -no_pin_access -output_drc {env['HOLD_DRC']} -verbose 1"
+             f" -droute_end_iter {env['DROUTE_END_ITER']}")
+    design.evalTclString(f"utl::teeStringBegin; set held_route_failed [catch {{{route}}} held_route_message];"
+                         f" set held_route_output [utl::teeStringEnd]")
+    error = None
+    if design.evalTclString("set held_route_failed") != "0":
+        error = design.evalTclString("set held_route_message")
+    if error is not None:
+        log = design.evalTclString("set held_route_output")
+        found = re.findall(r"\[ERROR DRT-1231\] Pin (\S+) does not have access point", log)
+        if error != "DRT-1231" or not found:
+            fail(f"the router stopped: {error}")
+        pin = found[-1]
+        owner, _, term = pin.rpartition("/")
+        if owner == "PIN":
+            port = block.findBTerm(term)
+            net = port.getNet() if port is not None else None
+        else:
+            inst = block.findInst(owner)
+            iterm = inst.findITerm(term) if inst is not None else None
+            net = iterm.getNet() if iterm is not None else None
+        if net is None:
+            fail(f"the router stopped on pin {pin}, which is on no net of the design")
+        if net.getName() not in kept or net.getWire() is None:
+            fail(f"the router stopped on pin {pin} of net {net.getName()}, which is not a kept net"
+                 f" with a wire")
+        odb.dbWire_destroy(net.getWire())
+        design.writeDb(env["HOLD_DB_MID"])
+        print(f"held route: the router stopped on pin {pin} (DRT-1231); kept net {net.getName()}"
+              f" loses its wire and is routed from its guide in the next try")
+        sys.exit(3)
+    unrouted = []
+    for name in sorted(to_route) + kept:
+        net = block.findNet(name)
+        if net is None:
+            fail(f"net {name} is not in {env['HOLD_DB_MID']}")
+        if net.getWire() is None:
+            unrouted.append(name)
+    if unrouted:
+        fail(f"{len(unrouted)} nets have no wire after the route: {unrouted[:10]}")
+    design.writeDb(env["HOLD_DB_OUT"])
+    print(f"held route: wrote {env['HOLD_DB_OUT']} ({time.time() - start:.0f} s)")
+    sys.exit(0)
+
 tech = Tech()
 for lef in [env["TECH_LEF"], *env["CELL_LEFS"].split(), *env.get("HOLD_LEFS", "").split()]:
     tech.readLef(lef)
@@ -45,11 +165,6 @@ design.readDef(env["HOLD_DEF"])
 block = design.getBlock()
 if block is None:
     fail(f"no block read from {env['HOLD_DEF']}")
-
-with open(env["HOLD_NETS"]) as file:
-    to_route = set(file.read().split())
-if not to_route:
-    fail(f"{env['HOLD_NETS']} lists no net")
 
 # the guides of the nets to route, widened by HOLD_NEAR, in buckets
 near_dbu = round(float(env["HOLD_NEAR"]) * block.getDbUnitsPerMicron())
@@ -92,10 +207,9 @@ def near(x0, y0, x1, y1):
 
 
 # held nets far from the guides become special, their wires special wires of
-# the same shapes; the others stay
-held = 0
-shapes = 0
+# the same shapes
 kept = []
+held_nets = []
 seen = set()
 for net in block.getNets():
     name = net.getName()
@@ -133,33 +247,28 @@ for net in block.getNets():
     if any(near(*box) for box, _, _ in found):
         kept.append(name)
         continue
+    held_nets.append((net, found))
+missing = to_route - seen
+if missing:
+    fail(f"{len(missing)} nets to be routed are not in the design: {sorted(missing)[:10]}")
+
+held = 0
+shapes = 0
+for net, found in held_nets:
     swire = odb.dbSWire_create(net, "ROUTED")
     for box, what, point in found:
         if point is not None:
             odb.dbSBox_create(swire, what, point[0], point[1], "NONE")
         else:
             odb.dbSBox_create(swire, what, *box, "NONE")
-    odb.dbWire_destroy(wire)
+    odb.dbWire_destroy(net.getWire())
     net.setSpecial()
     held += 1
     shapes += len(found)
-missing = to_route - seen
-if missing:
-    fail(f"{len(missing)} nets to be routed are not in the design: {sorted(missing)[:10]}")
 with open(env["HOLD_NEAR_OUT"], "w") as file:
     file.write("".join(f"{name}\n" for name in kept))
 print(f"held route: {held} nets held as {shapes} special shapes, {len(kept)} nets within"
       f" {env['HOLD_NEAR']} um of a guide kept as they are, {len(to_route)} nets to route,"
       f" {len(to_route - guided)} of them without a guide ({time.time() - start:.0f} s)")
-
-design.evalTclString(f"set_thread_count {int(env['HOLD_THREADS'])}")
-design.evalTclString(f"read_guides {env['HOLD_GUIDES']}")
-design.evalTclString(f"source {env['HOLD_LAYERS']}")
-design.evalTclString(
-    f"detailed_route -output_drc {env['HOLD_DRC']} -verbose 1 -droute_end_iter {env['DROUTE_END_ITER']}")
-
-unrouted = [name for name in sorted(to_route) + kept if block.findNet(name).getWire() is None]
-if unrouted:
-    fail(f"{len(unrouted)} nets have no wire after the route: {unrouted[:10]}")
-design.writeDb(env["HOLD_DB_OUT"])
-print(f"held route: wrote {env['HOLD_DB_OUT']} ({time.time() - start:.0f} s)")
+design.writeDb(env["HOLD_DB_MID"])
+print(f"held route: wrote {env['HOLD_DB_MID']} ({time.time() - start:.0f} s)")

@@ -172,13 +172,22 @@ TOP_FIX_SESSION = $(call top_repair_session,$(TOP_FIX_DIR))
 
 # the route of a last repair stage's folder $(1): the nets that lost their
 # wires are routed with every other wire held, writing marker report $(2)
-# (flow/held_route.py); their wiring is then copied into the stage's
-# database $(2) of top_splice_route (flow/splice_route.py)
-top_held_route = HOLD_LEFS="$(RAM_LEF) $(SLICE_DIR)/crx_slice.lef" HOLD_DEF=$(1)/route_in.def \
+# (flow/held_route.py: its access step, then its route step, which is run
+# again, up to TOP_HOLD_TRIES times in all, while it ends with status 3, a
+# kept net taken off after the router stopped on its pin); their wiring is
+# then copied into the stage's database $(2) of top_splice_route
+# (flow/splice_route.py)
+TOP_HOLD_TRIES := 4
+top_held_env = HOLD_LEFS="$(RAM_LEF) $(SLICE_DIR)/crx_slice.lef" HOLD_DEF=$(1)/route_in.def \
 	HOLD_GUIDES=$(1)/route_in.guide HOLD_NETS=$(1)/route_nets.txt HOLD_NEAR=$(TOP_HOLD_NEAR) \
-	HOLD_NEAR_OUT=$(1)/route_kept.txt HOLD_LAYERS=flow/top/layers.tcl \
-	HOLD_DRC=$(2) HOLD_DB_OUT=$(1)/route_held.odb DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) HOLD_THREADS=$(THREADS) \
-	$(OPENROAD_RUN) -log $(1)/route.log -python flow/held_route.py
+	HOLD_NEAR_OUT=$(1)/route_kept.txt HOLD_LAYERS=flow/top/layers.tcl HOLD_DB_MID=$(1)/route_hold.odb \
+	HOLD_DRC=$(2) HOLD_DB_OUT=$(1)/route_held.odb DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) HOLD_THREADS=$(THREADS)
+top_held_route = $(top_held_env) HOLD_STEP=access $(OPENROAD_RUN) -log $(1)/route_access.log -python flow/held_route.py && \
+	for try in $$(seq $(TOP_HOLD_TRIES)); do \
+	  $(top_held_env) HOLD_STEP=route \
+	  $(OPENROAD_RUN) -log $(1)/route_$$try.log -python flow/held_route.py; status=$$?; \
+	  [ $$status -eq 3 ] || break; done; \
+	if [ $$status -ne 0 ]; then echo "held route: the route step ended with status $$status after $$try tries"; exit 1; fi
 top_splice_route = SPLICE_DB_IN=$(1)/route_in.odb SPLICE_ROUTED=$(1)/route_held.odb SPLICE_NETS=$(1)/route_nets.txt \
 	SPLICE_KEPT=$(1)/route_kept.txt \
 	SPLICE_DB_OUT=$(2) $(OPENROAD_RUN) -log $(1)/splice.log -python flow/splice_route.py
@@ -192,7 +201,7 @@ HELD_ROUTE_SCRIPTS := flow/held_route.py flow/splice_route.py flow/route_check.t
 TOP_HOLD_NEAR := 1.0
 
 $(TOP_DIR)/5_4_fix.stamp: $(TOP_DIR)/5_3_eco_route.odb $(SLICE_FINAL_VIEWS) FORCE
-	$(call write_stamp,$< $(TOP_REPORTS)/5_3_eco_drc.rpt $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl flow/top/fix_clock.tcl flow/top/fix_tree.tcl flow/top/late_branches.tcl flow/top/feeds.tcl flow/top/groups.tcl flow/top/parasitics.tcl flow/top/ports.tcl flow/top/fix_route.tcl flow/top/pin_map.tcl flow/top/guides.tcl $(HELD_ROUTE_SCRIPTS) flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) $(TOP_FIX_MARGINS) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) HOLD_NEAR=$(TOP_HOLD_NEAR) $(TOOL_VERSIONS))
+	$(call write_stamp,$< $(TOP_REPORTS)/5_3_eco_drc.rpt $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl flow/top/fix_clock.tcl flow/top/fix_tree.tcl flow/top/late_branches.tcl flow/top/feeds.tcl flow/top/groups.tcl flow/top/parasitics.tcl flow/top/ports.tcl flow/top/fix_route.tcl flow/top/pin_map.tcl flow/top/guides.tcl $(HELD_ROUTE_SCRIPTS) flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) $(TOP_FIX_MARGINS) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) HOLD_NEAR=$(TOP_HOLD_NEAR) HOLD_TRIES=$(TOP_HOLD_TRIES) $(TOOL_VERSIONS))
 
 $(TOP_FIX_DIR)/fix.odb: $(TOP_DIR)/5_4_fix.stamp
 	mkdir -p $(TOP_FIX_DIR)/reports
@@ -236,7 +245,7 @@ TOP_TOUCH_DIR := $(TOP_DIR)/touch
 TOP_TOUCH_SESSION = $(call top_repair_session,$(TOP_TOUCH_DIR))
 
 $(TOP_DIR)/5_5_touch.stamp: $(TOP_FIX_DIR)/fix.odb $(SLICE_FINAL_VIEWS) FORCE
-	$(call write_stamp,$< $(TOP_FIX_DIR)/reports/5_4_fix_drc.rpt $(TOP_FIX_DIR)/reports/route_check.rpt $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl flow/top/fix_route.tcl flow/top/pin_map.tcl flow/top/guides.tcl $(HELD_ROUTE_SCRIPTS) flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) $(TOP_FIX_MARGINS) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) HOLD_NEAR=$(TOP_HOLD_NEAR) $(TOOL_VERSIONS))
+	$(call write_stamp,$< $(TOP_FIX_DIR)/reports/5_4_fix_drc.rpt $(TOP_FIX_DIR)/reports/route_check.rpt $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl flow/top/fix_route.tcl flow/top/pin_map.tcl flow/top/guides.tcl $(HELD_ROUTE_SCRIPTS) flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) $(TOP_FIX_MARGINS) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) HOLD_NEAR=$(TOP_HOLD_NEAR) HOLD_TRIES=$(TOP_HOLD_TRIES) $(TOOL_VERSIONS))
 
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_5_touch.stamp
 	mkdir -p $(TOP_TOUCH_DIR)/reports

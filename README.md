@@ -169,7 +169,12 @@ only the nets around its changed cells and the nets on pins that its repairs
 moved (`flow/top/fix_route.tcl`, `flow/top/pin_map.tcl`), in a session of
 their own, with every net within 1 um of their guides kept as it is and
 every other net held as special shapes (`flow/held_route.py`); the new and
-kept wires are then copied back op by op (`flow/splice_route.py`).
+kept wires are then copied back op by op (`flow/splice_route.py`). The held
+route's second session computes the pin access points, stops before routing
+when a pin of a net to route or kept has no preferred access point, naming
+the pins, and routes with those points; should the router stop on a pin of
+a kept net (DRT-1231), that net loses its wire and the session runs again,
+up to four times in all. Any other router error stops the stage.
 
 The top of the present RTL (41016bf, which writes no snapshot and takes no
 tap load at the clk_div4 edge where that domain's reset is applied) and
@@ -316,7 +321,7 @@ views in a folder of its own.
 | `make top-notch-order`, `top-bumps`, `check-bumps` | the notch pin order, the bump map and its check against the sign-off configuration |
 | `make reset-sim`, `scan-sim-slice`, `scan-sim-top`, `scan-sim-broken` | the four-state reset simulation and the scan shift simulations |
 | `make measure` | insertion, skew, clock match, clock-tree slew, SLVT share and utilization per partition, and flat timing |
-| `make signoff` | both levels to GDS, `signoff run` at each, and every check above |
+| `make signoff` | both levels to GDS, then `signoff run` at each and every check above; the slice's parts run when the top's layout fails, and a part whose layout could not be built is listed as failed, not run (`build/signoff_all/results.txt`) |
 | `make ci` | the CI run above |
 
 Stages rebuild when the hash of their inputs changes, so a fresh checkout
