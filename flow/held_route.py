@@ -16,8 +16,10 @@
 # Step "access" reads the DEF, makes the held nets special, writes the nets
 # that stay to HOLD_NEAR_OUT and the design to HOLD_DB_MID. Step "route"
 # reads HOLD_DB_MID, computes the pin access points and checks that every
-# pin of a net to route or kept has a preferred one (a port, an access
-# point), so that a pin the router could not reach stops the stage before
+# cell pin of a net to route or kept has a preferred one and every port an
+# access point (block pins get access points but no preferred one, and are
+# not checked here: the router's own count of block pins without access
+# points is in its log), so that a pin the router could not reach stops the stage before
 # the route with every such pin named; it then routes with those access
 # points (detailed_route -no_pin_access). Should the router stop on a pin of
 # a kept net (DRT-1231, "does not have access point"), the route step takes
@@ -65,7 +67,7 @@ def tcl(design, command):
 
 
 def check_access(block, names):
-    """Every pin of the named nets has a preferred access point."""
+    """Every pin of the named nets, but those of blocks, has a preferred access point."""
     no_access = []
     pins = 0
     for name in names:
@@ -73,6 +75,9 @@ def check_access(block, names):
         if net is None:
             fail(f"net {name} is not in the design")
         for iterm in net.getITerms():
+            # the router gives block pins access points but no preferred one
+            if iterm.getInst().getMaster().isBlock():
+                continue
             pins += 1
             if not iterm.getPrefAccessPoints():
                 no_access.append(f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}")
@@ -81,7 +86,7 @@ def check_access(block, names):
             if sum(len(bpin.getAccessPoints()) for bpin in bterm.getBPins()) == 0:
                 no_access.append(f"PIN/{bterm.getName()}")
     if no_access:
-        fail(f"{len(no_access)} of {pins} pins of the nets to route or kept have no preferred"
+        fail(f"{len(no_access)} of {pins} cell pins and ports of the nets to route or kept have no preferred"
              f" access point: {no_access[:10]}")
     return pins
 
@@ -110,8 +115,8 @@ if step == "route":
     tcl(design, f"source {env['HOLD_LAYERS']}")
     tcl(design, "pin_access")
     pins = check_access(block, sorted(to_route) + kept)
-    print(f"held route: every one of {pins} pins of the nets to route or kept has a preferred"
-          f" access point ({time.time() - start:.0f} s)")
+    print(f"held route: every one of {pins} cell pins and ports of the nets to route or kept has a"
+          f" preferred access point ({time.time() - start:.0f} s)")
     # the router's messages are kept, so that its error names the pin
     route = (f"detailed_route -no_pin_access -output_drc {env['HOLD_DRC']} -verbose 1"
              f" -droute_end_iter {env['DROUTE_END_ITER']}")
