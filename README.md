@@ -36,7 +36,8 @@ routed slice, 149.9 by 79.9 um, of sign-off runs 10 and 11.
 
 ## Targets and results
 
-The slice is signed off (SIGNOFF PASS in its runs 10 and 11, one layout).
+The slice is signed off (SIGNOFF PASS in its runs 10, 11 and 13, one layout;
+run 13 on the present build).
 The top is not. Its RTL of 41016bf and floorplan of 4940856 to 83a7983 are
 laid out to GDS: through the ECO with the flow of abe2c17, through the last
 repair and hold stages and the final stage with the flow of 13370ce.
@@ -59,9 +60,13 @@ ECO's route with the final stage alone (`make top-eco-only`), without the
 last repair and hold stages, which have not run to the end on this build:
 SIGNOFF FAIL, 25 checks passing with routing, drc and clocks among them,
 failing slack (-0.97 ps on one endpoint), electrical (34 pins over the
-slew limit) and levels (this build's slice has no sign-off run of its own
-yet) (`runs/top_route.rst`, "Late branches fed on the global route, a new
-build"). The last finished layout of the whole flow is still run 15's. The top's timing, DRC, LVS and IR figures rest on
+slew limit) and levels (that build's slice had no sign-off run of its own
+then) (`runs/top_route.rst`, "Late branches fed on the global route, a new
+build"). The last finished layout of the whole flow is still run 15's.
+`make signoff` on the present flow has not run to the end: its last repair
+stage's held route stopped on a pin access error on a clean checkout of
+00b4a95 and again here; the route step now retries after such a stop on a
+kept net, and that retry had not finished at this writing (Open, below). The top's timing, DRC, LVS and IR figures rest on
 the typical-only Liberty view and the empty GDS cell of the history SRAM
 (`fakeram_256x64`), so they are estimates (`doc/integration.rst`, History
 macros). Each figure names its run and the commit whose files made it.
@@ -76,7 +81,7 @@ macros). Each figure names its run and the commit whose files made it.
 | coverage (slice RTL) | 90% of lines and branches | 99.18% lines, 98.25% branches | slice sign-off run 11, 83a7983 |
 | four-state reset simulation | no unknown control output | 5 runs pass, a run without the core reset fails | `make reset-sim`, 2e45c74 |
 | scan shift simulation | every chain flushes | 4 slice and 40 top chains pass on netlists of the stitched databases, a broken chain fails | `make scan-sim-slice`, `scan-sim-top`, 8907aa4 |
-| slice sign-off | SIGNOFF PASS | run 11: SIGNOFF PASS, 26 checks pass, the layout of run 10 built again from synthesis (the ECO's slack before repair, the figures in `runs/signoff.csv` and the routed picture are those of run 10); mutants 30 of 30 and 19 of 20 control, survivor 104 alone | `signoff run signoff/crx_slice.toml --out build/so_slice11 -j 4 --record`, 83a7983 |
+| slice sign-off | SIGNOFF PASS | run 13 (the present build, rebuilt from synthesis at 14 threads): SIGNOFF PASS, 26 checks pass, setup +18.8 ps, hold +12.0 ps, power 23.6 mW, every figure it recorded equal to run 11's (`runs/signoff.csv` unchanged); run 11: SIGNOFF PASS, 26 checks pass, the layout of run 10 built again from synthesis (the ECO's slack before repair, the figures in `runs/signoff.csv` and the routed picture are those of run 10); mutants 30 of 30 and 19 of 20 control, survivor 104 alone | run 13: `signoff run signoff/crx_slice.toml --out build/so_slice13 -j 3 --record`, slice files of 00b4a95 (unchanged since); run 11: `--out build/so_slice11 -j 4 --record`, 83a7983 |
 | slice cells | estimate 24,000, ceiling 72,000 logic | 45,128 synthesized, 51,696 placed | slice sign-off run 11, 83a7983 |
 | slice setup and hold, SS and FF, func | 0 ps | +18.8 ps setup (SS), +12.0 ps hold (FF) | slice sign-off run 11, 83a7983 |
 | slice hold, shift | 0 ps | +12.0 ps (FF) | slice sign-off run 11, 83a7983 |
@@ -217,18 +222,26 @@ one clk_div2 port register stood 123.0 ps from its clock's mean. Each has a
 change in 13370ce (`runs/top_route.rst`, the two last sections).
 
 Open, each listed in `signoff/pending` where sign-off sees it:
-- The new build (present flow) has been laid out through the ECO and
-  signed off only as the ECO's route with the final stage alone (sign-off
-  run 16: slack -0.97 ps at `div_count[1]`, 34 pins over the slew limit,
-  and no slice run yet on this build's slice GDS). Its last repair stage
-  ran its sessions (they repair both misses on estimates: setup +7.18 ps,
-  the 34 pins buffered or resized) but its held route was stopped in the
-  first iteration, and the hold stage has not run; the stage's route check
-  over every net has therefore not run on the top. On the ECO's route the
-  latest clk_core register of the top comes at 597.8 ps at SS, 2.8 ps over
-  the limit, which the last repair stage's late-branch step brings to
-  546.0 ps on estimates. The slice's sign-off run on this build
-  (`--out build/so_slice12`) was started after run 16.
+- `make signoff` on a clean checkout of 00b4a95 stopped in the last repair
+  stage's held route on DRT-1231 ("Pin
+  u_tap_update.gather_grad_q[4][124]$_DFF_P_/SI does not have access
+  point"). This machine's build of that flow, rebuilt from synthesis at 14
+  threads, came to the same stage input (107 cells added or resized, 2,757
+  nets to route) and, with the present held route run by hand on that
+  stage's folder, the router stopped on the same pin in its second
+  iteration (first try, 37 min). The pin is on a kept net (`net28950`);
+  the route step took that net's wire off and started its second try. That
+  try, the rest of the last repair stage (splice, route check over every
+  net), the hold stage, the final stage, the top's sign-off and `make
+  signoff` as a whole have not been run to the end on the present flow. Why
+  the router finds no access point for a pin whose wire reached it in the
+  ECO's route was not traced.
+- This build's top was signed off only as the ECO's route with the final
+  stage alone (sign-off run 16, the ECO route of the earlier session's
+  build: slack -0.97 ps at `div_count[1]`, 34 pins over the slew limit).
+  On that route the latest clk_core register of the top comes at 597.8 ps
+  at SS, 2.8 ps over the limit, which the last repair stage's late-branch
+  step brings to 546.0 ps on estimates.
 - Sign-off run 15 of the present top read SIGNOFF FAIL. Its failures:
   routing (83 rule markers, mostly in the drc area below), electrical (`wire18551/A` 358.9
   ps, `output573/Y` 325.4 ps), clocks (port skew clk_core 57.5 ps,
