@@ -66,7 +66,8 @@ build"). The last finished layout of the whole flow is still run 15's.
 `make signoff` on the present flow has not run to the end: its last repair
 stage's held route stopped on a pin access error on a clean checkout of
 00b4a95 and again here; the route step now retries after such a stop on a
-kept net, and that retry had not finished at this writing (Open, below). The top's timing, DRC, LVS and IR figures rest on
+kept net and routes to no marker, but the stage's route check then finds
+43 new markers, so the stage fails (Open, below). The top's timing, DRC, LVS and IR figures rest on
 the typical-only Liberty view and the empty GDS cell of the history SRAM
 (`fakeram_256x64`), so they are estimates (`doc/integration.rst`, History
 macros). Each figure names its run and the commit whose files made it.
@@ -227,15 +228,23 @@ Open, each listed in `signoff/pending` where sign-off sees it:
   u_tap_update.gather_grad_q[4][124]$_DFF_P_/SI does not have access
   point"). This machine's build of that flow, rebuilt from synthesis at 14
   threads, came to the same stage input (107 cells added or resized, 2,757
-  nets to route) and, with the present held route run by hand on that
-  stage's folder, the router stopped on the same pin in its second
-  iteration (first try, 37 min). The pin is on a kept net (`net28950`);
-  the route step took that net's wire off and started its second try. That
-  try, the rest of the last repair stage (splice, route check over every
-  net), the hold stage, the final stage, the top's sign-off and `make
-  signoff` as a whole have not been run to the end on the present flow. Why
-  the router finds no access point for a pin whose wire reached it in the
-  ECO's route was not traced.
+  nets to route). With the present held route, run by hand on that stage's
+  folder with the recipe's commands (make had stopped at the access check
+  before f64903b), the router stopped on the same pin in its third
+  iteration (first try, 36 min; markers 6,254 and 561 before it). The pin
+  is on a kept net (`net28950`); the route step took that net's wire off,
+  and the second try routed with markers 6,254, 560, 504, 15 and 0 (38
+  min). The splice copied 2,757 new and 28,748 kept wires. The stage's
+  route check over every net then failed: 451 markers against 428 on the
+  ECO's route, 43 of them new: 27 corner spacing (25 on M3), 11 end-of-line
+  keep-out, 2 end-of-line spacing, 2 metal spacing and one M3 minimum
+  width, between x = 34 and 337 um, y = 199 and 291 um (`build/thurso_crx/fix/reports/route_check.rpt`).
+  They were not traced to their nets; they are of the kind that the router
+  does not check against held nets (the item below). So the last repair
+  stage fails, and with it the top's layout in `make signoff`; the hold
+  stage, the final stage and the top's sign-off have not run on the present
+  flow. Why the router finds no access point on a pin that a kept wire
+  reached in the ECO's route was not traced.
 - This build's top was signed off only as the ECO's route with the final
   stage alone (sign-off run 16, the ECO route of the earlier session's
   build: slack -0.97 ps at `div_count[1]`, 34 pins over the slew limit).
