@@ -19,15 +19,16 @@
 # cell pin of a net to route or kept has a preferred one and every port an
 # access point (block pins get access points but no preferred one, and are
 # not checked here: the router's own count of block pins without access
-# points is in its log), so that a pin the router could not reach stops the stage before
-# the route with every such pin named; it then routes with those access
-# points (detailed_route -no_pin_access). Should the router stop on a pin of
-# a kept net (DRT-1231, "does not have access point"), the route step takes
-# that net's wire off, so that it is routed from its guide like the nets to
-# route, writes HOLD_DB_MID again and exits with status 3, and the caller
-# runs the step again, a bounded number of times. Any other error of the
-# router, or that one on a pin of a net to route, stops the stage. The result goes back into the
-# design's database by flow/splice_route.py.
+# points is in its log), so that a pin the router could not reach stops the
+# stage before the route with every such pin named; it then routes with
+# those access points (detailed_route -no_pin_access). Should the router
+# stop on a pin of a kept net (DRT-1231, "does not have access point"), the
+# route step takes that net's wire off, so that it is routed from its guide
+# like the nets to route, writes HOLD_DB_MID again and exits with status 3,
+# and the caller runs the step again, a bounded number of times. Any other
+# error of the router, or that one on a pin of a net to route, stops the
+# stage. The result goes back into the design's database by
+# flow/splice_route.py.
 #
 # Environment: HOLD_STEP (access or route); TECH_LEF, CELL_LEFS, HOLD_LEFS
 # (further LEFs), HOLD_DEF, HOLD_GUIDES, HOLD_NETS, HOLD_NEAR, HOLD_NEAR_OUT,
@@ -86,8 +87,8 @@ def check_access(block, names):
             if sum(len(bpin.getAccessPoints()) for bpin in bterm.getBPins()) == 0:
                 no_access.append(f"PIN/{bterm.getName()}")
     if no_access:
-        fail(f"{len(no_access)} of {pins} cell pins and ports of the nets to route or kept have no preferred"
-             f" access point: {no_access[:10]}")
+        fail(f"{len(no_access)} of {pins} cell pins and ports of the nets to route or kept have"
+             f" no preferred access point: {no_access[:10]}")
     return pins
 
 
@@ -120,13 +121,10 @@ if step == "route":
     # the router's messages are kept, so that its error names the pin
     route = (f"detailed_route -no_pin_access -output_drc {env['HOLD_DRC']} -verbose 1"
              f" -droute_end_iter {env['DROUTE_END_ITER']}")
-    design.evalTclString(f"utl::teeStringBegin; set held_route_failed [catch {{{route}}} held_route_message];"
-                         f" set held_route_output [utl::teeStringEnd]")
-    error = None
-    if design.evalTclString("set held_route_failed") != "0":
-        error = design.evalTclString("set held_route_message")
+    design.evalTclString("utl::teeStringBegin")
+    error = tcl_error(design, route)
+    log = design.evalTclString("utl::teeStringEnd")
     if error is not None:
-        log = design.evalTclString("set held_route_output")
         found = re.findall(r"\[ERROR DRT-1231\] Pin (\S+) does not have access point", log)
         if error != "DRT-1231" or not found:
             fail(f"the router stopped: {error}")
