@@ -110,6 +110,7 @@ macros). Each figure names its run and the commit whose files made it.
 | clk_core registers of the top over the insertion limit before the last repair stage (SS) | none over 595 ps | 100 of 1,156, up to 660.5 ps on the route stage's extraction and 667.6 ps on the ECO's (84 input distribution registers in the east strip, 16 decision collection registers) | own reading of the routed databases, abe2c17, `runs/top_route.rst`, "The ECO and the last repair stage on the new channel" |
 | top last repair stage | late branches within 595 ps, no router marker | late branches fed again as before; a repeater for two clock loads at 430.7 and 442.1 ps; a late clk_div2 port register's leaf buffer and wire buffer made BUFx24; div_count[1]'s XOR copied ahead of 28 hold buffers; setup +14.96 ps (SS), hold +10.21 ps (FF) and +10.56 ps (shift, FF) estimated, 79 cells; route of 1,737 nets with 29,392 nearby nets kept: markers 5,424, 464, 384, 39, 1, 1, 0, 95 min | `make THREADS=14 top-fix`, 13370ce |
 | top hold stage | no router marker | hold -35.31 to +10.39 ps (shift, FF), +7.60 to +10.21 ps (FF) estimated, 66 cells; route of 1,260 nets with 9,736 nearby nets kept: markers 1,485, 767, 747, 11, 0, 74 min | `make THREADS=14 top-touch`, 13370ce |
+| top last repair stage (present build) | no router marker, no new route check marker | sessions: setup +6.85 ps, hold +18.24 ps (SS), +10.09 ps (FF, both modes) estimated, 107 cells; held route of 2,757 nets with 28,748 kept: first try stopped on DRT-1231 at `u_tap_update.gather_grad_q[4][124]$_DFF_P_/SI` (kept net `net28950`) in its third iteration, second try markers 6,254, 560, 504, 15, 0 (38 min at 14 threads); route check: 43 new markers (451 against 428 on the ECO's route), the stage fails | sessions `make THREADS=14 top-gds` at ea7343b; held route, splice and route checks run by hand with the recipe's commands, f64903b |
 | routing demand | under 60% of tracks | 57% at most (southeast strip), the southern channel 46% | `runs/routing_demand.rst`, pin counts |
 | top sign-off | SIGNOFF PASS | run 15: SIGNOFF FAIL, 24 checks pass, lvs open only on the wells tool row, routing, drc, electrical and clocks fail | `signoff run signoff/thurso_crx.toml --out build/so_top15 -j 12 --record`, 13370ce |
 | top sign-off of the new build's ECO route, final stage alone | SIGNOFF PASS | run 16: SIGNOFF FAIL, 25 checks pass (routing, drc, clocks, ir 1.86% VDD among them), lvs open only on the wells tool row; slack fails (setup -0.67 ps func, -0.97 ps shift at SS, `div_count[1]`; hold +0.75 ps), electrical fails (34 pins over 320 ps at SS, worst `wire25110/A` 689.8 ps), levels fails (the slice of this build not yet signed off); power 34.8 mW, not comparable while the slice has no run | `signoff run signoff/thurso_crx.toml -D top=build/thurso_crx/eco_only --out build/so_top16 -j 8 --record`, 9dd18d1 |
@@ -245,9 +246,9 @@ Open, each listed in `signoff/pending` where sign-off sees it:
   stage, the final stage and the top's sign-off have not run on the present
   flow. Why the router finds no access point on a pin that a kept wire
   reached in the ECO's route was not traced.
-- This build's top was signed off only as the ECO's route with the final
-  stage alone (sign-off run 16, the ECO route of the earlier session's
-  build: slack -0.97 ps at `div_count[1]`, 34 pins over the slew limit).
+- The top of the present flow was signed off only as the ECO's route with
+  the final stage alone (sign-off run 16, on the previous build of the
+  same flow: slack -0.97 ps at `div_count[1]`, 34 pins over the slew limit).
   On that route the latest clk_core register of the top comes at 597.8 ps
   at SS, 2.8 ps over the limit, which the last repair stage's late-branch
   step brings to 546.0 ps on estimates.
