@@ -47,7 +47,7 @@ $(SIZING_DIR)/1_synth.v: $(SIZING_DIR)/rtl/crx_pkg.sv $(SLICE_DIR)/1_synth.stamp
 
 slice-sizing: $(SLICE_DIR)/1_synth.v $(SIZING_DIR)/1_synth.v
 	@for dir in $(SLICE_DIR) $(SIZING_DIR); do \
-	  printf '%s: ' $$dir; grep -m1 'cells' $$dir/reports/1_synth_summary.rpt; done
+	  printf '%s: ' $$dir; grep -m1 'cells' $$dir/reports/1_synth_summary.rpt || exit 1; done
 
 # slice floorplan
 $(SLICE_DIR)/2_floorplan.stamp: $(SLICE_DIR)/1_synth.v FORCE
@@ -113,7 +113,7 @@ ci-slice: $(SLICE_CI_DIR)/3_1_global_place.odb
 	  $(OPENROAD_RUN) -log $(SLICE_CI_DIR)/$$mode.log flow/slice/checks.tcl > /dev/null \
 	  || { grep 'CHECK FAILED' $(SLICE_CI_DIR)/$$mode.log; \
 	       echo "ci-slice failed for $$sdc, log in $(SLICE_CI_DIR)/$$mode.log"; exit 1; }; \
-	  grep 'CHECKS PASSED' $(SLICE_CI_DIR)/$$mode.log; \
+	  grep 'CHECKS PASSED' $(SLICE_CI_DIR)/$$mode.log || exit 1; \
 	done
 
 # top synthesis with the slice as a black box

@@ -64,7 +64,8 @@ SLICE_SDC := constraints/crx_slice_func.sdc constraints/crx_slice_shift.sdc
 # Checkpoints depend on stamps, never on sources directly.
 define write_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); printf '%s\n' '$(2)'; } > $@.new
+	@sha256sum $(1) > $@.new
+	@printf '%s\n' '$(2)' >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
 endef
 
