@@ -5,16 +5,17 @@
 # routes the nets listed in HOLD_NETS (nets with no wire). A signal net that
 # keeps its wire and has a shape within HOLD_NEAR um of a guide of those nets
 # stays as it is, so that the router checks it in full and may rip it up and
-# route it again near its markers; every other one is made special, with its
-# shapes as special wires, so that the router takes it as a fixed shape. The
-# router checks special wires only for plain spacing: with every held net
-# special, sign-off found 150 corner spacing and end-of-line markers between
-# routed and held nets (sign-off run 14 of the top), where the router had
-# reported 2. Time goes with the nets that stay: with all of them the first
-# iteration took 46 minutes at the top, with none 15.
+# route it again near its markers; every other one is held with its wiring
+# made FIXED, which the router checks by every rule but never rips up.
+# Special wires, which held them before, are checked only for plain spacing:
+# the route check then found 43 corner spacing and end-of-line markers
+# between kept nets that the router had routed again and held ones. Time
+# goes with the nets that stay: with all of them the first iteration took 46
+# minutes at the top, with none 15.
 #
-# Step "access" reads the DEF, makes the held nets special, writes the nets
-# that stay to HOLD_NEAR_OUT and the design to HOLD_DB_MID. Step "route"
+# Step "access" reads the DEF, writes the nets that stay to HOLD_NEAR_OUT,
+# a copy of the DEF with the held nets' wiring FIXED to HOLD_DEF_FIXED, and
+# the design read from that copy to HOLD_DB_MID. Step "route"
 # reads HOLD_DB_MID, computes the pin access points and checks that every
 # cell pin of a net to route or kept has a preferred one and every port an
 # access point (block pins get access points but no preferred one, and are
@@ -32,6 +33,7 @@
 #
 # Environment: HOLD_STEP (access or route); TECH_LEF, CELL_LEFS, HOLD_LEFS
 # (further LEFs), HOLD_DEF, HOLD_GUIDES, HOLD_NETS, HOLD_NEAR, HOLD_NEAR_OUT,
+# HOLD_DEF_FIXED,
 # HOLD_LAYERS (a Tcl file that sets the routing layers), HOLD_DB_MID,
 # HOLD_DRC (marker report), HOLD_DB_OUT, DROUTE_END_ITER and HOLD_THREADS.
 # The design made here does not take the thread count of openroad's -threads
@@ -209,8 +211,7 @@ def near(x0, y0, x1, y1):
     return False
 
 
-# held nets far from the guides become special, their wires special wires of
-# the same shapes
+# nets near the guides are kept, the rest held
 kept = []
 held_nets = []
 seen = set()
@@ -250,27 +251,50 @@ for net in block.getNets():
     if any(near(*box) for box, _, _ in found):
         kept.append(name)
         continue
-    held_nets.append((net, found))
+    held_nets.append(name)
 missing = to_route - seen
 if missing:
     fail(f"{len(missing)} nets to be routed are not in the design: {sorted(missing)[:10]}")
 
-held = 0
-shapes = 0
-for net, found in held_nets:
-    swire = odb.dbSWire_create(net, "ROUTED")
-    for box, what, point in found:
-        if point is not None:
-            odb.dbSBox_create(swire, what, point[0], point[1], "NONE")
-        else:
-            odb.dbSBox_create(swire, what, *box, "NONE")
-    odb.dbWire_destroy(net.getWire())
-    net.setSpecial()
-    held += 1
-    shapes += len(found)
 with open(env["HOLD_NEAR_OUT"], "w") as file:
     file.write("".join(f"{name}\n" for name in kept))
-print(f"held route: {held} nets held as {shapes} special shapes, {len(kept)} nets within"
+
+# The held nets' wiring becomes FIXED in a copy of the DEF: the router then
+# checks them by every rule but never rips them up.
+held = set(held_nets)
+fixed = 0
+in_nets = False
+name = None
+with open(env["HOLD_DEF"]) as source, open(env["HOLD_DEF_FIXED"], "w") as copy:
+    for line in source:
+        if line.startswith("NETS "):
+            in_nets = True
+        elif line.startswith("END NETS"):
+            in_nets = False
+        elif in_nets:
+            match = re.match(r"\s*- (\S+)", line)
+            if match:
+                name = match.group(1)
+            elif name in held and re.match(r"\s*\+ ROUTED ", line):
+                line = line.replace("+ ROUTED ", "+ FIXED ", 1)
+                fixed += 1
+        copy.write(line)
+if fixed != len(held):
+    fail(f"{fixed} wiring statements made FIXED for {len(held)} held nets")
+
+odb.dbChip.destroy(block.getChip())
+design.readDef(env["HOLD_DEF_FIXED"])
+block = design.getBlock()
+for net in block.getNets():
+    if net.isSpecial() or net.getWire() is None:
+        continue
+    decoder = odb.dbWireDecoder()
+    decoder.begin(net.getWire())
+    decoder.next()
+    is_fixed = decoder.getWireType() == "FIXED"
+    if is_fixed != (net.getName() in held):
+        fail(f"net {net.getName()} has wiring {decoder.getWireType()} after the FIXED copy was read")
+print(f"held route: {len(held)} nets held with FIXED wiring, {len(kept)} nets within"
       f" {env['HOLD_NEAR']} um of a guide kept as they are, {len(to_route)} nets to route,"
       f" {len(to_route - guided)} of them without a guide ({time.time() - start:.0f} s)")
 design.writeDb(env["HOLD_DB_MID"])

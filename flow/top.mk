@@ -180,14 +180,20 @@ TOP_FIX_SESSION = $(call top_repair_session,$(TOP_FIX_DIR))
 TOP_HOLD_TRIES := 4
 top_held_env = HOLD_LEFS="$(RAM_LEF) $(SLICE_DIR)/crx_slice.lef" HOLD_DEF=$(1)/route_in.def \
 	HOLD_GUIDES=$(1)/route_in.guide HOLD_NETS=$(1)/route_nets.txt HOLD_NEAR=$(TOP_HOLD_NEAR) \
-	HOLD_NEAR_OUT=$(1)/route_kept.txt HOLD_LAYERS=flow/top/layers.tcl HOLD_DB_MID=$(1)/route_hold.odb \
+	HOLD_NEAR_OUT=$(1)/route_kept.txt HOLD_DEF_FIXED=$(1)/route_fixed.def HOLD_LAYERS=flow/top/layers.tcl \
+	HOLD_DB_MID=$(1)/route_hold.odb \
 	HOLD_DRC=$(2) HOLD_DB_OUT=$(1)/route_held.odb DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) HOLD_THREADS=$(THREADS)
-top_held_route = $(top_held_env) HOLD_STEP=access $(OPENROAD_RUN) -log $(1)/route_access.log -python flow/held_route.py && \
+define top_held_route
+	$(top_held_env) HOLD_STEP=access $(OPENROAD_RUN) -log $(1)/route_access.log -python flow/held_route.py \
+	  || { echo "held route: the access step failed, log in $(1)/route_access.log"; exit 1; }
+	status=3; \
 	for try in $$(seq $(TOP_HOLD_TRIES)); do \
-	  $(top_held_env) HOLD_STEP=route \
-	  $(OPENROAD_RUN) -log $(1)/route_$$try.log -python flow/held_route.py; status=$$?; \
-	  [ $$status -eq 3 ] || break; done; \
-	if [ $$status -ne 0 ]; then echo "held route: the route step ended with status $$status after $$try tries"; exit 1; fi
+	  $(top_held_env) HOLD_STEP=route $(OPENROAD_RUN) -log $(1)/route_$$try.log -python flow/held_route.py; \
+	  status=$$?; \
+	  [ $$status -eq 3 ] || break; \
+	done; \
+	[ $$status -eq 0 ] || { echo "held route: the route step ended with status $$status after $$try tries"; exit 1; }
+endef
 top_splice_route = SPLICE_DB_IN=$(1)/route_in.odb SPLICE_ROUTED=$(1)/route_held.odb SPLICE_NETS=$(1)/route_nets.txt \
 	SPLICE_KEPT=$(1)/route_kept.txt \
 	SPLICE_DB_OUT=$(2) $(OPENROAD_RUN) -log $(1)/splice.log -python flow/splice_route.py
@@ -201,9 +207,9 @@ HELD_ROUTE_SCRIPTS := flow/held_route.py flow/splice_route.py flow/route_check.t
 TOP_HOLD_NEAR := 1.0
 
 $(TOP_DIR)/5_4_fix.stamp: $(TOP_DIR)/5_3_eco_route.odb $(SLICE_FINAL_VIEWS) FORCE
-	$(call write_stamp,$< $(TOP_REPORTS)/5_3_eco_drc.rpt $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl flow/top/fix_clock.tcl flow/top/fix_tree.tcl flow/top/late_branches.tcl flow/top/feeds.tcl flow/top/groups.tcl flow/top/parasitics.tcl flow/top/ports.tcl flow/top/fix_route.tcl flow/top/pin_map.tcl flow/top/guides.tcl $(HELD_ROUTE_SCRIPTS) flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) $(TOP_FIX_MARGINS) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) HOLD_NEAR=$(TOP_HOLD_NEAR) HOLD_TRIES=$(TOP_HOLD_TRIES) $(TOOL_VERSIONS))
+	$(call write_stamp,$< $(TOP_REPORTS)/5_3_eco_drc.rpt $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl flow/top/fix_clock.tcl flow/top/fix_tree.tcl flow/top/late_branches.tcl flow/top/feeds.tcl flow/top/groups.tcl flow/top/parasitics.tcl flow/top/ports.tcl flow/top/fix_route.tcl flow/top/pin_map.tcl flow/top/guides.tcl flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) $(TOP_FIX_MARGINS) $(TOOL_VERSIONS))
 
-$(TOP_FIX_DIR)/fix.odb: $(TOP_DIR)/5_4_fix.stamp
+$(TOP_FIX_DIR)/route_in.odb: $(TOP_DIR)/5_4_fix.stamp
 	mkdir -p $(TOP_FIX_DIR)/reports
 	PIN_MAP_DB=$(TOP_DIR)/5_3_eco_route.odb PIN_MAP_OUT=$(TOP_FIX_DIR)/pins_before.tcl \
 	$(OPENROAD_RUN) -log $(TOP_FIX_DIR)/pin_map.log flow/top/pin_map.tcl
@@ -224,6 +230,13 @@ $(TOP_FIX_DIR)/fix.odb: $(TOP_DIR)/5_4_fix.stamp
 	$(TOP_LEVEL) LEVEL_DIR=$(TOP_FIX_DIR) SLICE_VIEWS=$(SLICE_DIR) FIX_DB_IN=$(TOP_FIX_DIR)/ff.odb FIX_ROUTE_DIR=$(TOP_FIX_DIR) \
 	ECO_BEFORE_IN=$(TOP_FIX_DIR)/before.tcl FIX_PINS_BEFORE=$(TOP_FIX_DIR)/pins_before.tcl FIX_DRC_IN=$(TOP_REPORTS)/5_3_eco_drc.rpt \
 	$(OPENROAD_RUN) -log $(TOP_FIX_DIR)/route_in.log flow/top/fix_route.tcl
+
+# the held route of the last repairs, a stage of its own so that it can run
+# again without the repair sessions
+$(TOP_DIR)/5_4_fix_route.stamp: $(TOP_FIX_DIR)/route_in.odb FORCE
+	$(call write_stamp,$< $(TOP_FIX_DIR)/route_in.def $(TOP_FIX_DIR)/route_in.guide $(TOP_FIX_DIR)/route_nets.txt $(TOP_DIR)/5_3_eco_route.odb $(SLICE_DIR)/crx_slice.lef $(HELD_ROUTE_SCRIPTS) flow/top/layers.tcl,DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) HOLD_NEAR=$(TOP_HOLD_NEAR) HOLD_TRIES=$(TOP_HOLD_TRIES) $(TOOL_VERSIONS))
+
+$(TOP_FIX_DIR)/fix.odb: $(TOP_DIR)/5_4_fix_route.stamp
 	$(call top_held_route,$(TOP_FIX_DIR),$(TOP_FIX_DIR)/reports/5_4_fix_drc.rpt)
 	$(call top_splice_route,$(TOP_FIX_DIR),$@)
 	$(call top_route_check,$(TOP_FIX_DIR),$(TOP_DIR)/5_3_eco_route.odb,)
@@ -245,9 +258,9 @@ TOP_TOUCH_DIR := $(TOP_DIR)/touch
 TOP_TOUCH_SESSION = $(call top_repair_session,$(TOP_TOUCH_DIR))
 
 $(TOP_DIR)/5_5_touch.stamp: $(TOP_FIX_DIR)/fix.odb $(SLICE_FINAL_VIEWS) FORCE
-	$(call write_stamp,$< $(TOP_FIX_DIR)/reports/5_4_fix_drc.rpt $(TOP_FIX_DIR)/reports/route_check.rpt $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl flow/top/fix_route.tcl flow/top/pin_map.tcl flow/top/guides.tcl $(HELD_ROUTE_SCRIPTS) flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) $(TOP_FIX_MARGINS) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) HOLD_NEAR=$(TOP_HOLD_NEAR) HOLD_TRIES=$(TOP_HOLD_TRIES) $(TOOL_VERSIONS))
+	$(call write_stamp,$< $(TOP_FIX_DIR)/reports/5_4_fix_drc.rpt $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl flow/top/fix_route.tcl flow/top/pin_map.tcl flow/top/guides.tcl flow/top/kit.tcl flow/top/layers.tcl $(TOP_SDC),$(TOP_VT) $(TOP_FIX_MARGINS) $(TOOL_VERSIONS))
 
-$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_5_touch.stamp
+$(TOP_TOUCH_DIR)/route_in.odb: $(TOP_DIR)/5_5_touch.stamp
 	mkdir -p $(TOP_TOUCH_DIR)/reports
 	PIN_MAP_DB=$(TOP_FIX_DIR)/fix.odb PIN_MAP_OUT=$(TOP_TOUCH_DIR)/pins_before.tcl \
 	$(OPENROAD_RUN) -log $(TOP_TOUCH_DIR)/pin_map.log flow/top/pin_map.tcl
@@ -262,6 +275,11 @@ $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_5_touch.stamp
 	$(TOP_LEVEL) LEVEL_DIR=$(TOP_TOUCH_DIR) SLICE_VIEWS=$(SLICE_DIR) FIX_DB_IN=$(TOP_TOUCH_DIR)/ff.odb FIX_ROUTE_DIR=$(TOP_TOUCH_DIR) \
 	ECO_BEFORE_IN=$(TOP_TOUCH_DIR)/before.tcl FIX_PINS_BEFORE=$(TOP_TOUCH_DIR)/pins_before.tcl FIX_DRC_IN=$(TOP_FIX_DIR)/reports/5_4_fix_drc.rpt \
 	$(OPENROAD_RUN) -log $(TOP_TOUCH_DIR)/route_in.log flow/top/fix_route.tcl
+
+$(TOP_DIR)/5_5_touch_route.stamp: $(TOP_TOUCH_DIR)/route_in.odb FORCE
+	$(call write_stamp,$< $(TOP_TOUCH_DIR)/route_in.def $(TOP_TOUCH_DIR)/route_in.guide $(TOP_TOUCH_DIR)/route_nets.txt $(TOP_FIX_DIR)/reports/route_check.rpt $(SLICE_DIR)/crx_slice.lef $(HELD_ROUTE_SCRIPTS) flow/top/layers.tcl,DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) HOLD_NEAR=$(TOP_HOLD_NEAR) HOLD_TRIES=$(TOP_HOLD_TRIES) $(TOOL_VERSIONS))
+
+$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_5_touch_route.stamp
 	$(call top_held_route,$(TOP_TOUCH_DIR),$(TOP_TOUCH_DIR)/reports/5_5_touch_drc.rpt)
 	$(call top_splice_route,$(TOP_TOUCH_DIR),$@)
 	$(call top_route_check,$(TOP_TOUCH_DIR),$@,$(TOP_FIX_DIR)/reports/route_check.rpt)
