@@ -203,6 +203,17 @@ top_splice_route = SPLICE_DB_IN=$(1)/route_in.odb SPLICE_ROUTED=$(1)/route_held.
 top_route_check = CHECK_DB=$(2) CHECK_DRC=$(1)/reports/route_check$(if $(3),,_in).rpt CHECK_BASE_DRC=$(3) \
 	CHECK_LAYERS=flow/top/layers.tcl $(OPENROAD_RUN) -log $(1)/route_check$(if $(3),,_in).log flow/route_check.tcl
 HELD_ROUTE_SCRIPTS := flow/held_route.py flow/splice_route.py flow/route_check.tcl
+# The router's own count can end at no marker while the route check of its
+# database finds new ones. The nets of such markers are routed again, with
+# every other wire kept or held, up to TOP_CLEAN_PASSES times
+# (flow/clean_route.sh); database $(2) is checked against report $(3) and
+# copied to $(4) once it has no new marker.
+TOP_CLEAN_PASSES := 2
+CLEAN_ROUTE_SCRIPTS := flow/clean_route.sh flow/marked_nets.tcl
+top_clean_route = OPENROAD_RUN="$(OPENROAD_RUN)" CLEAN_PASSES=$(TOP_CLEAN_PASSES) HOLD_TRIES=$(TOP_HOLD_TRIES) \
+	CHECK_LAYERS=flow/top/layers.tcl HOLD_LEFS="$(RAM_LEF) $(SLICE_DIR)/crx_slice.lef" HOLD_NEAR=$(TOP_HOLD_NEAR) \
+	HOLD_LAYERS=flow/top/layers.tcl DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) HOLD_THREADS=$(THREADS) \
+	flow/clean_route.sh $(1) $(2) $(3) $(4)
 # nets with a shape this near (um) a guide of a net to route stay as they are
 TOP_HOLD_NEAR := 1.0
 
@@ -236,11 +247,16 @@ $(TOP_FIX_DIR)/route_in.odb: $(TOP_DIR)/5_4_fix.stamp
 $(TOP_DIR)/5_4_fix_route.stamp: $(TOP_FIX_DIR)/route_in.odb FORCE
 	$(call write_stamp,$< $(TOP_FIX_DIR)/route_in.def $(TOP_FIX_DIR)/route_in.guide $(TOP_FIX_DIR)/route_nets.txt $(TOP_DIR)/5_3_eco_route.odb $(SLICE_DIR)/crx_slice.lef $(HELD_ROUTE_SCRIPTS) flow/top/layers.tcl,DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) HOLD_NEAR=$(TOP_HOLD_NEAR) HOLD_TRIES=$(TOP_HOLD_TRIES) $(TOOL_VERSIONS))
 
-$(TOP_FIX_DIR)/fix.odb: $(TOP_DIR)/5_4_fix_route.stamp
+$(TOP_FIX_DIR)/route_held.odb: $(TOP_DIR)/5_4_fix_route.stamp
 	$(call top_held_route,$(TOP_FIX_DIR),$(TOP_FIX_DIR)/reports/5_4_fix_drc.rpt)
-	$(call top_splice_route,$(TOP_FIX_DIR),$@)
+
+$(TOP_DIR)/5_4_fix_clean.stamp: $(TOP_FIX_DIR)/route_held.odb FORCE
+	$(call write_stamp,$< $(TOP_FIX_DIR)/route_in.odb $(TOP_FIX_DIR)/route_nets.txt $(TOP_FIX_DIR)/route_kept.txt $(TOP_DIR)/5_3_eco_route.odb $(SLICE_DIR)/crx_slice.lef $(HELD_ROUTE_SCRIPTS) $(CLEAN_ROUTE_SCRIPTS) flow/top/layers.tcl,DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) HOLD_NEAR=$(TOP_HOLD_NEAR) HOLD_TRIES=$(TOP_HOLD_TRIES) CLEAN_PASSES=$(TOP_CLEAN_PASSES) $(TOOL_VERSIONS))
+
+$(TOP_FIX_DIR)/fix.odb: $(TOP_DIR)/5_4_fix_clean.stamp
+	$(call top_splice_route,$(TOP_FIX_DIR),$(TOP_FIX_DIR)/route_spliced.odb)
 	$(call top_route_check,$(TOP_FIX_DIR),$(TOP_DIR)/5_3_eco_route.odb,)
-	$(call top_route_check,$(TOP_FIX_DIR),$@,$(TOP_FIX_DIR)/reports/route_check_in.rpt)
+	$(call top_clean_route,$(TOP_FIX_DIR),$(TOP_FIX_DIR)/route_spliced.odb,$(TOP_FIX_DIR)/reports/route_check_in.rpt,$@)
 
 top-fix: $(TOP_FIX_DIR)/fix.odb
 
@@ -279,10 +295,15 @@ $(TOP_TOUCH_DIR)/route_in.odb: $(TOP_DIR)/5_5_touch.stamp
 $(TOP_DIR)/5_5_touch_route.stamp: $(TOP_TOUCH_DIR)/route_in.odb FORCE
 	$(call write_stamp,$< $(TOP_TOUCH_DIR)/route_in.def $(TOP_TOUCH_DIR)/route_in.guide $(TOP_TOUCH_DIR)/route_nets.txt $(TOP_FIX_DIR)/reports/route_check.rpt $(SLICE_DIR)/crx_slice.lef $(HELD_ROUTE_SCRIPTS) flow/top/layers.tcl,DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) HOLD_NEAR=$(TOP_HOLD_NEAR) HOLD_TRIES=$(TOP_HOLD_TRIES) $(TOOL_VERSIONS))
 
-$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_5_touch_route.stamp
+$(TOP_TOUCH_DIR)/route_held.odb: $(TOP_DIR)/5_5_touch_route.stamp
 	$(call top_held_route,$(TOP_TOUCH_DIR),$(TOP_TOUCH_DIR)/reports/5_5_touch_drc.rpt)
-	$(call top_splice_route,$(TOP_TOUCH_DIR),$@)
-	$(call top_route_check,$(TOP_TOUCH_DIR),$@,$(TOP_FIX_DIR)/reports/route_check.rpt)
+
+$(TOP_DIR)/5_5_touch_clean.stamp: $(TOP_TOUCH_DIR)/route_held.odb FORCE
+	$(call write_stamp,$< $(TOP_TOUCH_DIR)/route_in.odb $(TOP_TOUCH_DIR)/route_nets.txt $(TOP_TOUCH_DIR)/route_kept.txt $(TOP_FIX_DIR)/reports/route_check.rpt $(SLICE_DIR)/crx_slice.lef $(HELD_ROUTE_SCRIPTS) $(CLEAN_ROUTE_SCRIPTS) flow/top/layers.tcl,DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) HOLD_NEAR=$(TOP_HOLD_NEAR) HOLD_TRIES=$(TOP_HOLD_TRIES) CLEAN_PASSES=$(TOP_CLEAN_PASSES) $(TOOL_VERSIONS))
+
+$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_5_touch_clean.stamp
+	$(call top_splice_route,$(TOP_TOUCH_DIR),$(TOP_TOUCH_DIR)/route_spliced.odb)
+	$(call top_clean_route,$(TOP_TOUCH_DIR),$(TOP_TOUCH_DIR)/route_spliced.odb,$(TOP_FIX_DIR)/reports/route_check.rpt,$@)
 
 top-touch: $(TOP_DIR)/5_3_eco.odb
 
