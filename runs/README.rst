@@ -109,6 +109,7 @@ top ECO route, final alone   final        after 4cc87a4  -0.7 own / 1 ep.       
 top sign-off run 16, ECO     GDS          9dd18d1        -1.0 / 1 ep.                 +0.7   0        0   5,327      top_route.rst
 slice sign-off run 13        GDS          00b4a95        +18.8 / 0                    +12.0  0        0              top_route.rst
 top last repair, retried     ECO          f64903b        +6.9 est.                    +10.1  0        43             top_route.rst
+top last repair, FIXED held  ECO          9dc6ea0        +6.9 est.                    +10.1  0        11             top_route.rst
 ============================ ============ ============== ================= ========== ====== ======== === ========== ============
 
 Area is cell area, without taps and fill, except for the die area of the floorplan row.
