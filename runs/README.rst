@@ -110,6 +110,11 @@ top sign-off run 16, ECO     GDS          9dd18d1        -1.0 / 1 ep.           
 slice sign-off run 13        GDS          00b4a95        +18.8 / 0                    +12.0  0        0              top_route.rst
 top last repair, retried     ECO          f64903b        +6.9 est.                    +10.1  0        43             top_route.rst
 top last repair, FIXED held  ECO          9dc6ea0        +6.9 est.                    +10.1  0        11             top_route.rst
+top global route, empty      global route 20c367a        +5.6 / 0                     +12.1  0                       top_route.rst
+top route, empty build       route        20c367a                                            0        1              top_route.rst
+slice sign-off run 14        GDS          20c367a        +18.8 / 0                    +12.0  0        0              top_route.rst
+top GRT, view slew limit     global route working tree   see record                          828                     top_route.rst
+top GRT, limit and M6 0.1    global route working tree   see record                          515                     top_route.rst
 ============================ ============ ============== ================= ========== ====== ======== === ========== ============
 
 Area is cell area, without taps and fill, except for the die area of the floorplan row.

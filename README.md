@@ -35,8 +35,8 @@ of slice sign-off runs 10 and 11.
 
 ## Targets and results
 
-The slice is signed off, with SIGNOFF PASS in its sign-off runs 10, 11 and
-13 on one layout. The top is not signed off, and its rows give the figures
+The slice is signed off, with SIGNOFF PASS in its sign-off runs 10, 11, 13
+and 14 on one layout (run 14 on a build from an empty build folder). The top is not signed off, and its rows give the figures
 of the last finished top layout, that of sign-off run 15 (RTL of 41016bf,
 floorplan of 83a7983, flow of 13370ce). Each figure names its run and the
 commit whose files made it. Rows marked as estimates rest on the history
@@ -49,19 +49,19 @@ SRAM's models (Open, below). The records of every run are in `runs/`.
 | bench | every run passes | 12 of 12 | `signoff run signoff/thurso_crx.toml --only lock,design,bench,coverage,mutants`, 41016bf |
 | mutants (top) | survivors get better tests | 30 of 30 and 19 of 20 control mutants killed, one equivalent survivor (107) | the same run, 41016bf |
 | coverage (whole design, top bench) | 90% of lines and branches | 99.08% lines, 97.5% branches | the same run, 41016bf |
-| four-state reset simulation | no unknown control output | 5 runs pass, a run without the core reset fails | `make reset-sim`, 2e45c74 |
+| four-state reset simulation | no unknown control output | 5 runs pass, a run without the core reset fails | `make reset-sim`, 20c367a |
 | scan shift simulation | every chain flushes | 4 slice and 40 top chains pass on netlists of the stitched databases, a broken chain fails | `make scan-sim-slice`, `scan-sim-top`, 8907aa4 |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks pass, setup +18.8 ps, hold +12.0 ps, power 23.6 mW | slice sign-off run 13 (`signoff run signoff/crx_slice.toml --out build/so_slice13 -j 3 --record`), slice files of 00b4a95 (unchanged since) |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks pass, setup +18.8 ps, hold +12.0 ps, power 23.6 mW | slice sign-off run 14 (`signoff run signoff/crx_slice.toml --out build/so_slice14 -j 3 --record`), 20c367a (slice files unchanged since 00b4a95) |
 | mutants (slice) | survivors get better tests | 30 of 30 and 19 of 20 control mutants killed, survivor 104 alone | slice sign-off run 11, 83a7983 |
 | coverage (slice RTL) | 90% of lines and branches | 99.18% lines, 98.25% branches | slice sign-off run 11, 83a7983 |
 | slice cells | estimate 24,000, ceiling 72,000 logic | 45,128 synthesized, 51,696 placed | slice sign-off run 11, 83a7983 |
 | slice setup and hold, SS and FF, func | 0 ps | +18.8 ps setup (SS), +12.0 ps hold (FF) | slice sign-off run 11, 83a7983 |
 | slice hold, shift | 0 ps | +12.0 ps (FF) | slice sign-off run 11, 83a7983 |
-| slice insertion, clk_core / clk_div2 (SS) | 595 / 714 ps | 213.5 / 228.7 ps | `make measure-slice` on run 10's layout (separate build), 62dabbc |
-| slice skew, clk_core / clk_div2 (SS) | 80 ps | 18.1 / 26.4 ps | `make measure-slice` on run 10's layout (separate build), 62dabbc |
-| slice clk_core against clk_div2 (SS, FF) | 60 ps | 11.2, 3.5 ps | `make measure-slice` on run 10's layout (separate build), 62dabbc |
+| slice insertion, clk_core / clk_div2 (SS) | 595 / 714 ps | 213.5 / 228.7 ps | `make measure-slice` on the slice of sign-off run 14, 20c367a |
+| slice skew, clk_core / clk_div2 (SS) | 80 ps | 18.1 / 26.4 ps | `make measure-slice` on the slice of sign-off run 14, 20c367a |
+| slice clk_core against clk_div2 (SS, FF) | 60 ps | 11.2, 3.5 ps | `make measure-slice` on the slice of sign-off run 14, 20c367a |
 | slice clock slew at register pins (TT) | 60 ps | 49.8 ps | slice sign-off run 11, 83a7983 |
-| slice utilization, SLVT share | start at 56%, SLVT at most 35% | 59.6%, 0.3%, 51,696 cells placed | `make measure-slice` on run 10's layout (separate build), 62dabbc; utilization also in slice sign-off run 11 |
+| slice utilization, SLVT share | start at 56%, SLVT at most 35% | 59.6%, 0.3%, 51,696 cells placed | `make measure-slice` on the slice of sign-off run 14, 20c367a; utilization also in slice sign-off run 11 |
 | slice IR drop | 0.5% | 0.222% VDD, 0.212% VSS | slice sign-off run 11, 83a7983 |
 | slice routing, DRC, LVS | clean | 0 router violations, routing, DRC and LVS pass | slice sign-off run 11, 83a7983 |
 | slice slew and port buffers | no miss | none | slice sign-off run 11, 83a7983 |
@@ -87,7 +87,7 @@ SRAM's models (Open, below). The records of every run are in `runs/`.
 | skew across the hierarchy, clk_core / clk_div2 (SS) | 100 ps | 620.1 / 176.4 ps (clk_core with the generator's three registers at 34.8 ps; 289.8 ps without them, not judged) | `make measure-flat` on the final top of sign-off run 15, 13370ce |
 | clk_core phase at the ADC and decision ports (SS, TT, FF) | given to integration | mean over the top's clk_core registers 479.4, 366.0, 302.2 ps (`doc/integration.rst`) | `make measure-port-phase` on the final top of sign-off run 15, 13370ce |
 | slew at the slices' clock pins (TT, own extraction) | none set | 31.3 to 146.6 ps | final top of sign-off run 10, c777a9f |
-| scan shift on the final netlists, slice | every chain flushes | 4 chains | `make scan-sim-slice` on run 7's netlist, 3169d91 |
+| scan shift on the final netlists, slice | every chain flushes | 4 chains, and a broken chain fails | `make scan-sim-slice`, `scan-sim-broken` on the slice of sign-off run 14, 20c367a |
 | scan shift on the final netlists, top | every chain flushes | 40 chains | `make scan-sim-top` on the final top of sign-off run 15, 13370ce |
 | CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | passes, 6 passed, 0 failed: 32 min on f4e3fe2 beside the ECO's sessions, 92 min on 13370ce at low priority beside a 14-thread route (the top floorplan check adds about 6 min) | clean clones of f4e3fe2 and 13370ce |
 
@@ -183,7 +183,7 @@ also in `signoff/pending`:
   are clocked ahead of its gates by design.
 - clk_div4 comes 61.7 ps before clk_core at the top's registers at SS,
   against 60 ps (final top of sign-off run 15, 13370ce).
-- Slew at the slices' inputs: on the ECO's route of the present build, 1,379
+- Slew at the slices' inputs: on the ECO's route of the flow of 9dc6ea0, 1,379
   of the 2,272 slice input pins see more than 320 ps at SS, up to 3,697 ps at
   `u_slice_5/taps[99]` (`net14406`, routed 963.3 um round the slices). The
   slice's view gives its input pins no slew limit and setup checks that do not
@@ -192,7 +192,12 @@ also in `signoff/pending`:
   paths into the slices (taps[99] over `net14406`, `u_core_reset.sync_q` over
   the net of `place12751`) is the right one (`runs/top_route.rst`). A view
   with the 320 ps limit on its inputs left the top's global route with 828
-  overflows and is not in the flow.
+  overflows and is not in the flow: the repeaters that placement then adds
+  crowd M6 at both ends of the channel between slices 5 and 6, the only way
+  east and west for the nets to the eastern slices, and with M6's capacity
+  adjustment lowered from 0.25 to 0.1 the global route still stopped with 515
+  overflows (`runs/top_route.rst`). No repair of these nets on the routed
+  wires is in the flow either.
 - lvs at the top lists 1144 n-wells inside the slices as untapped (sign-off
   run 15, 13370ce). The slice is checked there only to its pins, and the
   slice's own lvs finds every n-well tapped, so this is listed as a limit of
