@@ -89,7 +89,7 @@ SRAM's models (Open, below). The records of every run are in `runs/`.
 | slew at the slices' clock pins (TT, own extraction) | none set | 31.3 to 146.6 ps | final top of sign-off run 10, c777a9f |
 | scan shift on the final netlists, slice | every chain flushes | 4 chains, and a broken chain fails | `make scan-sim-slice`, `scan-sim-broken` on the slice of sign-off run 14, 20c367a |
 | scan shift on the final netlists, top | every chain flushes | 40 chains | `make scan-sim-top` on the final top of sign-off run 15, 13370ce |
-| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | passes, 6 passed, 0 failed: 32 min on f4e3fe2 beside the ECO's sessions, 92 min on 13370ce at low priority beside a 14-thread route (the top floorplan check adds about 6 min) | clean clones of f4e3fe2 and 13370ce |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | passes, 6 passed, 0 failed: 50 min on affa6c3 beside the top's 12-thread ECO (the top floorplan check adds about 7 min) | clean clone of affa6c3 |
 
 ## Status
 
