@@ -35,8 +35,9 @@ of slice sign-off runs 10 and 11.
 
 ## Targets and results
 
-The slice is signed off, with SIGNOFF PASS in its sign-off runs 10, 11, 13
-and 14 on one layout (run 14 on a build from an empty build folder). The top is not signed off, and its rows give the figures
+The slice is signed off, with SIGNOFF PASS in its sign-off runs 10, 11 and
+13 on one layout and in run 14, with the same figures, on a rebuild of it
+from an empty build folder. The top is not signed off, and its rows give the figures
 of the last finished top layout, that of sign-off run 15 (RTL of 41016bf,
 floorplan of 83a7983, flow of 13370ce). Each figure names its run and the
 commit whose files made it. Rows marked as estimates rest on the history
